@@ -1,0 +1,162 @@
+=======================
+Argus-PDC design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who reported faults that they could show with
+a failing case (R1 to R14). The plan as fixed was then reviewed a second
+time in the same way, and cases 1 to 5 are the findings of that review. Test
+names are runs of the testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A hit stream after a redirect crosses a line end with an instruction
+       whose start is known from the stored marks but whose length is not, so
+       the next line's carry arrives cycles late at every crossing.
+     - serious
+     - The stitcher serves hit lines too, taking the crossing start from the
+       stored marks, and completes the length in one stage once the next line
+       is queued.
+     - ``test=hits_loop``, ``test=crossings``
+   * - R2
+     - With ``dc_ready`` low, a queued line of block X survives a snoop of X,
+       is decoded from the old bytes and filled back, and a later hit sends
+       old marks with new bytes. The fill register has the same hole.
+     - serious
+     - Every block carries a no-fill bit to its SRAM write, set by a matching
+       snoop in every stage that holds the block.
+     - ``test=snoops``, ``make model``
+   * - R3
+     - A loop entering line X at 0x30 and branching back to 0x10 fills X into
+       a second way, then all four, and X never hits again.
+     - serious
+     - At most one valid way per tag and mode. The lookup's match vector
+       names the way that a fill rewrites, and a fill that matches a pending
+       entry is dropped.
+     - ``test=hits_loop``, ``make model``
+   * - R4
+     - A sequential hit entered at carry 3 is masked with ``lk_offset`` 0
+       and shows a start mark inside a locked instruction.
+     - moderate
+     - The merge stage clears marks below the actual entry and adds the
+       crossing end mark.
+     - ``test=hits_loop``
+   * - R5
+     - ECO 1 as first planned resends the whole held window, so complete
+       instructions reach decode twice.
+     - serious
+     - A0 keeps the crossing start position and a mark select. ECO 1 adds a
+       setting that resends the crossing start alone. A stitched window with
+       shifted bytes would need about 1,000 cells, over the ECO limit.
+     - ``test=crossings`` on B0, not yet built
+   * - R6
+     - Thirty gate levels a stage take 1,300 to 1,500 ps at SS against about
+       885 ps of budget.
+     - serious
+     - 18 levels a stage in RVT and 25 in LVT, LVT as the base of decode and
+       resolver, and the decode pipeline set again against the miss bound.
+     - placed timing in runs/, ``test=latency``
+   * - R7
+     - A core counter read straight onto ``ahb_hrdata`` has about −450 ps of
+       slack.
+     - moderate
+     - AHB inputs are captured in fabric registers, and reads return fabric
+       copies of core counters and status.
+     - ``test=ahb`` (function), placed timing in runs/ (timing)
+   * - R8
+     - During a core reset in mid-traffic, a counter read or a flush write
+       completes with OKAY.
+     - moderate
+     - Every access but one to ID answers ERROR during a core reset.
+     - ``test=ahb``, ``test=resets``
+   * - R9
+     - A fill decoded before a flush waits in a fill entry and is written
+       after the walk has passed its set, so the block survives the flush.
+     - moderate
+     - A flush sets the no-fill bit of every block accepted up to it and
+       empties the fill entries and fill register before the walk.
+     - ``test=ahb`` (flush), ``make model``
+   * - R10
+     - At W below 32 windows cut from lines give three windows a line, so the
+       byte rate drops while the window rate hides it.
+     - moderate
+     - Below 32 windows would be cut from the byte stream. W is 32, so the
+       case does not arise in the built design.
+     - ``test=workload``
+   * - R11
+     - A miss queued three cycles before it is due, behind hits, leaves two
+       or three cycles late.
+     - minor
+     - The decode lead is six cycles (three lines), which the four-line queue
+       allows while the instruction cache keeps three lines ahead.
+     - ``test=workload``, ``test=latency``
+   * - R12
+     - A fabric tree of 100 to 150 ps against a core tree of about 300 ps
+       needs about 170 ps of hold delay on every crossing bit.
+     - minor
+     - The fabric tree is built to the core tree's insertion delay, within
+       30 ps at the crossing registers.
+     - clock-tree stage, not yet run
+   * - R13
+     - The locked ceiling of 100,000 cells lets synthesis reach 150,000
+       before the size check fails.
+     - moderate
+     - None. 50,000 cells is an estimate that synthesis settings alone move
+       by half, and the first synthesis sets W and corrects the size.
+     - first-synthesis cell count, with W
+   * - R14
+     - In the shift mode the catch-all clock entry gave clk_fabric 30 ps of
+       setup uncertainty, against 60 ps required.
+     - minor
+     - The limits have a shift entry for clk_fabric at 60 ps.
+     - sdc check in the shift mode
+   * - 1
+     - A fetch return stalled at the port with old bytes during a snoop of
+       its line is filled with stale marks, because the no-fill bit existed
+       only from fetch-return acceptance.
+     - serious
+     - A snoop sets the no-fill bit of every matching accepted lookup still
+       awaiting its fetch return. Lookups accepted after the snoop are
+       answered with the changed bytes.
+     - ``test=snoops``, ``make model``
+   * - 2
+     - With ``C3`` at byte 60 of the last line of a page and ``48 8B 05`` at
+       bytes 61 to 63, and the next page unmapped, the window is held for a
+       line that is never fetched and the core hangs.
+     - serious
+     - The ``lk_end`` input releases a held window with its crossing start
+       cleared.
+     - ``test=crossings``
+   * - 3
+     - Two lookups of one block in flight, with entries 0 and then 2, both
+       miss and fill two ways. The next hit ORs the two entry offsets and
+       mark words.
+     - serious
+     - A fill write sets the no-fill bit of every other in-flight item of the
+       same address and mode. Lookups forced to miss during a walk get the
+       no-fill bit.
+     - ``test=duplicates``, ``make model``
+   * - 4
+     - ECO 2 misses page-crossing blocks whose next line was already queued,
+       since the look-ahead and not the stitcher resolved them.
+     - moderate
+     - The page-stitch bit comes from the page crossing itself and is set on
+       both the block that holds the crossing start and the block that holds
+       its end.
+     - ``test=page_stitch``
+   * - 5
+     - Skew between the clk_core and clk_fabric pins is outside hold
+       sign-off, so crossing paths can fail hold in the chip.
+     - moderate
+     - The integration notes bound the pins' arrival difference to 20 ps,
+       and the SDC times crossing paths with the clk_fabric source latency
+       at both ends of that range.
+     - placed timing in runs/, both modes

@@ -1,0 +1,209 @@
+===========================
+Argus-PDC integration notes
+===========================
+
+Argus-PDC is hardened flat, with its eight SRAMs inside, and the chip places
+one instance beside the ITLB of each core. These notes give what the chip
+must provide at the block's boundary and what it receives. The ports and
+their behaviour are specified in Argus-PDC interface.
+
+
+Clocks
+------
+
+clk_core (900 MHz) and clk_fabric (450 MHz) come from one source at 2:1 with
+rising edges aligned, each on its own pin. The block times them as related
+clocks and has no synchronizer between them, so the chip must keep the
+arrival difference between the rising edges at the two clock pins within
+20 ps, at every corner.
+
+The block's SDC signs this off by timing every path between the domains with
+the source latency of clk_fabric at −20 ps and at +20 ps against clk_core,
+for setup and for hold. Inside the block the fabric tree is built to the
+core tree's insertion delay, within 30 ps at the registers that cross between
+the domains. The insertion delays of both trees are from the sign-off run,
+see runs/.
+
+In the scan shift mode both clock pins carry the 100 MHz tester clock.
+
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are synchronous and active low, each
+timed to its own clock with an input delay of half its period. Each domain
+can be reset alone, in mid-traffic, and the clocks must run during a reset.
+A reset lasts at least one edge of its own clock. The front end and the
+instruction cache are reset with the core.
+
+During a core reset the AHB slave answers ERROR to every access but a read or
+write of ID, which answers OKAY. During a fabric reset AHB transfers are
+ignored with ``ahb_hreadyout`` at 1. Argus-PDC interface, section Resets,
+states the effect of each reset.
+
+
+Front end
+---------
+
+The block relies on the front end and the instruction cache for these rules
+and does not check them.
+
+* Every accepted lookup is answered by exactly one fetch return, in lookup
+  order, with the lookup's line address and mode.
+* A sequential block follows its predecessor's line in the same mode, and
+  ``fr_page_cross`` is set on a sequential line that starts a 4 KB page.
+* A snoop comes before any fetch return that carries the changed bytes.
+* ``lk_end`` is raised when the last stream has no sequential successor, for
+  example when the next page has no translation, and only once every
+  accepted lookup has had its fetch return accepted. It is lowered no later
+  than the edge at which ``lk_valid`` is next raised. Without it, a window
+  that holds a crossing instruction waits for a line that never comes.
+
+The block has no flush from the front end, so windows of a wrong path are
+dropped downstream.
+
+
+Port budgets
+------------
+
+Each budget is the external delay allowed on both directions of its
+interface, counted from the mean clock arrival at the block's registers. The
+minimum delay is 0. Each input is driven by a cell no weaker than
+``BUFx4_ASAP7_75t_R``, and each output drives at most 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 32
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay
+   * - Lookup
+     - ``lk_*``
+     - clk_core
+     - 500 ps
+   * - Fetch return
+     - ``fr_*``
+     - clk_core
+     - 445 ps
+   * - Snoop
+     - ``sn_*``
+     - clk_core
+     - 555 ps
+   * - Decode output
+     - ``dc_*``
+     - clk_core
+     - 445 ps
+   * - AHB-Lite slave
+     - ``ahb_*``
+     - clk_fabric
+     - 1,200 ps
+   * - Resets
+     - ``rst_core_n``, ``rst_fabric_n``
+     - own clock
+     - half the period (556 ps, 1,111 ps)
+   * - Scan
+     - ``scan_*``
+     - shift clock
+     - set by the flow
+
+The resulting budgets inside the block are derived in Argus-PDC plan, section
+Timing budgets.
+
+
+Outline and pins
+----------------
+
+The outline is an L, the bounding box less its northeast quarter. The
+quarter is the ITLB's, and the block places no cell, signal wire or power
+strap in it, on any layer. The outline's size is from the first synthesis,
+see runs/, and is fixed at RTL freeze together with the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Edge
+     - Ports
+   * - South, below the SRAM row
+     - ``lk_*``, toward fetch
+   * - South, middle
+     - ``clk_core``, ``clk_fabric``, ``rst_core_n``
+   * - West, lower leg
+     - ``fr_*``, ``sn_*``, toward the instruction cache
+   * - East, lower leg
+     - ``dc_*``, toward decode steering
+   * - North, west leg
+     - ``ahb_*``, ``scan_*``, ``rst_fabric_n``
+
+The pin order, with each pin's layer and position, is delivered with the
+views. Signal routing inside the block
+uses M1 to M7.
+
+
+Power
+-----
+
+The block's supply pins are its VDD and VSS straps on M9, and its power grid
+takes M8 and M9 over the whole outline. The chip connects its grid to the M9
+straps.
+The static IR-drop limit of 3% per rail belongs to this block alone, because
+it is flat and has no lower level to share it with. It is measured from the
+M9 straps down, at the workload's power with 5 mW for each 256x128 SRAM and
+2 mW for each 256x34 SRAM, so the chip's own drop to the straps comes on top
+of it. The figure is from the sign-off run, see runs/.
+
+
+Scan
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 are clocked by
+clk_core and chain 15 by clk_fabric. ``scan_in[i]`` and ``scan_out[i]`` are
+the ends of chain *i*, and ``scan_en`` selects shift in every chain and
+enables every clock gate. ``scan_en`` must be 0 in functional operation. The
+chains are stitched by location, and their lengths are from the sign-off run,
+see runs/.
+
+
+Views
+-----
+
+The Makefile builds the hand-off views from the routed database. Each is
+delivered for A0 and for B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of the block, SRAMs included.
+   * - LEF
+     - Abstract with the L outline, the pins, the M9 supply straps and the
+       obstructions.
+   * - Liberty
+     - Timing model of the block at its sign-off corners.
+   * - Netlist
+     - Final Verilog netlist with scan.
+   * - SPEF
+     - Parasitics extracted from the routed layout.
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes.
+
+Area, timing, power and IR figures of each stepping are from the sign-off
+run, see runs/.
+
+
+Steppings
+---------
+
+A0 is the signed-off base. B0 is A0 with two ECOs in the same outline, with
+the same pins, SRAMs and clock tree. In B0, CTRL bit 2 blocks mark-cache
+fills of page-stitched blocks, an errata workaround. B0 also releases a
+window at a page crossing early and sends it again with only the crossing
+start once the next line arrives. Decode steering must accept that second
+send, which awaits the decode owner's approval. Argus-PDC interface, section
+Stepping B0, gives both changes as seen at the ports. The cells added and
+moved by each ECO are recorded in runs/.

@@ -1,0 +1,829 @@
+===================
+Argus-PDC interface
+===================
+
+Argus-PDC takes lookups from fetch and 64-byte lines from the instruction
+cache, and delivers every line to decode steering as two 32-byte windows with
+a start mark and an end mark for each byte. Lookup, fetch return, snoop and
+decode output are synchronous to clk_core. The AHB-Lite register slave is
+synchronous to clk_fabric. The length of an instruction follows Argus-PDC
+plan, section Length rules.
+
+
+Ports
+-----
+
+Addresses are physical, 38 bits wide. A line address is address bits
+[37:6], the cache set is bits [13:6] and the tag is bits [37:14]. Byte *i* of
+a line or window is bits [8i+7:8i] of its data port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 10 52
+
+   * - Port
+     - Dir.
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz.
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - Fabric clock, 450 MHz, from the same source as clk_core at 2:1 with
+       rising edges aligned.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core
+     - Synchronous active-low core reset.
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - fabric
+     - Synchronous active-low fabric reset.
+   * - ``lk_valid``
+     - in
+     - 1
+     - core
+     - Lookup request.
+   * - ``lk_ready``
+     - out
+     - 1
+     - core
+     - Lookup accepted when 1 with ``lk_valid``. From a register.
+   * - ``lk_addr``
+     - in
+     - [37:6]
+     - core
+     - Line address of the block.
+   * - ``lk_offset``
+     - in
+     - [5:0]
+     - core
+     - Entry offset in the block, used when ``lk_seq`` is 0.
+   * - ``lk_mode``
+     - in
+     - [1:0]
+     - core
+     - Code mode of the block (table Modes).
+   * - ``lk_seq``
+     - in
+     - 1
+     - core
+     - 1 when the block follows the previous lookup's block in program
+       order, 0 after a redirect.
+   * - ``lk_end``
+     - in
+     - 1
+     - core
+     - Level without handshake. 1 when the stream of the last accepted lookup
+       has no sequential successor (section Transfers).
+   * - ``fr_valid``
+     - in
+     - 1
+     - core
+     - Fetch return.
+   * - ``fr_ready``
+     - out
+     - 1
+     - core
+     - Fetch return accepted when 1 with ``fr_valid``. From a register.
+   * - ``fr_addr``
+     - in
+     - [37:6]
+     - core
+     - Line address, equal to the answered lookup's ``lk_addr``.
+   * - ``fr_mode``
+     - in
+     - [1:0]
+     - core
+     - Equal to the answered lookup's ``lk_mode``.
+   * - ``fr_page_cross``
+     - in
+     - 1
+     - core
+     - 1 on a line that continues the previous line across a 4 KB page
+       boundary.
+   * - ``fr_data``
+     - in
+     - [511:0]
+     - core
+     - The 64 bytes of the line.
+   * - ``sn_valid``
+     - in
+     - 1
+     - core
+     - Snoop invalidate. Never refused, at most one a cycle.
+   * - ``sn_addr``
+     - in
+     - [37:6]
+     - core
+     - Line address to invalidate.
+   * - ``dc_valid``
+     - out
+     - 1
+     - core
+     - Window to decode steering. From a register.
+   * - ``dc_ready``
+     - in
+     - 1
+     - core
+     - Window taken when 1 with ``dc_valid``. Goes only into registers.
+   * - ``dc_bytes``
+     - out
+     - [255:0]
+     - core
+     - The 32 bytes of the window.
+   * - ``dc_start``
+     - out
+     - [31:0]
+     - core
+     - Bit *i* is 1 when an instruction starts at byte *i*.
+   * - ``dc_end``
+     - out
+     - [31:0]
+     - core
+     - Bit *i* is 1 when an instruction ends at byte *i* (its last byte).
+   * - ``dc_addr``
+     - out
+     - [37:0]
+     - core
+     - Byte address of window byte 0, the line address followed by the
+       window number and five zero bits.
+   * - ``dc_mode``
+     - out
+     - [1:0]
+     - core
+     - Mode of the block.
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fabric
+     - AHB-Lite slave select.
+   * - ``ahb_haddr``
+     - in
+     - [11:0]
+     - fabric
+     - Byte address of the register.
+   * - ``ahb_htrans``
+     - in
+     - [1:0]
+     - fabric
+     - Transfer type. NONSEQ and SEQ are transfers, IDLE and BUSY are not.
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fabric
+     - 1 for a write.
+   * - ``ahb_hsize``
+     - in
+     - [2:0]
+     - fabric
+     - Transfer size. Only word (010) is supported.
+   * - ``ahb_hburst``
+     - in
+     - [2:0]
+     - fabric
+     - Ignored.
+   * - ``ahb_hprot``
+     - in
+     - [3:0]
+     - fabric
+     - Ignored.
+   * - ``ahb_hmastlock``
+     - in
+     - 1
+     - fabric
+     - Ignored.
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - Bus ready. An address phase is taken only when it is 1.
+   * - ``ahb_hwdata``
+     - in
+     - [31:0]
+     - fabric
+     - Write data, in the data phase.
+   * - ``ahb_hrdata``
+     - out
+     - [31:0]
+     - fabric
+     - Read data, from fabric registers only.
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - 0 in the first cycle of an ERROR response, else 1.
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - 0 OKAY, 1 ERROR.
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - Scan shift enable and the test enable of every clock gate. 0 in
+       functional operation.
+   * - ``scan_in``
+     - in
+     - [15:0]
+     - shift
+     - Chains 0 to 14 are core chains, chain 15 is the fabric chain.
+   * - ``scan_out``
+     - out
+     - [15:0]
+     - shift
+     - Chain outputs. Tied to 0 in the RTL, connected when the flow stitches
+       the chains.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mode
+     - Code
+   * - 00
+     - 16-bit
+   * - 01
+     - 32-bit
+   * - 10
+     - 64-bit
+   * - 11
+     - Reserved, decoded as 64-bit.
+
+
+Transfers
+---------
+
+A transfer on ``lk_``, ``fr_`` or ``dc_`` takes place at a rising clk_core
+edge at which valid, ready and ``rst_core_n`` are all 1. The sender holds
+valid and keeps its payload stable until the transfer, and the block keeps
+this rule on ``dc_`` too. A ready may change at any edge. The ready outputs and
+``dc_valid`` come from registers, and ``dc_ready`` goes only into registers, so
+no output depends combinationally on an input. A ready may fall when the
+queues behind it are full, during a snoop and during a core reset, and tests
+must not rely on its timing beyond the bounds in section Latency and
+throughput.
+
+Every accepted lookup is answered by exactly one fetch return, in lookup
+order, and a fetch return is offered only after its lookup was accepted at an
+earlier edge. ``fr_addr`` and ``fr_mode`` equal the lookup's. A sequential
+block is in the same mode as its predecessor. The block relies on these rules
+of the front end and does not check them.
+
+A snoop is taken at every edge at which ``sn_valid`` and ``rst_core_n`` are 1.
+The instruction cache sends a snoop before any fetch return that carries the
+changed bytes. A lookup accepted after the snoop's edge is answered with the
+changed bytes. The fetch return of a lookup accepted at or before that edge
+may still carry the old bytes. A lookup accepted at the snoop's own edge is
+treated as accepted before the snoop.
+
+``lk_end`` tells the block that a stream has ended. The front end raises it
+only when every accepted lookup has had its fetch return accepted and the
+last stream has no sequential successor, for example because the next page
+has no translation. It lowers ``lk_end`` no later than the edge at which it
+next raises ``lk_valid``. Section Windows and marks gives its effect, which is
+limited to windows held for a stitch.
+
+The block delivers two windows for every block, window 0 (bytes 0 to 31) and
+then window 1 (bytes 32 to 63), and it delivers the blocks in lookup order.
+
+
+Windows and marks
+-----------------
+
+Mark rules
+~~~~~~~~~~
+
+The marks depend only on the bytes delivered, the modes and the lookup
+attributes. Hits, misses, fills and snoops never change them, and every window
+is checked against the reference model whatever the cache did.
+
+1. A stream starts with a redirect block (``lk_seq`` 0), whose entry is
+   ``lk_offset``, and continues with sequential blocks (``lk_seq`` 1). The
+   first block after a core reset starts a stream even when ``lk_seq`` is 1,
+   with ``lk_offset`` as its entry.
+2. The entry of a sequential block is its carry, which is the position after
+   the last byte of the previous block's last instruction, less 64. It is 0
+   when that instruction ends at byte 63 and at most 14 otherwise.
+3. Starts are the entry and then each start plus its length, while inside the
+   block.
+4. Ends are the start plus the length, less one, of every start whose
+   instruction ends inside the block. A sequential block with a carry *c*
+   above 0 also has an end mark at byte *c* − 1, the end of the instruction
+   that crosses into it.
+5. No mark lies below the entry, apart from that crossing end mark.
+6. The crossing instruction of block *k* starts in block *k* and ends in
+   block *k* + 1, which is sequential. Its start mark is in block *k* and its
+   end mark in block *k* + 1.
+7. When the block after block *k* is a redirect, or the stream ends by
+   ``lk_end``, the crossing instruction's start mark is cleared in block *k*,
+   and it has no end mark.
+8. Window marks are the block marks split at byte 32. A block whose entry
+   lies in window 1 delivers window 0 with no marks.
+
+Hold and release
+~~~~~~~~~~~~~~~~
+
+The window that holds a crossing start waits in the output stage, with
+``dc_valid`` low, until the next fetch return is accepted, unless the next
+line is already queued. The windows after it follow in order. Let *t* be the
+edge that accepts the next fetch return.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Next event
+     - Outcome
+   * - Fetch return of a sequential lookup accepted at *t*
+     - The held window leaves with all its marks by *t* + 2. The crossing end
+       mark and the carry go into the first window of the new block.
+   * - Fetch return of a redirect lookup accepted at *t*
+     - The held window leaves by *t* + 2 with the crossing start cleared, and
+       the stitcher is emptied.
+   * - ``lk_end`` first sampled 1 at edge *e*
+     - The held window leaves by *e* + 2 with the crossing start cleared, and
+       the stitcher is emptied.
+   * - ``lk_end`` is 1 when a window with a crossing start reaches the hold
+       point
+     - The window is not held and leaves with the crossing start cleared.
+
+"Leaves by *n*" means that ``dc_valid`` is high just after edge *n* at the
+latest, given ``dc_ready`` at 1. While a window is held, STATUS bit 1 reads 1
+and STITCH_WAITS counts. These are the stitch-wait cycles that the throughput
+figure leaves out.
+
+Examples
+~~~~~~~~
+
+The examples are in 64-bit mode. Bytes that are not reached are CC.
+
+*Crossing instruction.* A redirect lookup enters line 0x80 (byte address
+0x2000) at ``lk_offset`` 0x38, and the next lookup is its sequential
+successor, line 0x81. Line 0x80 holds ``48 8B 05 10 00 00 00`` at 0x38
+(7 bytes) and ``E8`` at 0x3F. Line 0x81 holds the rest of the call,
+``00 01 00 00``, at bytes 0 to 3, then ``C3`` at byte 4, ``0F 1F 44 00 00`` at
+bytes 5 to 9, and ``90`` from byte 10 to the end. The call crosses the line
+end, so the carry into line 0x81 is 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``dc_addr``
+     - ``dc_start``
+     - ``dc_end``
+     - Note
+   * - 0x2000
+     - 0x00000000
+     - 0x00000000
+     - Below the entry.
+   * - 0x2020
+     - 0x81000000
+     - 0x40000000
+     - Starts at bytes 24 and 31, end at 30. Held until line 0x81 is
+       accepted, unless it was already queued.
+   * - 0x2040
+     - 0xFFFFFC30
+     - 0xFFFFFE18
+     - End of the call at byte 3, then starts at 4, 5 and 10 to 31.
+   * - 0x2060
+     - 0xFFFFFFFF
+     - 0xFFFFFFFF
+     - One-byte instructions.
+
+*Redirect.* The same line 0x80 is followed by a redirect lookup of line 0x140
+(byte address 0x5000) at ``lk_offset`` 0x10, whose bytes are all 90. Window
+0x2020 is held until the fetch return of line 0x140 is accepted and then
+leaves with the call's start cleared, ``dc_start`` 0x01000000 and ``dc_end``
+0x40000000. Window 0x5000 has ``dc_start`` and ``dc_end`` 0xFFFF0000.
+
+*Stream end.* A redirect lookup enters line 0xBF (byte address 0x2FC0), the
+last line of a page, at ``lk_offset`` 60. Byte 60 is ``C3`` and bytes 61 to
+63 are ``48 8B 05``. The next page has no translation, so the front end
+raises ``lk_end`` once the line's fetch return is accepted. Window 0x2FE0
+leaves with ``dc_start`` and ``dc_end`` both 0x10000000, the start at byte 29
+cleared. Without ``lk_end`` it would wait for a fetch return that never comes.
+
+
+Latency and throughput
+----------------------
+
+The bounds hold without contention, that is, with the pipeline empty,
+``dc_ready`` at 1, and no snoop, walk or stitch wait. *t0* is the edge that
+accepts the request, and "leaves by *n*" means that ``dc_valid`` first goes
+high just after edge *t0* + *n* at the latest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Case
+     - Leaves by
+     - Condition
+   * - Hit, window 0
+     - *t0* + 4
+     - *t0* accepts the lookup. The fetch return is accepted by *t0* + 2.
+       The hit is confirmed and its no-fill bit is clear.
+   * - Hit, window 1
+     - *t0* + 5
+     - As above.
+   * - Miss, window 0
+     - *t0* + 6
+     - *t0* accepts the fetch return. Also for a refuted hit, and for a hit
+       whose item got the no-fill bit.
+   * - Miss, window 1
+     - *t0* + 7
+     - As above.
+
+With lines returned back to back and ``dc_ready`` always 1, the block delivers
+one window per cycle, hit or miss, except in stitch-wait cycles. The workload
+run prints ``FIGURE window_rate_pct N``, the windows delivered per 100 cycles
+between the first and the last window out with the stitch-wait cycles left
+out. The specification's limit is at least 100. The testbench measures the
+latency bounds in ``test=latency`` and the rate in ``test=workload``, and the
+measured figures are recorded in runs/.
+
+
+Registers
+---------
+
+The registers are reached through the AHB-Lite slave on clk_fabric, with word
+transfers at word-aligned offsets of ``ahb_haddr``. Every register that AHB
+reads is a fabric register. Counters and status are core registers, and their
+fabric copies follow them at every fabric edge outside a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 14 46
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x00000001
+     - Control (table CTRL).
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - Status (table STATUS).
+   * - 0x008
+     - ID
+     - RO
+     - 0x41504443
+     - Constant.
+   * - 0x010
+     - LOOKUPS
+     - RO
+     - 0
+     - Lookups accepted.
+   * - 0x014
+     - HITS
+     - RO
+     - 0
+     - Lookups whose way select found a valid matching way, before
+       confirmation.
+   * - 0x018
+     - MISSES
+     - RO
+     - 0
+     - Lookups that found none, including lookups during a walk, while
+       disabled, and with a parity error.
+   * - 0x01C
+     - FILLS
+     - RO
+     - 0
+     - Mark fills written to the SRAMs.
+   * - 0x020
+     - FILL_DROPS
+     - RO
+     - 0
+     - Fills dropped for a no-fill bit, a duplicate of a pending fill entry,
+       both fill entries busy, or CTRL.enable at 0 when the fill reaches the
+       SRAM port.
+   * - 0x024
+     - SNOOPS
+     - RO
+     - 0
+     - Snoops taken.
+   * - 0x028
+     - PARITY
+     - RO
+     - 0
+     - Parity errors found by lookups.
+   * - 0x02C
+     - PAGE_STITCH
+     - RO
+     - 0
+     - Fills of page-stitched blocks written to the SRAMs.
+   * - 0x030
+     - WINDOWS
+     - RO
+     - 0
+     - Windows transferred on ``dc_``.
+   * - 0x034
+     - STITCH_WAITS
+     - RO
+     - 0
+     - Core cycles in which a window was held for a stitch.
+   * - 0x038
+     - REFUTED
+     - RO
+     - 0
+     - Hits that the merge stage refuted because the actual entry was
+       neither the stored entry offset nor above it on a stored start mark.
+
+Offsets 0x00C and 0x03C to 0xFFC are not mapped.
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 10 12 12 66
+
+   * - Bit
+     - Name
+     - Reset
+     - Function
+   * - 0
+     - enable
+     - 1
+     - When 0, every lookup misses and gets the no-fill bit, and no fill is
+       written. Snoops and walks invalidate as usual.
+   * - 1
+     - flush
+     - 0
+     - Writing 1 starts a flush. Reads 0.
+   * - 2
+     - fill block
+     - 0
+     - Reserved for stepping B0. Reads 0 and ignores writes in A0.
+   * - 31:3
+     -
+     - 0
+     - Read 0, writes ignored.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Meaning
+   * - 0
+     - A walk is running.
+   * - 1
+     - A window is held for a stitch.
+   * - 2
+     - The pipeline is empty. No lookup waits for its fetch return, and no
+       line, window or fill is in flight or held.
+   * - 31:3
+     - Read 0.
+
+Counters
+~~~~~~~~
+
+Each counter is a 32-bit core register that wraps and is cleared by a core
+reset. It is not changed by a fabric reset. A read of a counter or of STATUS
+returns the core value as it stood at most three core cycles before the edge
+that takes the address phase, and never a value from before the last core
+reset. When the pipeline is empty and no walk runs, HITS + MISSES equals
+LOOKUPS and, in A0, WINDOWS equals twice LOOKUPS. A fill removed by a flush or
+a core reset counts neither in FILLS nor in FILL_DROPS. A parity invalidation
+is not a fill.
+
+Responses
+~~~~~~~~~
+
+An address phase is taken at a clk_fabric edge at which ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are 1. Its response is decided at that
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Transfer
+     - Response
+   * - Read or write of a mapped register, word size, word aligned, core out
+       of reset
+     - OKAY with no wait state. Writes to RO registers are ignored.
+   * - Offset not mapped
+     - ERROR
+   * - ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not 00
+     - ERROR
+   * - Any access but one to ID while ``rst_core_n`` is 0 at the address
+       edge
+     - ERROR, with no effect
+   * - Any transfer while the fabric is in reset
+     - Ignored. ``ahb_hreadyout`` stays 1 and ``ahb_hresp`` 0.
+   * - IDLE or BUSY
+     - OKAY with no effect.
+
+An ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is 0 and
+``ahb_hresp`` is 1. In the second, both are 1. The write data of an ERROR
+write is discarded. Read data is valid in the data phase of an OKAY read.
+
+The core sees a CTRL write from the first clk_core edge after the fabric edge
+that ends the write's data phase, and a flush is taken at that core edge. A
+STATUS read whose address phase is taken two or more fabric edges after that
+fabric edge shows the flush's walk while it runs.
+
+
+Requests that meet
+------------------
+
+The marks of every window follow section Windows and marks in every case
+below. The cases differ in hits, misses, fills, latency and the counters.
+
+Snoop, lookup and fill on one set in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM port goes to the snoop, then to the lookup, then to the fill. The
+snoop writes invalid words into all four ways of the set, whatever their
+tags. The lookup reads the set in the next cycle without a snoop, finds it
+invalid and misses, whatever its tag. The fill waits in its entry. If it is
+of the snooped line, in any mode, it has the no-fill bit and is dropped.
+Otherwise it is written after the snoop and its block is valid afterwards. A
+run of snoops on consecutive cycles holds lookups and fills back for its
+length.
+
+Snoop against a lookup of the same line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup accepted at or before the snoop's edge and still in flight gets the
+no-fill bit, whatever its SRAM read found. Its line is delivered with marks
+decoded from the bytes of its fetch return, which may be the old ones, and is
+not filled. A lookup accepted after the snoop's edge is answered with the
+changed bytes, misses, and is filled as usual.
+
+Snoop against a fetch return stalled at the port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fetch return may wait at the port, with ``fr_ready`` low, holding the old
+bytes of a snooped line. Its lookup was accepted before the snoop, so the
+snoop sets the no-fill bit of that accepted lookup while it awaits the return.
+The old bytes are delivered with marks decoded from them, and nothing is
+filled. Lookups accepted after the snoop get the changed bytes.
+
+Snoop against later stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line of the snooped address in the line queue, the decode stages, the result
+queue, the held window, a fill entry or the fill register gets the no-fill
+bit. A queued hit of that line takes decoded marks. Nothing of that line is
+filled until a lookup accepted after the snoop brings it back.
+
+Flush against fills in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush is taken at a core edge. Every item accepted up to and including
+that edge gets the no-fill bit, the fill entries and the fill register are
+emptied, and the walk writes the 256 sets over the next 256 cycles. Lookups
+accepted during the walk miss and get the no-fill bit. After the walk no block
+decoded before its end is in the cache. A flush written during a walk starts
+the walk again at set 0. A snoop during a walk sets no-fill bits and counts in
+SNOOPS. The walk owns the SRAM port, and every set is invalid or still to be
+walked, so the snoop needs no SRAM write.
+
+Lookup against a pending fill of the same block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup reads the SRAM before a pending fill of its block is written, so it
+misses or sees the older way. When the fill is written, the lookup gets the
+no-fill bit. If its own fill reaches the fill buffer while the first is still
+pending, it is dropped as a duplicate. Either way the block occupies one way.
+The same holds for two lookups of one block in flight. The first fill to be
+written stands, with its entry, and a later lookup whose entry does not
+confirm against it is refuted and rewrites that way.
+
+Fill against another item of the same block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a fill is written, every other in-flight item with the same line address
+and mode gets the no-fill bit, including accepted lookups that await their
+fetch return. Items of the same line in another mode are not affected. Which
+of two pending fill entries is written first, and which way a new block
+replaces, is free. Tests may rely only on the block being in at most one way
+per mode.
+
+Flush against a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CTRL write during a core reset answers ERROR and starts nothing. A flush
+whose core edge falls inside a core reset, because the reset began after the
+write was answered, is not taken. The walk that follows the reset invalidates
+every set in its place.
+
+lk_end against a held window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held window leaves with its crossing start cleared (section Hold and
+release). When ``lk_end`` falls before a window of the ended stream reaches
+the hold point, that window is held until the next fetch return, which
+answers a redirect, and then leaves with the same marks. Only the time at
+which it leaves differs.
+
+Enable against items in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lookups accepted while CTRL.enable is 0 miss and get the no-fill bit. A fill
+that reaches the SRAM port while enable is 0 is dropped. Lookups accepted
+after enable returns to 1 use the cache again.
+
+
+Resets
+------
+
+A reset is in effect at every edge of its own clock at which its input is 0,
+and it ends with the last such edge, *r*. Both clocks run during a reset, and
+a reset lasts at least one edge of its clock. No port accepts a transfer while
+the logic behind it is in reset. At an edge at which ``rst_core_n`` is 0 no
+transfer takes place on ``lk_``, ``fr_``, ``sn_`` or ``dc_``, whatever valid
+and ready show. At a clk_fabric edge at which ``rst_fabric_n`` is 0 no AHB
+transfer is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - Core alone
+     - Empties the pipeline, the queues, the fill entries and the stitcher,
+       and drops every window not yet transferred. Restarts the walk, which
+       runs for 256 cycles after the reset. Clears the core counters. Holds
+       ``lk_ready``, ``fr_ready`` and ``dc_valid`` at 0 and ignores snoops.
+       The fabric registers and the counter copies keep their values. The
+       front end and the instruction cache are reset with the core, so no
+       fetch return is owed to a lookup accepted before the reset.
+   * - Fabric alone
+     - Restores CTRL to its reset value. Holds ``ahb_hreadyout`` at 1 and
+       ``ahb_hresp`` at 0 and ignores transfers. The core sees the reset
+       value of each CTRL bit from the next clk_core edge. Core traffic
+       continues, a walk already started runs to its end, and the core
+       counters keep counting.
+   * - Both
+     - Both effects. AHB transfers are ignored.
+
+.. list-table:: AHB accesses during a reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset in effect
+     - Response
+   * - Core reset alone
+     - ID answers OKAY. Every other access, read or write, answers ERROR and
+       has no effect.
+   * - Fabric reset, with or without the core
+     - Transfers are ignored, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+       Read data is not defined. A response in progress ends.
+
+.. list-table:: First cycle after a reset
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Behaviour from edge *r* + 1
+   * - Core
+     - ``lk_ready``, ``fr_ready`` and ``dc_valid`` are 0 in the cycle that
+       ends at edge *r* + 1. ``lk_ready`` and ``fr_ready`` are 1 after it, so
+       the first lookup can be accepted at *r* + 2, during the walk. A snoop
+       is taken at *r* + 1. An AHB address phase at the first clk_fabric edge
+       at which ``rst_core_n`` is 1 is answered normally, and a counter read
+       returns the count since the reset.
+   * - Fabric
+     - An AHB address phase at the first clk_fabric edge after *r* is taken
+       and answered as in table Responses, OKAY with no wait state for a
+       valid access. CTRL reads 0x00000001. A counter
+       read returns the running core count.
+
+
+Stepping B0
+-----------
+
+This document describes stepping A0. Stepping B0 differs in two ways
+(Argus-PDC plan, section Late changes).
+
+* CTRL bit 2 is the fill block, RW with reset 0. When it is 1, a fill of a
+  page-stitched block is not written. It counts in PAGE_STITCH and
+  FILL_DROPS, not in FILLS.
+* A window that holds a crossing start in the last line of a 4 KB page
+  (``dc_addr`` bits [11:6] all ones) leaves at once with the crossing start
+  cleared. When the next fetch return of the same stream is accepted, the
+  same window (bytes, ``dc_addr`` and ``dc_mode``) is sent again with the
+  crossing start as its only mark and no end mark. After a redirect or
+  ``lk_end`` the second send is not made. Each instruction start is
+  delivered once. WINDOWS counts both sends, and STATUS bit 1 and
+  STITCH_WAITS cover the wait for the second send.
