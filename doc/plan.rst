@@ -628,12 +628,39 @@ Late changes).
 Model checking
 --------------
 
-The cache rules are checked by two Murphi models before the cache RTL is
-written. ``model/murphi/messages.m`` models the cache's messages on one set
-shared by two line addresses, and treats a message that a state does not
-expect as an error. ``model/murphi/pipeline.m`` follows the pipeline cycle by
-cycle, with its queues and tables. ``make model`` runs both with Rumur,
-outside CI.
+The mark cache rules are checked with two Murphi models, which ``make model`` turns into verifiers with rumur on two threads, compiles with ``cc -O2 -mcx16`` and runs under a limit of five minutes each. The target fails on an assertion, an invariant, a deadlock, a liveness property, a cover that is never reached, or the time limit. Both models use one set with two ways and two line addresses that map to it. Bytes change only at a snoop of their line, so data is represented as an age, which is 0 for the bytes since the last snoop of the line and 1 for older bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 12 12
+
+   * - Model
+     - Size and content
+     - States
+     - Time
+   * - Messages
+     - Two modes, two lookups awaiting their fetch return, two fill entries. Lookup, fetch return with its answer, fill write, snoop, flush, walk, the enable bit and parity errors, each one atomic step.
+     - 632,418
+     - 30 s
+   * - Pipeline
+     - One mode, two blocks from lookup to SRAM write, one rule per core cycle. Two-entry lookup queue, SRAM read, hit queue, line queue, two decode stages, result queue, merge stage, held window, output register, fill register and two fill entries. The walk, the snoop register, the lookup read and the fill write share the SRAM port in that order of priority.
+     - 272,562
+     - 81 s
+
+Both models check that at most one valid way holds a tag and mode, that a valid word holds marks of the current bytes of its line unless a snoop of that line is still to be written, that no word written before a flush or core reset survives the walk, that stored marks are used only with the bytes they were made from, and that every lookup is answered. The pipeline model also checks that blocks leave in lookup order and that the pipeline can drain from every state. A message that meets a state that does not expect it is an error, for example a fill written during the walk, a second matching way, or two fill entries for one block.
+
+The models settled the following rules, which the cache RTL must follow.
+
+* The snoop and fill-write compares cover the lookup queue, the SRAM read stage, the hit queue, the line queue, the decode stages, the result queue, the merge stage, the held window, the fill register and the fill entries. Where the lookup result and the line of a block carry separate no-fill bits, the merge stage takes their OR.
+* A lookup accepted at the edge of a snoop counts as accepted before the snoop, so its fetch return may carry the old bytes.
+* A lookup accepted during the walk, at a flush, or while the enable bit is 0 skips the SRAM read, misses and gets its no-fill bit. A check of the enable bit at the SRAM write alone lets a block that missed without a match vector be written into a second way once the cache is enabled again.
+* A refuted hit is written into the way that its match vector names, even when that way has since been invalidated and refilled by another block, which is then evicted.
+* A fill that finds its block in a fill entry or in the SRAM write of the same cycle is dropped, so two fill entries never hold one block. A fill entry is freed as soon as its no-fill bit is set.
+* The fill of a block is issued when its last window leaves the merge stage, or when its held window is released.
+* The walk takes the port ahead of a snoop, and a snoop during the walk only sets no-fill bits. The walk holds the port in every cycle, so no fill is written while it runs, and each set has either been walked or is still to come.
+* When a snoop compare and a merge with stored marks fall in the same cycle, the window leaves with the stored marks and the bytes from before the snoop, which agree.
+
+The models leave out the other 255 sets (the walk reaches this set, and ends, when the environment chooses), the replacement order (any way can be the victim), byte values, lengths, stitching and the page-stitch bit. A fetch return carries either the current bytes or the bytes as they were at the lookup. The message model has no fill register and no pipeline timing. The pipeline model moves both windows of a block together, has two decode stages instead of four or five, a one-line line queue and a one-block result queue, and drops the decode result of a block that took stored marks when it reaches the result queue. It has one mode and at most two blocks in flight, so a fill that finds both entries busy is reached only in the message model, and it has no parity errors, enable bit or parity scrub on the port. A flush comes only when no walk runs and with no lookup or snoop in the same cycle, and a core reset is represented by the start state, with unknown SRAM contents and the walk pending.
 
 
 Reference model
