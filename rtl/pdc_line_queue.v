@@ -1,0 +1,61 @@
+module pdc_line_queue (
+  input               clk,
+  input               rst_n,
+  input               scan_en,
+
+  input               fr_valid,
+  output reg          fr_ready,
+  input               fr_page_cross,
+  input      [511:0]  fr_data,
+
+  input      [3:0]    release_next,
+  output reg [3:0]    line_tail,
+  output              line_accept,
+  output     [1:0]    line_accept_slot,
+  output     [2047:0] line_data,
+  output     [3:0]    line_page_cross
+);
+
+  assign line_accept = fr_valid & fr_ready;
+  assign line_accept_slot = line_tail[1:0];
+
+  wire [3:0] tail_next = line_tail + {3'd0, line_accept};
+  wire [3:0] lines_next = tail_next - release_next;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fr_ready <= 1'b0;
+      line_tail <= 4'd0;
+    end
+    else begin
+      fr_ready <= lines_next < 4'd4;
+      line_tail <= tail_next;
+    end
+  end
+
+  // four lines, each written straight from the port
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slot
+      wire        slot_clock;
+      reg [511:0] bytes;
+      reg         page_cross;
+
+      pdc_clock_gate u_slot_gate (
+        .clock(clk),
+        .enable(line_accept & (line_tail[1:0] == s)),
+        .scan_enable(scan_en),
+        .gated_clock(slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        bytes <= fr_data;
+        page_cross <= fr_page_cross;
+      end
+
+      assign line_data[512*s +: 512] = bytes;
+      assign line_page_cross[s] = page_cross;
+    end
+  endgenerate
+
+endmodule
