@@ -113,7 +113,7 @@ module argus_pdc (
 
   // decode pipeline
   wire [367:0] window_bytes;
-  wire [1:0]   window_mode;
+  wire [7:0]   window_mode;
   wire [3:0]   decoder_clock;
   wire         resolver_clock;
   wire [4:0]   resolver_redirect_entry;
@@ -141,7 +141,7 @@ module argus_pdc (
   wire [3:0]   head_block;
   wire         head_window;
   wire [3:0]   release_block;
-  wire [3:0]   release_next;
+  wire         release_step;
   wire         result_pop;
   wire         need_decode;
   wire         pending;
@@ -348,7 +348,8 @@ module argus_pdc (
     .fr_ready(fr_ready),
     .fr_page_cross(fr_page_cross),
     .fr_data(fr_data),
-    .release_next(release_next),
+    .release_block(release_block),
+    .release_step(release_step),
     .line_tail(line_tail),
     .line_accept(line_accept),
     .line_accept_slot(line_accept_slot),
@@ -403,7 +404,7 @@ module argus_pdc (
       pdc_length_decoder u_decoder (
         .clk(decoder_clock[p/8]),
         .bytes_in(window_bytes[8*p +: 120]),
-        .mode(window_mode),
+        .mode(window_mode[2*(p/8) +: 2]),
         .length(lengths[4*p +: 4])
       );
     end
@@ -450,6 +451,9 @@ module argus_pdc (
     .rst_n(rst_core_n),
     .scan_en(scan_en),
     .lk_end(lk_end),
+    .accept(accept),
+    .accept_index(accept_block[2:0]),
+    .accept_seq(accept_seq),
     .line_tail(line_tail),
     .line_data(line_data),
     .line_page_cross(line_page_cross),
@@ -484,7 +488,7 @@ module argus_pdc (
     .head_block(head_block),
     .head_window(head_window),
     .release_block(release_block),
-    .release_next(release_next),
+    .release_step(release_step),
     .result_pop(result_pop),
     .need_decode(need_decode),
     .pending(pending),

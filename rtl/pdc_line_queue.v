@@ -8,7 +8,8 @@ module pdc_line_queue (
   input               fr_page_cross,
   input      [511:0]  fr_data,
 
-  input      [3:0]    release_next,
+  input      [3:0]    release_block,
+  input               release_step,
   output reg [3:0]    line_tail,
   output              line_accept,
   output     [1:0]    line_accept_slot,
@@ -19,8 +20,15 @@ module pdc_line_queue (
   assign line_accept = fr_valid & fr_ready;
   assign line_accept_slot = line_tail[1:0];
 
+  // The accept and the release decision both come late in the cycle, so the
+  // room is found for each case beforehand and they only pick one.
   wire [3:0] tail_next = line_tail + {3'd0, line_accept};
-  wire [3:0] lines_next = tail_next - release_next;
+  wire [3:0] lines_held = line_tail - release_block;
+  wire [3:0] lines_accepted = lines_held + 4'd1;
+  wire [3:0] lines_released = lines_held - 4'd1;
+  wire       room_held = lines_held < 4'd4;
+  wire       room_accepted = lines_accepted < 4'd4;
+  wire       room_released = lines_released < 4'd4;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -28,7 +36,12 @@ module pdc_line_queue (
       line_tail <= 4'd0;
     end
     else begin
-      fr_ready <= lines_next < 4'd4;
+      if (line_accept == release_step)
+        fr_ready <= room_held;
+      else if (line_accept)
+        fr_ready <= room_accepted;
+      else
+        fr_ready <= room_released;
       line_tail <= tail_next;
     end
   end

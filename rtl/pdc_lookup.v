@@ -112,10 +112,16 @@ module pdc_lookup (
 
   wire pop = head_valid & (head_skip | use_lookup);
 
+  // The accept comes from the port late in the cycle, so it only picks
+  // between the two outcomes.
   wire [1:0] queue_count = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
-  wire [1:0] queue_count_next = queue_count + {1'b0, accept} - {1'b0, pop};
+  wire [1:0] queue_count_kept = queue_count - {1'b0, pop};
+  wire [1:0] queue_count_accepted = queue_count_kept + 2'd1;
+  wire [3:0] blocks_kept = accept_block - release_block;
+  wire [3:0] blocks_accepted = blocks_kept + 4'd1;
+  wire       ready_kept = (queue_count_kept != 2'd2) & (blocks_kept < 4'd8);
+  wire       ready_accepted = (queue_count_accepted != 2'd2) & (blocks_accepted < 4'd8);
   wire [3:0] accept_block_next = accept_block + {3'd0, accept};
-  wire [3:0] blocks_next = accept_block_next - release_block;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +133,7 @@ module pdc_lookup (
       seen_block <= 1'b0;
     end
     else begin
-      lk_ready <= (queue_count_next != 2'd2) & (blocks_next < 4'd8);
+      lk_ready <= accept ? ready_accepted : ready_kept;
       accept_block <= accept_block_next;
       if (accept)
         seen_block <= 1'b1;

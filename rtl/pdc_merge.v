@@ -4,6 +4,10 @@ module pdc_merge (
   input               scan_en,
   input               lk_end,
 
+  input               accept,
+  input      [2:0]    accept_index,
+  input               accept_seq,
+
   input      [3:0]    line_tail,
   input      [2047:0] line_data,
   input      [3:0]    line_page_cross,
@@ -43,7 +47,7 @@ module pdc_merge (
   output reg [3:0]    head_block,
   output reg          head_window,
   output reg [3:0]    release_block,
-  output     [3:0]    release_next,
+  output              release_step,
   output              result_pop,
   output              need_decode,
 
@@ -98,28 +102,85 @@ module pdc_merge (
   // block is not the tail, and the next line is used only while the head's is.
   wire         present = head_block != line_tail;
   wire         next_present = next_block != line_tail;
-  wire         next_seq = entry_seq[next_block[2:0]];
   wire         first = ~head_window;
 
-  wire [37:6]  addr = entry_addr[32*index +: 32];
-  wire [5:0]   offset = entry_offset[6*index +: 6];
-  wire [1:0]   mode = entry_mode[2*index +: 2];
-  wire         seq = entry_seq[index];
-  wire         resolved = entry_resolved[index];
-  wire         hit_usable = resolved & entry_hit[index] & ~entry_cancel[index];
-  wire [14:0]  entry_ok = entry_entry_ok[15*index +: 15];
-  wire         crossing_stored = entry_crossing[index];
-  wire [3:0]   cross_stored = entry_cross_position[4*index +: 4];
-  wire [127:0] stored = entry_marks[128*index +: 128];
-  wire [511:0] line = line_data[512*slot +: 512];
+  reg          seq;
+
+  // Two one-hot copies of the head index select the record, one for its
+  // control fields and one for its stored marks, so that neither drives
+  // every record bit.
+  reg [7:0] record_select;
+  reg [7:0] marks_select;
+
+  // The window bytes have a third copy, one-hot over the four line slots and
+  // their two windows.
+  reg [7:0] bytes_select;
+
+  reg  [37:6]  addr;
+  reg  [1:0]   mode;
+  reg  [3:0]   match;
+  reg          no_fill;
+  reg          next_seq;
+  reg  [5:0]   offset;
+  reg          resolved;
+  reg          entry_hit_head;
+  reg          entry_cancel_head;
+  reg          entry_confirm_head;
+  reg  [14:0]  entry_ok;
+  reg          crossing_stored;
+  reg  [3:0]   cross_stored;
+  reg  [127:0] stored;
+  integer      e;
+
+  always @(*) begin
+    addr = 32'd0;
+    mode = 2'd0;
+    match = 4'd0;
+    no_fill = 1'b0;
+    next_seq = 1'b0;
+    offset = 6'd0;
+    resolved = 1'b0;
+    entry_hit_head = 1'b0;
+    entry_cancel_head = 1'b0;
+    entry_confirm_head = 1'b0;
+    entry_ok = 15'd0;
+    crossing_stored = 1'b0;
+    cross_stored = 4'd0;
+    stored = 128'd0;
+    for (e = 0; e < 8; e = e + 1) begin
+      addr = addr | ({32{record_select[e]}} & entry_addr[32*e +: 32]);
+      mode = mode | ({2{record_select[e]}} & entry_mode[2*e +: 2]);
+      match = match | ({4{record_select[e]}} & entry_match[4*e +: 4]);
+      no_fill = no_fill | (record_select[e] & entry_no_fill[e]);
+      next_seq = next_seq | (record_select[e] & entry_seq[(e + 1) % 8]);
+      offset = offset | ({6{record_select[e]}} & entry_offset[6*e +: 6]);
+      resolved = resolved | (record_select[e] & entry_resolved[e]);
+      entry_hit_head = entry_hit_head | (record_select[e] & entry_hit[e]);
+      entry_cancel_head = entry_cancel_head | (record_select[e] & entry_cancel[e]);
+      entry_confirm_head = entry_confirm_head | (record_select[e] & entry_confirm[e]);
+      entry_ok = entry_ok | ({15{record_select[e]}} & entry_entry_ok[15*e +: 15]);
+      crossing_stored = crossing_stored | (record_select[e] & entry_crossing[e]);
+      cross_stored = cross_stored | ({4{record_select[e]}} & entry_cross_position[4*e +: 4]);
+      stored = stored | ({128{marks_select[e]}} & entry_marks[128*e +: 128]);
+    end
+  end
+
+  wire hit_usable = resolved & entry_hit_head & ~entry_cancel_head;
+
+  reg [255:0] window_bytes;
+  integer     w;
+
+  always @(*) begin
+    window_bytes = 256'd0;
+    for (w = 0; w < 8; w = w + 1) begin
+      window_bytes = window_bytes | ({256{bytes_select[w]}} & line_data[256*w +: 256]);
+    end
+  end
 
   // carry into the head window
   reg  [15:0]  carry;
   reg          use_hit;
-  wire [1:0]   pending_slot = pending_block[1:0];
-  wire         pending_ready = pending_done | (~pending_decoded & hit_exit_valid[pending_slot]);
-  wire [14:0]  pending_value = pending_done ? pending_carry : hit_exit_carry[15*pending_slot +: 15];
-  wire         carry_known = ~(first & pending & (~seq | ~pending_ready));
+  wire         carry_known = ~(first & pending & (~seq | ~pending_done));
 
   reg [15:0] carry_in;
 
@@ -127,13 +188,13 @@ module pdc_merge (
     if (first & ~seq)
       carry_in = 16'h8000;
     else if (first & pending)
-      carry_in = {1'b0, pending_value};
+      carry_in = {1'b0, pending_carry};
     else
       carry_in = carry;
   end
 
   // hit confirmation
-  wire confirm = hit_usable & (seq ? (|(carry_in[14:0] & entry_ok)) : entry_confirm[index]);
+  wire confirm = hit_usable & (seq ? (|(carry_in[14:0] & entry_ok)) : entry_confirm_head);
   wire use_stored = first ? confirm : use_hit;
 
   // decoded result of the head window
@@ -210,7 +271,7 @@ module pdc_merge (
   wire fire = output_ready & ~hold & present & resolved & carry_known & (use_stored | result_current);
 
   assign merge_valid = fire;
-  assign merge_bytes = line[256*head_window +: 256];
+  assign merge_bytes = window_bytes;
   assign merge_start = (use_stored ? stored_start : decoded_start) & ~cross_clear;
   assign merge_end = use_stored ? stored_end : decoded_end;
   assign merge_addr = {addr, head_window, 5'd0};
@@ -227,7 +288,7 @@ module pdc_merge (
                    | (fire & head_window & (release_block == head_block) & ~pending_now)
                    | (fire & first & pending & (pending_block == release_block));
 
-  assign release_next = release_block + {3'd0, release_now};
+  assign release_step = release_now;
 
   // held window
   // While a window is held, the head block is the line after the crossing.
@@ -246,7 +307,7 @@ module pdc_merge (
       use_hit <= 1'b0;
     end
     else begin
-      release_block <= release_next;
+      release_block <= release_block + {3'd0, release_now};
       if (fire) begin
         head_window <= ~head_window;
         if (head_window)
@@ -267,6 +328,44 @@ module pdc_merge (
           pending <= 1'b0;
       end
     end
+  end
+
+  // The head block's seq bit is kept in its own register, written with the
+  // record or ahead of it on an accept, so that the carry select does not
+  // wait on the record select.
+  wire [2:0] next_index = next_block[2:0];
+  wire       seq_same = (accept & (accept_index == index)) ? accept_seq : entry_seq[index];
+  wire       seq_following = (accept & (accept_index == next_index)) ? accept_seq : entry_seq[next_index];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      seq <= 1'b0;
+    else
+      seq <= (fire & head_window) ? seq_following : seq_same;
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n)
+      record_select <= 8'd1;
+    else if (fire & head_window)
+      record_select <= {record_select[6:0], record_select[7]};
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n)
+      marks_select <= 8'd1;
+    else if (fire & head_window)
+      marks_select <= {marks_select[6:0], marks_select[7]};
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n)
+      bytes_select <= 8'd1;
+    else if (fire)
+      bytes_select <= {bytes_select[6:0], bytes_select[7]};
   end
 
   always @(posedge clk) begin
@@ -329,8 +428,8 @@ module pdc_merge (
   assign fill_mode = mode;
   assign fill_entry = staged_entry;
   assign fill_marks = {decoded_end, staged_end, decoded_start, staged_start};
-  assign fill_match = entry_match[4*index +: 4];
-  assign fill_no_fill = entry_no_fill[index];
+  assign fill_match = match;
+  assign fill_no_fill = no_fill;
   assign fill_page_stitch = staged_page_stitch | (crossing & continues & line_page_cross[next_block[1:0]]);
   assign fill_wait = hold_now;
   assign fill_resolve = release_done;

@@ -41,6 +41,7 @@ module pdc_output (
   reg [4:0]   skid_cross;
 
   wire take = ~out_valid | (~out_held & dc_ready);
+  wire skid_next = ~take & (skid_valid | merge_valid);
   wire release_apply = out_valid & out_held & release_valid;
 
   assign dc_valid = out_valid & ~out_held;
@@ -64,10 +65,7 @@ module pdc_output (
       else if (release_apply)
         out_held <= 1'b0;
 
-      if (skid_valid)
-        skid_valid <= ~take;
-      else
-        skid_valid <= merge_valid & ~take;
+      skid_valid <= skid_next;
 
       if (~skid_valid)
         skid_held <= merge_held;
@@ -93,6 +91,27 @@ module pdc_output (
     skid_cross <= merge_cross;
   end
 
+  // Copies of skid_valid steer the output select, one for each group of
+  // output bits, so that no copy drives the whole register.
+  wire [3:0] skid_select;
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_skid_select
+      reg full;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n)
+          full <= 1'b0;
+        else
+          full <= skid_next;
+      end
+
+      assign skid_select[g] = full;
+    end
+  endgenerate
+
   // output register
   wire out_clock;
   wire start_clock;
@@ -112,11 +131,12 @@ module pdc_output (
   );
 
   always @(posedge out_clock) begin
-    dc_bytes <= skid_valid ? skid_bytes : merge_bytes;
-    dc_end <= skid_valid ? skid_end : merge_end;
-    dc_addr <= skid_valid ? skid_addr : merge_addr;
-    dc_mode <= skid_valid ? skid_mode : merge_mode;
-    out_cross <= skid_valid ? skid_cross : merge_cross;
+    dc_bytes[127:0] <= skid_select[0] ? skid_bytes[127:0] : merge_bytes[127:0];
+    dc_bytes[255:128] <= skid_select[1] ? skid_bytes[255:128] : merge_bytes[255:128];
+    dc_end <= skid_select[2] ? skid_end : merge_end;
+    dc_addr <= skid_select[3] ? skid_addr : merge_addr;
+    dc_mode <= skid_select[3] ? skid_mode : merge_mode;
+    out_cross <= skid_select[3] ? skid_cross : merge_cross;
   end
 
   // mark select: all marks, or all but the crossing start of a held window
@@ -126,7 +146,7 @@ module pdc_output (
     if (release_apply)
       dc_start <= dc_start & ~cross_mask;
     else
-      dc_start <= skid_valid ? skid_start : merge_start;
+      dc_start <= skid_select[2] ? skid_start : merge_start;
   end
 
 endmodule

@@ -121,7 +121,7 @@ module pdc_stitcher (
   wire [511:0] line = line_data[512*select_block[1:0] +: 512];
   wire [511:0] next_line = line_data[512*select_next[1:0] +: 512];
   wire [223:0] joined = {next_line[111:0], line[511:400]};
-  wire [14:0]  held = 15'd1 << (4'd14 - select_position);
+  wire [3:0]   held = 4'd14 - select_position;
 
   wire window_clock;
 
@@ -135,7 +135,7 @@ module pdc_stitcher (
   reg         window_valid;
   reg         window_pending;
   reg [3:0]   window_block;
-  reg [14:0]  window_held;
+  reg [3:0]   window_held;
   reg [119:0] window_bytes;
   reg [1:0]   window_mode;
 
@@ -165,11 +165,27 @@ module pdc_stitcher (
     .length(length)
   );
 
+  // The length that gives each carry of 1 to 14 is found while the decoder
+  // works, so that its length only meets an equality compare.
+  reg [55:0] carry_length;
+  reg [13:0] carry_possible;
+  reg [4:0]  carry_sum;
+  integer    t;
+
+  always @(*) begin
+    for (t = 1; t < 15; t = t + 1) begin
+      carry_sum = {1'b0, window_held} + t[4:0];
+      carry_length[4*(t-1) +: 4] = carry_sum[3:0];
+      carry_possible[t-1] = (window_held != 4'd0) & ~carry_sum[4];
+    end
+  end
+
   // decoder stage
   reg        complete_valid;
   reg        complete_pending;
   reg [3:0]  complete_block;
-  reg [14:0] complete_held;
+  reg [55:0] complete_length;
+  reg [13:0] complete_possible;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -188,24 +204,31 @@ module pdc_stitcher (
     if (window_valid) begin
       complete_pending <= window_pending;
       complete_block <= window_block;
-      complete_held <= window_held;
+      complete_length <= carry_length;
+      complete_possible <= carry_possible;
     end
   end
 
   // carry: length less the bytes in the first line
   // A result for a block released meanwhile is dropped.
   wire        complete_present = (complete_block - release_block) < lines_held;
-  wire [15:0] length_select = 16'd1 << length;
+  wire        complete_exit = complete_valid & ~complete_pending & complete_present;
+
+  // pending carry
+  // A pending hit block takes its carry from the precompute, copied here as
+  // it finishes, so that the merge stage reads one register.
+  wire [1:0]  pending_slot = pending_block[1:0];
+  wire        pending_hit = pending & ~pending_decoded & ~pending_done;
+  wire        pending_complete = complete_valid & complete_pending & (complete_block == pending_block);
+  wire        pending_hit_complete = pending_hit & complete_exit & (complete_block[1:0] == pending_slot);
+  wire        pending_hit_ready = pending_hit & exit_valid[pending_slot];
   reg  [14:0] carry_select;
   integer     c;
-  integer     h;
 
   always @(*) begin
     carry_select = 15'd0;
     for (c = 1; c < 15; c = c + 1) begin
-      for (h = 1; h + c < 16; h = h + 1) begin
-        carry_select[c] = carry_select[c] | (complete_held[h] & length_select[h+c]);
-      end
+      carry_select[c] = complete_possible[c-1] & (length == complete_length[4*(c-1) +: 4]);
     end
   end
 
@@ -219,7 +242,7 @@ module pdc_stitcher (
     else begin
       if (issue & ~issue_pending)
         exit_issued[issue_block[1:0]] <= 1'b1;
-      if (complete_valid & ~complete_pending & complete_present)
+      if (complete_exit)
         exit_valid[complete_block[1:0]] <= 1'b1;
       if (line_accept) begin
         exit_valid[line_accept_slot] <= 1'b0;
@@ -233,17 +256,19 @@ module pdc_stitcher (
       else begin
         if (issue & issue_pending)
           pending_issued <= 1'b1;
-        if (complete_valid & complete_pending & (complete_block == pending_block))
+        if (pending_complete | pending_hit_complete | pending_hit_ready)
           pending_done <= 1'b1;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (complete_valid & ~complete_pending & complete_present)
+    if (complete_exit)
       exit_carry[complete_block[1:0]] <= carry_select;
-    if (complete_valid & complete_pending)
+    if (pending_complete | pending_hit_complete)
       pending_carry <= carry_select;
+    else if (pending_hit_ready)
+      pending_carry <= exit_carry[pending_slot];
   end
 
   assign hit_exit_valid = exit_valid;

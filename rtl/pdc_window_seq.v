@@ -23,7 +23,7 @@ module pdc_window_seq (
   input      [15:0]   entry_mode,
 
   output reg [367:0]  window_bytes,
-  output reg [1:0]    window_mode,
+  output reg [7:0]    window_mode,
   output     [3:0]    decoder_clock,
   output              resolver_clock,
   output     [4:0]    resolver_redirect_entry,
@@ -149,9 +149,15 @@ module pdc_window_seq (
   reg       lookahead_window;
   reg [4:0] redirect_window;
 
+  // The mode reaches every byte classifier, so each group of eight decoders
+  // has its own copy.
+  (* keep *)
+  always @(posedge window_clock) begin
+    window_mode <= {4{entry_mode[2*index +: 2]}};
+  end
+
   always @(posedge window_clock) begin
     window_bytes <= aligned_bytes;
-    window_mode <= entry_mode[2*index +: 2];
     tag_window <= position;
     lookahead_window <= ~window | ((next_present | next_arriving) & entry_seq[next_block[2:0]]);
     redirect_window <= entry_offset[6*index +: 5];
@@ -270,6 +276,9 @@ module pdc_window_seq (
     end
   endgenerate
 
+  wire [1:0] count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+  wire       read_next = queue_read ^ queue_pop;
+
   always @(posedge clk) begin
     if (!rst_n | replay) begin
       queue_count <= 2'd0;
@@ -277,15 +286,49 @@ module pdc_window_seq (
       queue_write <= 1'b0;
     end
     else begin
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      queue_count <= count_next;
+      queue_read <= read_next;
       if (queue_push)
         queue_write <= ~queue_write;
-      if (queue_pop)
-        queue_read <= ~queue_read;
     end
   end
 
-  wire [RESULT-1:0] head = (queue_count != 2'd0) ? queue_data[RESULT*queue_read +: RESULT] : resolver_result;
+  // head select
+  // The select steers every result bit into the merge stage, so it is
+  // registered one-hot, and each quarter of the result has its own copy.
+  localparam COPIES = 4;
+  localparam SLICE = (RESULT + COPIES - 1) / COPIES;
+
+  wire [RESULT-1:0] head;
+
+  generate
+    for (g = 0; g < COPIES; g = g + 1) begin : g_head
+      localparam LOW = SLICE * g;
+      localparam WIDTH = (g == COPIES - 1) ? RESULT - LOW : SLICE;
+
+      reg from_resolver;
+      reg from_first;
+      reg from_second;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n | replay) begin
+          from_resolver <= 1'b1;
+          from_first <= 1'b0;
+          from_second <= 1'b0;
+        end
+        else begin
+          from_resolver <= count_next == 2'd0;
+          from_first <= (count_next != 2'd0) & ~read_next;
+          from_second <= (count_next != 2'd0) & read_next;
+        end
+      end
+
+      assign head[LOW +: WIDTH] = ({WIDTH{from_resolver}} & resolver_result[LOW +: WIDTH])
+                                | ({WIDTH{from_first}} & queue_data[LOW +: WIDTH])
+                                | ({WIDTH{from_second}} & queue_data[RESULT + LOW +: WIDTH]);
+    end
+  endgenerate
 
   assign result_valid = (queue_count != 2'd0) | valid_result;
   assign {result_tag, result_lookahead, result_redirect_entry, result_starts, result_exits, result_last_starts,
