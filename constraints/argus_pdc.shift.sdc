@@ -1,0 +1,74 @@
+# times in ps, capacitances in fF (the cell libraries' units)
+
+# clocks
+# Both clock pins carry the 100 MHz tester clock in shift, under their
+# functional names.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 60 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+set_clock_uncertainty -setup 60 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_clock_uncertainty -setup 60 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# The tester clock reaches both pins through the partition's clock inputs,
+# which keep clk_fabric within 20 ps of clk_core either way, as in functional
+# operation. Hold across the domains is signed off at both ends.
+set_clock_latency -source -early -20 [get_clocks clk_fabric]
+set_clock_latency -source -late 20 [get_clocks clk_fabric]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are characterised at the typical corner only, so their own
+# delays carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
+
+# Shift mode: every scan flip-flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+
+# The tester applies inputs and strobes outputs at mid-period.
+set tester 5000
+
+# scan chains, 0 to 14 on clk_core and 15 on clk_fabric
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set_input_delay {*}$core -max $tester [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$core -max $tester [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric -max $tester [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric -max $tester [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
+
+# functional ports, held by the tester during shift
+set_input_delay {*}$core -max $tester [get_ports {rst_core_n lk_valid lk_addr[*] lk_offset[*] lk_mode[*] lk_seq lk_end fr_valid fr_addr[*] fr_mode[*] fr_page_cross fr_data[*] sn_valid sn_addr[*] dc_ready}]
+set_input_delay {*}$core -min 0 [get_ports {rst_core_n lk_valid lk_addr[*] lk_offset[*] lk_mode[*] lk_seq lk_end fr_valid fr_addr[*] fr_mode[*] fr_page_cross fr_data[*] sn_valid sn_addr[*] dc_ready}]
+set_output_delay {*}$core -max $tester [get_ports {lk_ready fr_ready dc_valid dc_bytes[*] dc_start[*] dc_end[*] dc_addr[*] dc_mode[*]}]
+set_output_delay {*}$core -min 0 [get_ports {lk_ready fr_ready dc_valid dc_bytes[*] dc_start[*] dc_end[*] dc_addr[*] dc_mode[*]}]
+set_input_delay {*}$fabric -max $tester [get_ports {rst_fabric_n ahb_hsel ahb_hwrite ahb_hmastlock ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*]}]
+set_input_delay {*}$fabric -min 0 [get_ports {rst_fabric_n ahb_hsel ahb_hwrite ahb_hmastlock ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*]}]
+set_output_delay {*}$fabric -max $tester [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]

@@ -1,0 +1,113 @@
+source flow/settings.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# The cell libraries go first, so that the constraints are in their ps and fF.
+proc read_timing_views {} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach file [concat [cell_libs $::corner_lib($corner) $::vts] $::macro_libs] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+proc set_parasitics_model {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    foreach layer $::mesh_layers {
+        set_layer_rc -layer $layer -resistance $::resistance_per_square($layer)
+    }
+}
+
+proc open_stage {previous} {
+    read_db build/$previous/$::design.odb
+    read_timing_views
+    set_parasitics_model
+    set_dont_use $::place_dont_use
+    read_constraints
+}
+
+# Reads the functional constraints. A query that matches nothing stops the
+# stage, where the timer would only warn.
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::flow_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [flow_QUERY {*}$args]
+            if {![llength $found]} {
+                error "constraint matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    try {
+        read_sdc constraints/$::design.func.sdc
+    } finally {
+        foreach query $queries {
+            rename ::$query {}
+            rename ::flow_$query ::$query
+        }
+    }
+}
+
+# An unconstrained endpoint, a port without a delay or a register without a
+# clock stops the stage.
+proc check_constraints {stage} {
+    file mkdir build/$stage
+    tee -quiet -variable found {
+        check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
+    }
+    set report [open build/$stage/check_setup.rpt w]
+    puts -nonewline $report $found
+    close $report
+    if {[string trim $found] ne ""} {
+        puts $found
+        error "check_setup found the problems above"
+    }
+}
+
+proc save_stage {stage} {
+    file mkdir build/$stage
+    write_db build/$stage/$::design.odb
+}
+
+proc report_stage {stage} {
+    set out build/$stage
+    report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $out/setup_slow.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 200 -format end -digits 1 > $out/setup_slow_endpoints.rpt
+    report_worst_slack -max -digits 1 > $out/summary.rpt
+    report_tns -max -digits 1 >> $out/summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout >> $out/summary.rpt
+    tee -quiet -append -file $out/summary.rpt report_design_area
+}
+
+# An unconnected supply pin, and with -grid a floating piece of grid or an
+# instance off the grid, stops the stage.
+proc check_supplies {{grid ""}} {
+    set block [ord::get_db_block]
+    set floating {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $floating]} {
+        error "[llength $floating] supply pins on no net, for example [lrange $floating 0 4]"
+    }
+    if {$grid eq "-grid"} {
+        foreach net [list $::supply_power $::supply_ground] {
+            check_power_grid -net $net
+        }
+    }
+}

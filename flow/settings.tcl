@@ -1,0 +1,124 @@
+# libraries
+set design argus_pdc
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram7_256x34}
+set macro_lefs [lmap master $macro_masters {string cat $platform/lef/$master.lef}]
+set macro_libs [lmap master $macro_masters {string cat $lib_dir/$master.lib}]
+set vts {RVT LVT SLVT}
+set vt_suffix(RVT) R
+set vt_suffix(LVT) L
+set vt_suffix(SLVT) SL
+set corners {slow fast}
+set corner_lib(slow) SS
+set corner_lib(fast) FF
+set clock_wire_layer M5
+set resistance_per_square(M8) 8.4e-3
+set resistance_per_square(M9) 8.9e-3
+
+proc cell_libs {corner vts} {
+    set files {}
+    foreach vt $vts {
+        lappend files \
+            $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+# synthesis
+set synth_corner SS
+set synth_base_vt RVT
+set synth_fast_vt LVT
+set synth_fast_modules {pdc_length_decoder pdc_mark_resolver}
+set synth_period_ps 1111
+set synth_driver BUFx2_ASAP7_75t_R
+set synth_load_ff 3.9
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+# DFFHQx4 and the asynchronous flip-flops have no scan twin. The scan
+# flip-flops come in after floorplan, by swap.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# floorplan
+# The outline comes from scripts/outline.tcl on the first full synthesis and
+# stays fixed from RTL freeze. The die is the bounding box, and the ITLB takes
+# the quarter northeast of the west leg's width and the lower leg's height.
+set die_width 274.104
+set die_height 183.600
+set core_margin 1.08
+set west_leg_width 137.052
+set lower_leg_height 91.800
+set target_utilization 46.0
+set utilization_tolerance 1.0
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SRAM row from west to east: channels, and columns of one or two macros
+# (bottom first) named by the way index that ends their wrapper's path.
+# Every macro has its pins toward a channel and its address pins south.
+set macro_row {
+    {fakeram_256x128 {0} R180}
+    {channel 10.0}
+    {fakeram_256x128 {1} MX}
+    {fakeram7_256x34 {0 1} R180}
+    {channel 8.0}
+    {fakeram7_256x34 {2 3} MX}
+    {fakeram_256x128 {2} R180}
+    {channel 10.0}
+    {fakeram_256x128 {3} MX}
+}
+set macro_band_north 16.2
+set macro_halo 1.08
+set channel_mouth_depth 12.0
+
+# pin groups, each in the order written to pin_order.txt
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_tracks_between 2
+set pin_groups {
+    {west  lower  {fr_valid fr_ready fr_mode* fr_page_cross fr_addr* fr_data* sn_valid sn_addr*}}
+    {south west   {lk_valid lk_ready lk_seq lk_end lk_mode* lk_offset* lk_addr*}}
+    {south middle {rst_core_n clk_core clk_fabric}}
+    {east  lower  {dc_ready dc_valid dc_mode* dc_addr* dc_start* dc_end* dc_bytes*}}
+    {north west   {rst_fabric_n ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_haddr* ahb_hwdata* ahb_hreadyout ahb_hresp ahb_hrdata* scan_en scan_in* scan_out*}}
+}
+
+# power grid
+set supply_power VDD
+set supply_ground VSS
+set rail_width 0.018
+set mesh_layers {M8 M9}
+set mesh_pitch 10.8
+set strap_width(M9) 1.6
+set strap_spacing(M9) 0.8
+set strap_offset(M9) 2.7
+set strap_width(M8) 0.288
+set strap_first_rail(M8) 10
+set via_cut_pitch 0.114
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_core_chains 15
+set scan_fabric_chains 1
+
+# placement
+set place_density 0.62
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set slvt_max_fraction 0.25
+set eco_region_width 36.0
+set eco_region_density 0.5
+
+# routing
+set signal_layers {M1 M7}
+set power_layers {M8 M9}

@@ -1,0 +1,373 @@
+source flow/settings.tcl
+
+set failures 0
+proc verdict {item ok detail} {
+    if {$ok} {
+        puts "PASS $item: $detail"
+    } else {
+        puts "FAIL $item: $detail"
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+read_db build/place/$design.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(FAULT)]} {
+    puts "breaking a copy of the placed design with $::env(FAULT)"
+    source $::env(FAULT)
+}
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set itlb [lmap value [list $west_leg_width $lower_leg_height $die_width $die_height] {expr {round($value * $dbu)}}]
+proc in_itlb {box} {
+    lassign $::itlb x0 y0 x1 y1
+    return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+proc physical_only {master} {
+    return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]}]
+}
+
+# starting utilization, on the netlist that enters placement
+set entering [odb::dbDatabase_create]
+odb::read_db $entering build/scan/$design.odb
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[[$entering getChip] getBlock] getInsts] {
+    set box [$inst getBBox]
+    set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set l_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $west_leg_width) * ($core_top - $lower_leg_height)}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $l_area}]
+verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.2f%% of the L core (%.0f um2 of cells and taps, %.0f um2 of SRAMs, %.0f um2), target %.1f +- %.1f" \
+        $utilization $cell_area $macro_area $l_area $target_utilization $utilization_tolerance]
+
+# ITLB quarter
+set inside {}
+foreach inst [$block getInsts] {
+    if {[in_itlb [$inst getBBox]]} {
+        lappend inside [$inst getName]
+    }
+}
+verdict itlb_cells [expr {![llength $inside]}] "[llength $inside] instances in the ITLB quarter [lrange $inside 0 4]"
+
+# Signal wires are decoded point by point, so that a route through the
+# quarter or above the top signal layer is found once the design is routed.
+set signal_top [lindex $signal_layers end]
+set top_level [[$tech findLayer $signal_top] getRoutingLevel]
+set wires 0
+set high {}
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[in_itlb $box]} {
+                    incr wires
+                }
+            }
+        }
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    incr routed
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            lassign $itlb x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                incr wires
+            }
+        }
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level && [lindex $high end] ne [$net getName]} {
+            lappend high [$net getName]
+        }
+    }
+}
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[in_itlb $box]} {
+                incr wires
+            }
+        }
+    }
+}
+verdict itlb_wires [expr {!$wires}] "$wires supply shapes, signal wire points or pins over the ITLB quarter"
+
+set layers {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [lindex $itlb 0] && [$box yMin] <= [lindex $itlb 1] && [$box xMax] >= [lindex $itlb 2] && [$box yMax] >= [lindex $itlb 3]} {
+        lappend layers [[$box getTechLayer] getName]
+    }
+}
+set missing {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $layers} {
+        lappend missing [$layer getName]
+    }
+}
+verdict itlb_obstructions [expr {![llength $missing]}] "routing obstructions over the quarter on [lsort -unique $layers], missing [join $missing]"
+
+# pins
+set ports [lsort -dictionary [lmap term [$block getBTerms] {
+    expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getName]}
+}]]
+set misplaced {}
+set grouped {}
+foreach group $pin_groups {
+    lassign $group edge part patterns
+    foreach pattern $patterns {
+        foreach name [lsearch -all -inline -glob $ports $pattern] {
+            lappend grouped $name
+            set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+            set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            switch -- $edge,$part {
+                west,lower { set ok [expr {[$box xMin] == 0 && $y < $lower_leg_height}] }
+                east,lower { set ok [expr {[$box xMax] == round($die_width * $dbu) && $y < $lower_leg_height}] }
+                south,west { set ok [expr {[$box yMin] == 0 && $x < $west_leg_width}] }
+                south,middle { set ok [expr {[$box yMin] == 0 && abs($x - $die_width / 2) < 5}] }
+                north,west { set ok [expr {[$box yMax] == round($die_height * $dbu) && $x < $west_leg_width}] }
+                default { set ok 0 }
+            }
+            set layer [[[lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0] getTechLayer] getName]
+            if {!$ok || $layer ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+                lappend misplaced "$name ([format %.2f $x], [format %.2f $y]) $layer"
+            }
+        }
+    }
+}
+set ungrouped [lmap name $ports {expr {$name in $grouped ? [continue] : $name}}]
+verdict pin_sides [expr {![llength $misplaced] && ![llength $ungrouped]}] \
+    "[llength $grouped] pins checked, [llength $misplaced] off their planned side [lrange $misplaced 0 3], [llength $ungrouped] in no group"
+
+# SRAM row
+proc way_of {inst} {
+    set wrapper [join [lrange [split [$inst getName] .] 0 end-1] .]
+    if {![regexp {(\d+)\D*$} $wrapper -> way]} {
+        return -1
+    }
+    return [expr {$way}]
+}
+set planned {}
+foreach column $macro_row {
+    lassign $column kind ways orient
+    if {$kind ne "channel"} {
+        foreach way $ways {
+            lappend planned [list $kind $way $orient]
+        }
+    }
+}
+set problems {}
+set previous_x -1
+set row_top 0
+set row_left $die_width
+foreach entry $planned {
+    lassign $entry kind way orient
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $kind && [way_of $inst] == $way} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        lappend problems "[llength $found] instances of $kind for way $way"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+        lappend problems "[$inst getName] is [$inst getOrient], planned $orient"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend problems "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < $previous_x} {
+        lappend problems "[$inst getName] is out of the planned west-to-east order"
+    }
+    set previous_x [$box xMin]
+    if {[microns [$box yMax]] > $core_top - $macro_band_north + 0.1} {
+        lappend problems "[$inst getName] leaves less than $macro_band_north um below the north edge"
+    }
+    set row_top [expr {max($row_top, [microns [$box yMax]])}]
+    set row_left [expr {min($row_left, [microns [$box xMin]])}]
+}
+if {$row_top < $core_top - $macro_band_north - 0.1} {
+    lappend problems "the row ends [format %.2f [expr {$core_top - $row_top}]] um below the north edge"
+}
+if {abs($row_left - $core_left) > 0.01} {
+    lappend problems "the row starts at x [format %.3f $row_left], not at the west edge"
+}
+verdict macros [expr {![llength $problems]}] "[llength $planned] SRAMs by master and way: [expr {[llength $problems] ? [join $problems {; }] : {orientations, order and row as planned}}]"
+
+# routing layers
+set ok [expr {$top_level <= [[$tech findLayer M7] getRoutingLevel] && $power_layers eq {M8 M9}}]
+verdict routing_settings $ok "signals on [join $signal_layers -], power mesh on [join $power_layers { and }]"
+
+set straps {}
+foreach net [list $supply_power $supply_ground] {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            set length [microns [expr {max([$box getDX], [$box getDY])}]]
+            if {$layer ni {M1 M2 M8 M9} && $length > 2.0} {
+                lappend straps "$layer [format %.1f $length] um"
+            }
+        }
+    }
+}
+verdict grid_layers [expr {![llength $straps]}] "[llength $straps] supply straps on M3 to M7 [lrange $straps 0 3]"
+
+verdict signal_layers [expr {![llength $high]}] "$routed routed signal nets, [llength $high] above $signal_top [lrange $high 0 3]"
+
+# scan
+set plain 0
+set scan 0
+set loose 0
+set stitched 0
+set enable [[$block findBTerm $scan_enable_port] getNet]
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    foreach {flop twin} $scan_swap {
+        if {[string match $flop\_* $name]} {
+            incr plain
+        }
+        if {[string match $twin\_* $name]} {
+            incr scan
+            if {[[$inst findITerm SE] getNet] ne $enable} {
+                incr loose
+            }
+            if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
+                incr stitched
+            }
+        }
+    }
+}
+verdict scan_flops [expr {$scan > 0 && !$plain && !$loose}] "$scan scan flip-flops, $plain without scan, $loose with SE off $scan_enable_port"
+
+# A flip-flop's domain is the clock port that its clock pin traces back to,
+# through buffers, inverters and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input ""
+        foreach pin {CLK A} {
+            if {[[$driver getInst] findITerm $pin] ne "NULL"} {
+                set input [[$driver getInst] findITerm $pin]
+                break
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc next_flop {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set follow ""
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                return [$iterm getInst]
+            }
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "" && [[$iterm getInst] findITerm Y] ne "NULL"} {
+                set follow [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        set net $follow
+    }
+    return ""
+}
+
+if {!$stitched} {
+    verdict scan_chains 1 "chains not stitched yet: SI shares D on every scan flip-flop"
+} else {
+    set chains [expr {$scan_core_chains + $scan_fabric_chains}]
+    set problems {}
+    set members 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set domain [expr {$chain < $scan_core_chains ? "clk_core" : "clk_fabric"}]
+        set flop [next_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        set length 0
+        while {$flop ne ""} {
+            incr length
+            if {[clock_port [$flop findITerm CLK]] ne $domain} {
+                lappend problems "chain $chain: [$flop getName] is not on $domain"
+            }
+            set flop [next_flop [[$flop findITerm QN] getNet]]
+            if {$length > $scan} {
+                lappend problems "chain $chain loops"
+                break
+            }
+        }
+        incr members $length
+        if {!$length} {
+            lappend problems "chain $chain is empty"
+        }
+    }
+    if {$members != $scan} {
+        lappend problems "[expr {$scan - $members}] scan flip-flops in no chain"
+    }
+    verdict scan_chains [expr {![llength $problems]}] "$chains chains, $members flip-flops: [join [lrange $problems 0 4] {; }]"
+}
+
+# SLVT share
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {100.0 * $slvt / $cells}]
+verdict slvt [expr {$share <= 100 * $slvt_max_fraction}] [format "%d of %d cells SLVT (%.1f%%), limit %.0f%%" $slvt $cells $share [expr {100 * $slvt_max_fraction}]]
+
+if {$failures} {
+    puts "$failures floorplan and scan targets missed"
+    exit 1
+}
+puts "floorplan and scan targets met"
