@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=page_stitch",
       "+test=latency",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=fills"
     ]
   },
   "spec": "doc/interface.rst",

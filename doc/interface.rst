@@ -362,6 +362,15 @@ latest, given ``dc_ready`` at 1. While a window is held, STATUS bit 1 reads 1
 and STITCH_WAITS counts. These are the stitch-wait cycles that the throughput
 figure leaves out.
 
+The block that completes a stitch leaves its first window by *t* + 5 when it
+hits and by *t* + 6 when it misses, and its second window one cycle later,
+where *t* is the edge that accepts its fetch return and its lookup was accepted
+by *t* − 2. The same bounds hold for a sequential block whose predecessor was a
+confirmed hit with a crossing instruction, whether or not the predecessor's
+window was held, because the crossing is then completed from the stored marks.
+They assume ``dc_ready`` at 1 and no snoop or walk. A hit here is a confirmed
+hit whose item has no no-fill bit, as in section Latency and throughput.
+
 Examples
 ~~~~~~~~
 
@@ -452,6 +461,78 @@ between the first and the last window out with the stitch-wait cycles left
 out. The specification's limit is at least 100. The testbench measures the
 latency bounds in ``test=latency`` and the rate in ``test=workload``, and the
 measured figures are recorded in runs/.
+
+
+Fills and replacement
+---------------------
+
+The mark cache has 256 sets of four ways, and the set of a block is bits
+[13:6] of its line address. A block is a line address with a mode, so one line
+looked up in two modes takes two ways. Which blocks a set keeps decides which
+lookups hit, and so HITS and MISSES.
+
+A block that the decoders marked is filled after its second window leaves the
+merge stage. The fill waits in one of two fill entries and then in the fill
+register, which writes it in a cycle in which no walk, snoop or lookup uses the
+SRAM port. A fill moves from its entry to the fill register as soon as the
+register is free, so up to three fills can wait at once, and a fill that finds
+both entries busy is dropped. A fill waits for nothing but the SRAM port and
+the fills ahead of it, with one exception. The fill of a block whose second
+window is held for a stitch waits until the stitch completes or is abandoned,
+because its page-stitch bit depends on the next line. Fills behind it wait
+too.
+
+Each set has a 3-bit tree pseudo-LRU, which points to the victim.
+
+.. list-table:: Replacement tree of a set
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bit
+     - Meaning
+   * - root
+     - 0: the victim is way 0 or 1. 1: the victim is way 2 or 3.
+   * - left
+     - 0: way 0 is the victim of ways 0 and 1. 1: way 1 is.
+   * - right
+     - 0: way 2 is the victim of ways 2 and 3. 1: way 3 is.
+
+A way is touched when the way select of a lookup finds a hit in it, whether or
+not the merge stage confirms the hit, and when a fill is written into it.
+
+.. list-table:: Touch
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Way touched
+     - root
+     - left
+     - right
+   * - 0
+     - 1
+     - 1
+     - unchanged
+   * - 1
+     - 1
+     - 0
+     - unchanged
+   * - 2
+     - 0
+     - unchanged
+     - 1
+   * - 3
+     - 0
+     - unchanged
+     - 0
+
+A fill goes into the way in which its lookup found the block, which happens
+only for a refuted hit, and otherwise into the victim, the way that the tree of
+its set points to after every lookup and fill of the set that used the SRAM
+port before it. The victim is replaced whether or not it is valid. A walk
+clears the three bits of every set. After a walk, fills of four new blocks of
+one set take ways 0, 2, 1 and 3, and a fifth new block replaces the first of
+them, unless a hit touched the first in between. The testbench checks the rule
+over all 256 sets in ``test=fills``.
 
 
 Registers
@@ -713,10 +794,9 @@ Fill against another item of the same block
 
 When a fill is written, every other in-flight item with the same line address
 and mode gets the no-fill bit, including accepted lookups that await their
-fetch return. Items of the same line in another mode are not affected. Which
-of two pending fill entries is written first, and which way a new block
-replaces, is free. Tests may rely only on the block being in at most one way
-per mode.
+fetch return. Items of the same line in another mode are not affected. Fills
+are written in lookup order, into the way that section Fills and replacement
+gives, and a block is in at most one way per mode.
 
 Flush against a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,18 +32,40 @@ would have to be cut from the byte stream across line ends to keep the byte
 rate (Argus-PDC design review, R10), so a smaller W would be a change of
 architecture and would be reviewed again.
 
-.. list-table:: First synthesis
+.. list-table:: Synthesized size at W = 32
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Figure
-     - W = 32
-   * - Logic cells (standard cells of the synthesized netlist)
-     - see runs/ (first synthesis)
-   * - Total cells (logic cells and the eight SRAMs)
-     - see runs/ (first synthesis)
-   * - Standard-cell area
-     - see runs/ (first synthesis)
+     - First synthesis
+     - Trial netlist
+   * - Total cells, SRAMs included
+     - 71,130
+     - 70,162
+   * - Buffers and tie cells
+     - 6,075
+     - 5,837
+   * - Logic cells (total less buffers, ties and SRAMs)
+     - 65,047
+     - 64,317
+   * - Flip-flops
+     - 11,589
+     - 11,407
+   * - Standard-cell and SRAM area (um2)
+     - 16,352
+     - 16,194
+
+The first synthesis ran on the first RTL that elaborated with every unit in
+place, before the testbench passed on it, and the trial netlist is the one
+that the trial placement used (both are described in runs/). W stays at 32 although the count is about 40% above
+the estimate of 50,000 cells, for two reasons. The byte rate of 28.8 GB/s in
+the requirement is met only at W = 32, since a window of W bytes a cycle
+carries 0.9 W GB/s. A smaller W also saves less than the estimate needs: the
+32 length decoders are about 810 cells each and the resolver about 7,400, so
+W = 24 would remove about 8,300 cells and leave about 62,000, and it would add
+the byte-stream window sequencer of R10. The planned size is therefore
+corrected to about 70,000 cells at W = 32, which is within the specification's
+ceiling of 100,000 cells and its synthesis limit of 1.5 times that.
 
 
 Units and pipeline
@@ -588,9 +610,11 @@ The following rules govern the cache.
 2. A block marked by the decoders is written, with its actual entry, through a
    fill entry. The fill goes into the way that already matches its tag and
    mode, which the lookup's match vector names, and otherwise into the
-   pseudo-LRU way. A fill that matches a pending fill entry is dropped, and so
-   is a fill that finds both entries busy. Fills use the cycles in which no
-   snoop or lookup needs the SRAM port.
+   victim of the set's pseudo-LRU tree. A fill that matches a pending fill
+   entry is dropped, and so is a fill that finds both entries busy. Fills use
+   the cycles in which no snoop or lookup needs the SRAM port. Argus-PDC
+   interface, section Fills and replacement, gives the tree and the order of
+   fills.
 3. Every block carries a no-fill bit from the acceptance of its lookup until
    its fill is written or dropped. A snoop takes the SRAM port ahead of
    lookups and fills and writes invalid words into all four ways of its set in

@@ -993,7 +993,47 @@ def case_random_mix():
                 known.append(current)
         if rng.random() < 0.25:
             case.records[-1].lk_end = True
+
+    # REX after every count of legacy prefixes, at every window position
+    ladder = prefix_ladder(rng, encoders[MODE_64])
+    ladder.commit(case)
+    for mode in (MODE_64, MODE_RESERVED):
+        case.stream(ladder.base_line, 0, mode, ladder.lines, lk_end=True)
     return case
+
+
+# Every count of legacy prefixes before a REX starts at every position of a line's first window, and
+# random counts fill the second window, where some of them cross into the next line.
+def prefix_ladder(rng, encoder):
+    legacy = SEGMENT_PREFIXES + REPEAT_PREFIXES + (0x66, 0x67)
+    tails = [b"\x90", b"\x31\xc0", b"\x8b\x45\x08", b"\xb8\x01\x00\x00\x00", b"\x83\xc0\x01"]
+    waiting = {position: list(range(1, MAX_LENGTH - 1)) for position in range(32)}
+    code = []
+    length = 0
+    while any(waiting.values()):
+        position = length % LINE_BYTES
+        if position < 32 and not waiting[position]:
+            code.append(b"\x90")
+            length += 1
+            continue
+        if position < 32:
+            count = waiting[position].pop(rng.randrange(len(waiting[position])))
+        else:
+            count = rng.randrange(1, MAX_LENGTH - 1)
+        head = bytes(rng.choice(legacy) for i in range(count)) + bytes([0x40 | rng.randrange(16)])
+        instruction = head + rng.choice(tails)
+        if model.instruction_length(instruction + bytes(MAX_LENGTH), MODE_64) != len(instruction):
+            instruction = head + b"\x90"
+        code.append(instruction)
+        length += len(instruction)
+    region = Region(page_line(0x3E000), length // LINE_BYTES + 2, MODE_64)
+    position = 0
+    for instruction in code:
+        if model.instruction_length(instruction + bytes(MAX_LENGTH), MODE_64) != len(instruction):
+            raise AssertionError("prefix ladder: %s is not one instruction" % instruction.hex(" "))
+        position = region.put(position, instruction)
+    region.fill(position, region.lines * LINE_BYTES, encoder)
+    return region
 
 
 # loops that hit
@@ -1155,6 +1195,25 @@ def case_crossings():
     for region, entry, follow, carry, start in rng.sample(scenarios, len(scenarios) // 3):
         play(region, entry, rng.choice(["sequential", "redirect", "lk_end"]), carry, start)
 
+    # Size prefixes at every prefix position of an instruction that crosses a line end. The next line
+    # comes late, so the stitcher decodes the crossing instruction, and the replay hits, so that the
+    # stitcher decodes it again from the stored marks.
+    for mode in (MODE_16, MODE_32, MODE_64):
+        for code in size_prefix_positions(rng, mode):
+            held = rng.randint(1, len(code) - 1)
+            line = page_line(pages.take(), rng.randrange(PAGE_LINES - 3))
+            region = Region(line, 2, mode)
+            start = LINE_BYTES - held
+            region.fill(0, start, encoders[mode])
+            region.put(start, code)
+            region.fill(start + len(code), 2 * LINE_BYTES, encoders[mode])
+            region.commit(case)
+            entry = rng.choice(region.starts_in(line, 0, start + 1))
+            case.redirect(line, entry, mode)
+            case.sequential(snoop_stalled=page_line(0x7E000 + rng.randrange(4096), rng.randrange(PAGE_LINES)))
+            checks.append((len(case.records) - 2, "sequential", len(code) - held, start))
+            case.stream(line, entry, mode, 2)
+
     case.finish()
     for index, follow, carry, start in checks:
         marks = case.marks[index]
@@ -1164,6 +1223,22 @@ def case_crossings():
         if follow != "sequential" and (marks.carry_out != 0 or held):
             raise AssertionError("crossings: record %d keeps its crossing start" % index)
     return case
+
+
+# 66, 67 and REX.W after 0 to 13 other prefixes, each before an opcode whose length depends on it
+def size_prefix_positions(rng, mode):
+    kinds = [(0x66, b"\xb8"), (0x67, b"\xa1" if mode == MODE_64 else b"\x8b\x05")]
+    if mode == MODE_64:
+        kinds.append((0x48, b"\xb8"))
+    codes = []
+    for prefix, opcode in kinds:
+        for count in range(MAX_LENGTH - 1):
+            others = bytes(rng.choice(SEGMENT_PREFIXES + REPEAT_PREFIXES) for i in range(count))
+            candidate = others + bytes([prefix]) + opcode + bytes(rng.randrange(256) for i in range(MAX_LENGTH))
+            length = model.instruction_length(candidate, mode)
+            if length >= 2:
+                codes.append(candidate[:length])
+    return codes
 
 
 # snoops at each stage

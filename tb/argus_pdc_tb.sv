@@ -226,6 +226,10 @@ module argus_pdc_tb;
   int hit_worst [2] = '{0, 0};
   int miss_worst [2] = '{0, 0};
   int stall_fallback = 0;
+  int return_hold = -1;
+  bit stop_valid = 0;
+  logic [37:0] stop_addr;
+  bit snoop_storm = 0;
   logic [31:0] random_state = 32'h1;
   logic [31:0] ctrl_expected = 32'h1;
   int fabric_reset_requests = 0;
@@ -389,6 +393,43 @@ module argus_pdc_tb;
     end
     return b;
   endfunction
+
+  // 05 with its immediate at every byte, so that the chain and its crossing depend on the entry
+  function automatic block_t period_block(input logic [31:0] line, input logic [1:0] mode, input int entry, input bit keep_cross);
+    block_t b;
+    int length;
+    b = nop_block(line, mode, entry, 0, 0, -1, 0);
+    b.starts = '0;
+    b.ends = '0;
+    length = (mode == 2'b00) ? 3 : 5;
+    for (int i = 0; i < 64; i++) b.data[8*i +: 8] = 8'h05;
+    for (int i = entry; i < 64; i += length) begin
+      b.starts[i] = (i + length <= 64) || keep_cross;
+      if (i + length <= 64) b.ends[i + length - 1] = 1'b1;
+    end
+    return b;
+  endfunction
+
+  function automatic int period_carry(input logic [1:0] mode, input int entry);
+    int length;
+    length = (mode == 2'b00) ? 3 : 5;
+    return (entry + ((63 - entry) / length) * length + length) % 64;
+  endfunction
+
+  // 2E prefixes and a 90, length bytes in all, from cross_at into the next line
+  task automatic crossing_pair(input logic [31:0] line, input logic [1:0] mode, input int entry, input int cross_at, input int length,
+                               output block_t first, output block_t second);
+    int carry;
+    carry = cross_at + length - 64;
+    first = nop_block(line, mode, entry, 0, 0, -1, 0);
+    second = nop_block(line + 1, mode, 0, 1, carry, -1, 0);
+    for (int i = cross_at; i < 64; i++) begin
+      first.data[8*i +: 8] = 8'h2E;
+      first.starts[i] = i == cross_at;
+      first.ends[i] = 1'b0;
+    end
+    for (int i = 0; i < carry; i++) second.data[8*i +: 8] = (i == carry - 1) ? 8'h90 : 8'h2E;
+  endtask
 
   function automatic int crossing_carry(input logic [1:0] mode, input int cross_at);
     return cross_at + ((mode == 2'b00) ? 3 : 5) - 64;
@@ -602,6 +643,7 @@ module argus_pdc_tb;
 
   // decode sink
   always @(core_drive_late) begin : sink
+    if (stop_valid && dc_valid === 1'b1 && dc_addr === stop_addr) output_hold = 1;
     dc_ready = (stall_hold || output_hold) ? 1'b0 : (random_below(100) < ready_pct);
   end
 
@@ -613,6 +655,9 @@ module argus_pdc_tb;
       sn_valid = 1;
       sn_addr = snoop_requests[0];
       snoop_from_request = 1;
+    end else if (snoop_storm) begin
+      sn_valid = 1;
+      sn_addr = {random_word()[23:0], 4'hE, 4'(random_below(16))};
     end else if (snoop_pct > 0 && random_below(100) < snoop_pct) begin
       sn_valid = 1;
       if (issued.size() > 0 && random_below(2) == 0) sn_addr = issued[issued.size() - 1 - random_below(issued.size() < 8 ? issued.size() : 8)].line;
@@ -666,7 +711,7 @@ module argus_pdc_tb;
       if (state == RETURN_DELAY) begin
         if (delay > 0) begin
           delay--;
-        end else begin
+        end else if (return_hold < 0 || b.serial < return_hold) begin
           offer_return(b, taken_before);
           state = RETURN_OFFER;
         end
@@ -1161,6 +1206,35 @@ module argus_pdc_tb;
     end
   endtask
 
+  // The second block's fetch return, accepted at t, waits until the first block's second window is held, or with
+  // a delay of 0 or more until that many cycles after the first block's fetch return.
+  task automatic stitch_release(input block_t first, input block_t second, input bit second_hits, input bit bounded, input int delay,
+                                input string what);
+    int serial;
+    int t;
+    serial = issued.size();
+    return_hold = serial + 1;
+    send_lookup(first);
+    send_lookup(second);
+    if (delay < 0) begin
+      while (issued[serial].delivered_first == 0) @(core_drive);
+      repeat (6) @(core_drive);
+    end else begin
+      while (issued[serial].return_edge == 0) @(core_drive);
+      repeat (delay) @(core_drive);
+    end
+    return_hold = -1;
+    drain();
+    t = issued[serial + 1].return_edge;
+    if (delay < 0 && issued[serial].appear_second > t + 2)
+      report($sformatf("%s: held window left after edge %0d, next fetch return accepted at %0d (bound +2)", what, issued[serial].appear_second, t));
+    if (bounded && (issued[serial + 1].appear_first > t + (second_hits ? 5 : 6) || issued[serial + 1].appear_second > t + (second_hits ? 6 : 7)))
+      report($sformatf("%s: the block after the stitch (hit %0d) left its windows after edges %0d and %0d, its fetch return was accepted at %0d (bound +%0d, +%0d)",
+                       what, second_hits, issued[serial + 1].appear_first, issued[serial + 1].appear_second, t,
+                       second_hits ? 5 : 6, second_hits ? 6 : 7));
+    repeat (8) @(core_drive);
+  endtask
+
   // latency, cache hits and stitch holds, each alone in the pipeline
   task automatic run_latency();
     logic [31:0] earlier [16];
@@ -1235,7 +1309,289 @@ module argus_pdc_tb;
     if (later[11] - earlier[11] != 2) report($sformatf("stitch cases: PAGE_STITCH grew by %0d, expected 2", later[11] - earlier[11]));
     if (later[13] - earlier[13] > hold_total + 8 || later[13] - earlier[13] + 8 < hold_total)
       report($sformatf("stitch cases: STITCH_WAITS grew by %0d, the held windows waited %0d cycles", later[13] - earlier[13], hold_total));
+
+    // the block after a stitch, hit or miss on either side, its line late or held for
+    for (int i = 0; i < 16; i++) begin
+      int delay;
+      line = i[2] ? {random_word()[31:8], 2'(i), 6'h3F} : fresh_line(23 * i + 150);
+      mode = random_below(4);
+      cross_at = 50 + random_below(14);
+      crossing_pair(line, mode, random_below(cross_at + 1), cross_at, 65 - cross_at + random_below(cross_at - 49), first, second);
+      second.page_cross = i[2];
+      second.flags[1] = i[2];
+      send_lookup(first);
+      send_lookup(second);
+      drain();
+      repeat (8) @(core_drive);
+      if (!i[0]) snoop_now(line);
+      if (!i[1]) snoop_now(line + 1);
+      repeat (8) @(core_drive);
+      delay = i[3] ? random_below(3) : -1;
+      stitch_release(first, second, i[1], delay < 0 || i[0], delay, $sformatf("release case %0d", i));
+    end
+
+    // a refuted hit waits for its decoded crossing, not the stored one
+    read_counters(earlier);
+    for (int i = 0; i < 4; i++) begin
+      int stored;
+      int entry;
+      line = fresh_line(29 * i + 70);
+      mode = random_below(4);
+      do stored = 8 + random_below(24); while (period_carry(mode, stored) == 0);
+      do entry = random_below(stored); while (period_carry(mode, entry) == 0 || period_carry(mode, entry) == period_carry(mode, stored));
+      probe(period_block(line, mode, stored, 0), 0);
+      stitch_release(period_block(line, mode, entry, 1), nop_block(line + 1, mode, 0, 1, period_carry(mode, entry), -1, 0), 0,
+                     i == 0, i - 1, $sformatf("refuted case %0d", i));
+    end
+    read_counters(later);
+    if (later[5] - earlier[5] != 4 || later[14] - earlier[14] != 4)
+      report($sformatf("refuted cases: HITS and REFUTED grew by %0d and %0d, expected 4 and 4", later[5] - earlier[5], later[14] - earlier[14]));
     $display("note: hit windows left by t0 + %0d and t0 + %0d, miss windows by t0 + %0d and t0 + %0d", hit_worst[0], hit_worst[1], miss_worst[0], miss_worst[1]);
+  endtask
+
+  // replacement reference: a 3-bit tree per set and the block in each way
+  bit tree_root [256];
+  bit tree_left [256];
+  bit tree_right [256];
+  bit way_valid [256][4];
+  logic [31:0] way_line [256][4];
+  logic [1:0] way_mode [256][4];
+  int expected_hits = 0;
+  int expected_misses = 0;
+
+  function automatic void tree_walk();
+    for (int s = 0; s < 256; s++) begin
+      tree_root[s] = 0;
+      tree_left[s] = 0;
+      tree_right[s] = 0;
+      for (int w = 0; w < 4; w++) way_valid[s][w] = 0;
+    end
+  endfunction
+
+  function automatic int tree_victim(input int set);
+    if (!tree_root[set]) return tree_left[set] ? 1 : 0;
+    return tree_right[set] ? 3 : 2;
+  endfunction
+
+  function automatic void tree_touch(input int set, input int way);
+    tree_root[set] = way < 2;
+    if (way < 2) tree_left[set] = way == 0;
+    else tree_right[set] = way == 2;
+  endfunction
+
+  // the way that holds a block, or -1
+  function automatic int tree_find(input logic [31:0] line, input logic [1:0] mode);
+    int set;
+    set = int'(line[7:0]);
+    for (int w = 0; w < 4; w++) begin
+      if (way_valid[set][w] && way_line[set][w] == line && way_mode[set][w] == mode) return w;
+    end
+    return -1;
+  endfunction
+
+  // a lookup whose fill, if any, is written before the next lookup of the set
+  function automatic bit tree_lookup(input logic [31:0] line, input logic [1:0] mode);
+    int set;
+    int way;
+    set = int'(line[7:0]);
+    way = tree_find(line, mode);
+    if (way >= 0) begin
+      tree_touch(set, way);
+      return 1;
+    end
+    way = tree_victim(set);
+    way_valid[set][way] = 1;
+    way_line[set][way] = line;
+    way_mode[set][way] = mode;
+    tree_touch(set, way);
+    return 0;
+  endfunction
+
+  // STATUS shows the core state of at most three cycles before its address edge
+  task automatic wait_empty(input string what);
+    logic [31:0] data;
+    int polls;
+    repeat (4) @(core_drive);
+    polls = 0;
+    data = 0;
+    while (!data[2] && polls < 64) begin
+      read_register(STATUS, data);
+      polls++;
+    end
+    if (!data[2]) report($sformatf("%s: STATUS[2] does not show an empty pipeline", what));
+  endtask
+
+  // a miss waits until its fill is written, so that the next lookup of the set sees it
+  task automatic cache_lookup(input logic [31:0] line, input logic [1:0] mode);
+    bit hit;
+    hit = tree_lookup(line, mode);
+    if (hit) expected_hits++;
+    else expected_misses++;
+    send_lookup(nop_block(line, mode, hit ? random_below(64) : 0, 0, 0, -1, 0));
+    if (!hit) wait_empty($sformatf("fill of line %h", line));
+  endtask
+
+  task automatic check_hits(input logic [31:0] base_hits, input logic [31:0] base_misses, input string what);
+    logic [31:0] hits;
+    logic [31:0] misses;
+    repeat (8) @(core_drive);
+    read_register(HITS, hits);
+    read_register(MISSES, misses);
+    if (hits - base_hits != expected_hits || misses - base_misses != expected_misses)
+      report($sformatf("%s: HITS grew by %0d and MISSES by %0d, the replacement rule gives %0d and %0d",
+                       what, hits - base_hits, misses - base_misses, expected_hits, expected_misses));
+  endtask
+
+  // every set: four fills, hits, then two more fills each followed by hits of every resident block
+  task automatic run_replacement();
+    logic [31:0] base_hits;
+    logic [31:0] base_misses;
+    logic [31:0] line;
+    logic [1:0] mode;
+    int order [4];
+    int count;
+    read_register(HITS, base_hits);
+    read_register(MISSES, base_misses);
+    tree_walk();
+    expected_hits = 0;
+    expected_misses = 0;
+    for (int set = 0; set < 256; set++) begin
+      for (int k = 0; k < 4; k++) cache_lookup(fresh_line(set), random_below(4));
+      count = random_below(5);
+      for (int i = 0; i < count; i++) begin
+        order[0] = random_below(4);
+        cache_lookup(way_line[set][order[0]], way_mode[set][order[0]]);
+      end
+      for (int round = 0; round < 2; round++) begin
+        line = fresh_line(set);
+        mode = random_below(4);
+        cache_lookup(line, mode);
+        order = '{0, 1, 2, 3};
+        for (int i = 3; i > 0; i--) begin
+          int j;
+          int swap;
+          j = random_below(i + 1);
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+
+        // the block just filled is not touched last, so that a stale touch of its way would show
+        if (order[3] == tree_find(line, mode)) begin
+          order[3] = order[0];
+          order[0] = tree_find(line, mode);
+        end
+        for (int i = 0; i < 4; i++) cache_lookup(way_line[set][order[i]], way_mode[set][order[i]]);
+      end
+      if (set % 32 == 31) check_hits(base_hits, base_misses, $sformatf("replacement in sets 0 to %0d", set));
+    end
+  endtask
+
+  // three fills wait at once: one in the fill register and one in each entry
+  task automatic storm_fills(input bit page_end);
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] crossing_line;
+    logic [1:0] mode;
+    int cross_at;
+    int carry;
+    int first;
+    block_t blocks [5];
+    mode = random_below(3);
+    cross_at = 62 + random_below(2);
+    carry = crossing_carry(mode, cross_at);
+    // Every block has a set of its own, and none is a set of the snoops.
+    crossing_line = {random_word()[31:8], 2'(2 + random_below(2)), page_end ? 6'h3F : 6'(random_below(31))};
+    blocks[0] = nop_block(fresh_line(16 + random_below(32)), mode, 0, 0, 0, -1, 0);
+    blocks[1] = nop_block(fresh_line(48 + random_below(32)), mode, 0, 0, 0, -1, 0);
+    blocks[2] = nop_block(fresh_line(80 + random_below(32)), mode, 0, 0, 0, -1, 0);
+    blocks[3] = nop_block(crossing_line, mode, 0, 0, 0, cross_at, 1);
+    blocks[4] = nop_block(crossing_line + 1, mode, 0, 1, carry, -1, 0);
+    blocks[4].page_cross = page_end;
+    blocks[4].flags[1] = page_end;
+    first = page_end ? 1 : 0;
+    read_counters(earlier);
+    @(core_drive);
+    return_hold = issued.size() + 4 - first;
+    for (int i = first; i < 5; i++) send_lookup(blocks[i]);
+    repeat (3) @(core_drive);
+    snoop_storm = 1;
+    while (issued[return_hold - 1].delivered_first == 0) @(core_drive);
+    repeat (6) @(core_drive);
+    return_hold = -1;
+    while (issued[issued.size() - 1].delivered_first == 0 || expected.size() > 0) @(core_drive);
+    repeat (4) @(core_drive);
+    snoop_storm = 0;
+    wait_empty("fills after a snoop storm");
+    read_counters(later);
+    if (later[7] - earlier[7] != 3 || later[8] - earlier[8] != 2 - first || later[11] - earlier[11] != first)
+      report($sformatf("fills held by a snoop storm (page end %0d): FILLS, FILL_DROPS and PAGE_STITCH grew by %0d, %0d and %0d, expected 3, %0d and %0d",
+                       page_end, later[7] - earlier[7], later[8] - earlier[8], later[11] - earlier[11], 2 - first, first));
+
+    // the three fills written are those of the first three blocks
+    blocks[3].starts[cross_at] = 0;
+    blocks[4].seq = 0;
+    blocks[4].flags = 0;
+    blocks[4].offset = 6'(carry);
+    blocks[4].ends[carry - 1] = 0;
+    read_counters(earlier);
+    for (int i = first; i < 5; i++) probe(blocks[i], 0);
+    read_counters(later);
+    if (later[5] - earlier[5] != 3)
+      report($sformatf("fills held by a snoop storm (page end %0d): HITS grew by %0d on the blocks, expected 3", page_end, later[5] - earlier[5]));
+  endtask
+
+  // Fills wait for the SRAM port and not for the output: with decode steering stalled behind a window that
+  // holds a crossing start, the fills of the blocks before it are written.
+  task automatic stalled_fills();
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] fills;
+    logic [1:0] mode;
+    int cross_at;
+    int serial;
+    block_t blocks [5];
+    mode = random_below(4);
+    cross_at = 50 + random_below(14);
+    for (int i = 0; i < 3; i++) blocks[i] = nop_block(fresh_line(32 * i + 16 + random_below(32)), mode, random_below(64), 0, 0, -1, 0);
+    crossing_pair(fresh_line(112 + random_below(32)), mode, random_below(cross_at + 1), cross_at, 65 - cross_at + random_below(cross_at - 49),
+                  blocks[3], blocks[4]);
+    read_counters(earlier);
+    @(core_drive);
+    serial = issued.size();
+    return_hold = serial + 4;
+    for (int i = 0; i < 5; i++) send_lookup(blocks[i]);
+    repeat (3) @(core_drive);
+    snoop_storm = 1;
+    stop_addr = {blocks[2].line, 1'b1, 5'd0};
+    stop_valid = 1;
+    while (!output_hold) @(core_drive);
+    repeat (6) @(core_drive);
+    snoop_storm = 0;
+    repeat (24) @(core_drive);
+    read_register(FILLS, fills);
+    if (fills - earlier[7] != 3)
+      report($sformatf("stalled output: FILLS grew by %0d with the SRAM port free, expected the 3 fills of the blocks before the crossing", fills - earlier[7]));
+    stop_valid = 0;
+    output_hold = 0;
+    while (issued[serial + 3].delivered_first == 0) @(core_drive);
+    repeat (6) @(core_drive);
+    return_hold = -1;
+    while (expected.size() > 0) @(core_drive);
+    wait_empty("fills after a stalled output");
+    read_counters(later);
+    if (later[7] - earlier[7] != 5 || later[8] - earlier[8] != 0)
+      report($sformatf("stalled output: FILLS and FILL_DROPS grew by %0d and %0d, expected 5 and 0", later[7] - earlier[7], later[8] - earlier[8]));
+  endtask
+
+  task automatic run_fills();
+    wait_walk_done();
+    @(core_drive);
+    run_replacement();
+    storm_fills(1);
+    storm_fills(1);
+    storm_fills(0);
+    stalled_fills();
   endtask
 
   // register map, flush and enable
@@ -1559,7 +1915,8 @@ module argus_pdc_tb;
         long_wait_pct = 15;
         snoop_pct = 0;
       end
-      "latency", "ahb": begin
+      "latency", "ahb", "fills": begin
+        if (test_name == "fills") cycle_limit = 150000;
         lookup_gap_pct = 0;
         return_delay_pct = 0;
         long_wait_pct = 0;
@@ -1625,6 +1982,7 @@ module argus_pdc_tb;
 
     case (test_name)
       "latency": run_latency();
+      "fills": run_fills();
       "ahb": run_ahb();
       default: begin
         wait_walk_done();
@@ -1643,7 +2001,10 @@ module argus_pdc_tb;
     rate = (span > 0) ? 100.0 * windows_in_span / span : 0.0;
     $display("note: %0d lookups, %0d windows, %0d stitch-wait cycles, %0d stalled returns snooped (%0d without a stall)",
              issued.size(), windows_total, stitch_wait_counted, stall_true, stall_fallback);
-    if (test_name == "workload") $display("FIGURE window_rate_pct %0.2f", rate);
+    if (test_name == "workload") begin
+      $display("FIGURE window_rate_pct %0.2f", rate);
+      if (windows_in_span != span) report($sformatf("workload: %0d windows in %0d cycles outside stitch waits, expected one window per cycle", windows_in_span, span));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors > 0) $display("BENCH FAIL: %0d errors", errors);
     else $display("BENCH PASS");
