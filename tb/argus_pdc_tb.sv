@@ -27,6 +27,9 @@ module argus_pdc_tb;
   localparam int RETURN_FILL = 3;
   localparam int RETURN_STALLED = 4;
   localparam int RETURN_SNOOP_FIRST = 5;
+  localparam int RACE_EITHER = 0;
+  localparam int RACE_DROPPED = 1;
+  localparam int RACE_NOT_FILLED = 2;
 
   // ports
   logic clk_core;
@@ -188,6 +191,8 @@ module argus_pdc_tb;
   int windows_total = 0;
   int snoop_tickets = 0;
   int snoop_done = 0;
+  int snoop_edge = 0;
+  int snoop_at_return = -1;
   bit snoop_from_request = 0;
   int return_offer_serial = -1;
   int return_offered_max = -1;
@@ -410,6 +415,25 @@ module argus_pdc_tb;
     return b;
   endfunction
 
+  // 90, 89 C0 from byte 1, and 90 at byte 63, so that from entry 0 every start but the first differs from the pair block
+  function automatic block_t odd_block(input logic [31:0] line, input logic [1:0] mode);
+    block_t b;
+    b = nop_block(line, mode, 0, 0, 0, -1, 0);
+    b.starts = '0;
+    b.ends = '0;
+    b.starts[0] = 1'b1;
+    b.ends[0] = 1'b1;
+    for (int i = 1; i < 63; i += 2) begin
+      b.data[8*i +: 8] = 8'h89;
+      b.data[8*i + 8 +: 8] = 8'hC0;
+      b.starts[i] = 1'b1;
+      b.ends[i + 1] = 1'b1;
+    end
+    b.starts[63] = 1'b1;
+    b.ends[63] = 1'b1;
+    return b;
+  endfunction
+
   function automatic int period_carry(input logic [1:0] mode, input int entry);
     int length;
     length = (mode == 2'b00) ? 3 : 5;
@@ -484,7 +508,7 @@ module argus_pdc_tb;
       if (reset_seen) begin
         observe_lookup(edge_next);
         observe_return(edge_next);
-        observe_snoop();
+        observe_snoop(edge_next);
         observe_window(edge_next);
       end
     end
@@ -533,9 +557,10 @@ module argus_pdc_tb;
     end
   endtask
 
-  task automatic observe_snoop();
+  task automatic observe_snoop(input int edge_next);
     if (sn_valid) begin
       snoops_taken++;
+      snoop_edge = edge_next;
       if (snoop_from_request) begin
         void'(snoop_requests.pop_front());
         snoop_done++;
@@ -714,6 +739,10 @@ module argus_pdc_tb;
         end else if (return_hold < 0 || b.serial < return_hold) begin
           offer_return(b, taken_before);
           state = RETURN_OFFER;
+          if (b.serial == snoop_at_return) begin
+            void'(request_snoop(b.line));
+            snoop_at_return = -1;
+          end
         end
       end else if (state == RETURN_FILL) begin
         if (fr_ready === 1'b0) begin
@@ -1601,6 +1630,9 @@ module argus_pdc_tb;
     logic [31:0] later [16];
     logic [31:0] lines [12];
     logic [1:0] modes [12];
+    logic [31:0] line;
+    logic [1:0] mode;
+    int serial;
     int flush_at;
     int walk_start;
 
@@ -1729,6 +1761,41 @@ module argus_pdc_tb;
     read_counters(later);
     if (later[5] - earlier[5] != 1) report($sformatf("enable on again: a block looked up while disabled was filled (HITS grew by %0d, expected 1)", later[5] - earlier[5]));
 
+    // A block ahead of it fills the output and skid registers, so the last window of the lookup accepted while
+    // disabled stays behind them and its fill is issued only after the enable bit is set again.
+    line = fresh_line(90);
+    mode = random_below(4);
+    probe(pair_block(line, mode, 6'h30), 0);
+    wait_empty("fill at entry 30");
+    output_hold = 1;
+    send_lookup(nop_block(fresh_line(91), random_below(4), 0, 0, 0, -1, 0));
+    repeat (24) @(core_drive);
+    read_counters(earlier);
+    write_register(CTRL, 32'h0);
+    repeat (8) @(core_drive);
+    serial = issued.size();
+    send_lookup(pair_block(line, mode, 6'h10));
+    while (issued[serial].return_edge == 0) @(core_drive);
+    repeat (24) @(core_drive);
+    if (issued[serial].appear_first != 0) report("bench fault: the window of the lookup accepted while disabled left while the output was held");
+    write_register(CTRL, 32'h1);
+    repeat (8) @(core_drive);
+    output_hold = 0;
+    drain();
+    repeat (16) @(core_drive);
+    read_counters(later);
+    if (later[5] != earlier[5] || later[6] - earlier[6] != 1)
+      report($sformatf("lookup while disabled: HITS grew by %0d and MISSES by %0d, expected 0 and 1", later[5] - earlier[5], later[6] - earlier[6]));
+    if (later[7] != earlier[7] || later[8] - earlier[8] != 1)
+      report($sformatf("fill issued after the enable bit was set again: FILLS grew by %0d and FILL_DROPS by %0d, expected 0 and 1",
+                       later[7] - earlier[7], later[8] - earlier[8]));
+    read_counters(earlier);
+    probe(pair_block(line, mode, 6'h30), 0);
+    read_counters(later);
+    if (later[5] - earlier[5] != 1 || later[14] != earlier[14])
+      report($sformatf("entry 30 after the enable bit was set again: HITS grew by %0d and REFUTED by %0d, expected 1 and 0",
+                       later[5] - earlier[5], later[14] - earlier[14]));
+
     // flush with fills in flight
     for (int i = 4; i < 12; i++) begin
       lines[i] = fresh_line(11 * i + 7);
@@ -1798,6 +1865,106 @@ module argus_pdc_tb;
       repeat (12) @(core_drive);
       probe(pair_block(line, mode, 2 * random_below(32)), 0);
     end
+  endtask
+
+  // The raced block is either filled or dropped, and it is dropped when the snoop came no later than the edge at
+  // which its last window left the merge stage. A block that hit may not count as a drop, so only FILLS is held.
+  task automatic check_raced(input logic [31:0] earlier [16], input logic [31:0] line, input logic [1:0] mode, input int outcome,
+                             input string what);
+    logic [31:0] later [16];
+    drain();
+    repeat (16) @(core_drive);
+    read_counters(later);
+    if (outcome == RACE_EITHER && later[7] - earlier[7] + later[8] - earlier[8] != 1)
+      report($sformatf("%s: FILLS grew by %0d and FILL_DROPS by %0d, expected one of them to grow by 1",
+                       what, later[7] - earlier[7], later[8] - earlier[8]));
+    if (outcome == RACE_DROPPED && (later[7] != earlier[7] || later[8] - earlier[8] != 1))
+      report($sformatf("%s: FILLS grew by %0d and FILL_DROPS by %0d, expected 0 and 1", what, later[7] - earlier[7], later[8] - earlier[8]));
+    if (outcome == RACE_NOT_FILLED && later[7] != earlier[7])
+      report($sformatf("%s: FILLS grew by %0d, expected 0", what, later[7] - earlier[7]));
+    probe(odd_block(line, mode), 0);
+  endtask
+
+  // snoops against a block at fixed edges, each followed by the line with new bytes at the same entry
+  task automatic run_snoop_cases();
+    logic [31:0] earlier [16];
+    logic [31:0] data;
+    logic [31:0] line;
+    logic [1:0] mode;
+    int serial;
+    int outcome;
+    @(core_drive);
+
+    // snoop at each edge from the fetch return's own edge on
+    for (int distance = 0; distance <= 12; distance++) begin
+      line = fresh_line(19 * distance + 7);
+      mode = random_below(4);
+      read_counters(earlier);
+      @(core_drive);
+      serial = issued.size();
+      if (distance == 0) snoop_at_return = serial;
+      send_lookup(pair_block(line, mode, 0));
+      if (distance == 0) begin
+        while (snoop_at_return >= 0 || snoop_done < snoop_tickets) @(core_drive);
+      end else begin
+        while (issued[serial].return_edge == 0) @(core_drive);
+        repeat (distance - 1) @(core_drive);
+        snoop_now(line);
+      end
+      drain();
+      if (snoop_edge != issued[serial].return_edge + distance)
+        report($sformatf("bench fault: snoop at edge %0d, fetch return at %0d, expected distance %0d", snoop_edge, issued[serial].return_edge, distance));
+      outcome = (snoop_edge <= issued[serial].appear_second) ? RACE_DROPPED : RACE_EITHER;
+      check_raced(earlier, line, mode, outcome, $sformatf("snoop %0d edges after the fetch return", distance));
+    end
+
+    // lookup and snoop at one edge, fetch return one edge later
+    line = fresh_line(251);
+    mode = random_below(4);
+    read_counters(earlier);
+    @(core_drive);
+    serial = issued.size();
+    void'(request_snoop(line));
+    send_lookup(pair_block(line, mode, 0));
+    drain();
+    if (issued[serial].lookup_edge != snoop_edge || issued[serial].return_edge != snoop_edge + 1)
+      report($sformatf("bench fault: lookup at edge %0d, snoop at %0d, fetch return at %0d", issued[serial].lookup_edge, snoop_edge,
+                       issued[serial].return_edge));
+    check_raced(earlier, line, mode, RACE_DROPPED, "lookup at the snoop's edge");
+
+    // snoop one or two edges after a lookup that finds the line cached
+    for (int distance = 1; distance <= 2; distance++) begin
+      line = fresh_line(252 + distance);
+      mode = random_below(4);
+      probe(pair_block(line, mode, 0), 0);
+      wait_empty("fill before the snoop");
+      read_register(HITS, data);
+      probe(pair_block(line, mode, 0), 0);
+      read_counters(earlier);
+      if (earlier[5] - data != 1) report($sformatf("cached line before the snoop: HITS grew by %0d, expected 1", earlier[5] - data));
+      @(core_drive);
+      serial = issued.size();
+      send_lookup(odd_block(line, mode));
+      repeat (distance - 1) @(core_drive);
+      snoop_now(line);
+      drain();
+      if (snoop_edge != issued[serial].lookup_edge + distance)
+        report($sformatf("bench fault: lookup at edge %0d, snoop at %0d", issued[serial].lookup_edge, snoop_edge));
+      check_raced(earlier, line, mode, RACE_NOT_FILLED, $sformatf("cached line, snoop %0d edges after its lookup", distance));
+    end
+
+    // snoop one edge after a lookup that misses
+    line = fresh_line(255);
+    mode = random_below(4);
+    read_counters(earlier);
+    @(core_drive);
+    serial = issued.size();
+    send_lookup(pair_block(line, mode, 0));
+    snoop_now(line);
+    drain();
+    if (snoop_edge != issued[serial].lookup_edge + 1)
+      report($sformatf("bench fault: lookup at edge %0d, snoop at %0d", issued[serial].lookup_edge, snoop_edge));
+    check_raced(earlier, line, mode, RACE_DROPPED, "snoop one edge after a missing lookup");
   endtask
 
   // each reset alone in mid-traffic, and an access in the first cycle after it
@@ -1989,6 +2156,7 @@ module argus_pdc_tb;
         run_records(case_name, 0);
         if (test_name == "resets") run_reset_cases();
         if (test_name == "snoops") run_snoop_races();
+        if (test_name == "snoops") run_snoop_cases();
       end
     endcase
     snoop_pct = 0;
