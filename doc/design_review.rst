@@ -41,7 +41,7 @@ names are runs of the testbench (``+test=NAME``).
      - At most one valid way per tag and mode. The lookup's match vector
        names the way that a fill rewrites, and a fill that matches a pending
        entry is dropped.
-     - ``test=hits_loop``, ``make model``
+     - ``test=hits_loop``, ``test=fills``, ``make model``
    * - R4
      - A sequential hit entered at carry 3 is masked with ``lk_offset`` 0
        and shows a start mark inside a locked instruction.
@@ -96,8 +96,12 @@ names are runs of the testbench (``+test=NAME``).
        or three cycles late.
      - minor
      - The decode lead is six cycles (three lines), which the four-line queue
-       allows while the instruction cache keeps three lines ahead.
-     - ``test=workload``, ``test=latency``
+       allows while the instruction cache keeps three lines ahead. Open: from
+       an empty pipeline, a miss after three or four hits still leaves two or
+       one cycle late, because the window sequencer skips hit lines while its
+       lead is short. The sustained workload is not affected.
+     - ``test=workload``, ``test=latency``; the bubble is listed in
+       signoff/pending
    * - R12
      - A fabric tree of 100 to 150 ps against a core tree of about 300 ps
        needs about 170 ps of hold delay on every crossing bit.

@@ -41,31 +41,33 @@ architecture and would be reviewed again.
      - Trial netlist
    * - Total cells, SRAMs included
      - 71,130
-     - 70,162
+     - 70,745
    * - Buffers and tie cells
      - 6,075
-     - 5,837
+     - 5,935
    * - Logic cells (total less buffers, ties and SRAMs)
      - 65,047
-     - 64,317
+     - 64,802
    * - Flip-flops
      - 11,589
-     - 11,407
+     - 11,473
    * - Standard-cell and SRAM area (um2)
      - 16,352
-     - 16,194
+     - 16,266
 
 The first synthesis ran on the first RTL that elaborated with every unit in
-place, before the testbench passed on it, and the trial netlist is the one
-that the trial placement used (both are described in runs/). W stays at 32 although the count is about 40% above
-the estimate of 50,000 cells, for two reasons. The byte rate of 28.8 GB/s in
-the requirement is met only at W = 32, since a window of W bytes a cycle
-carries 0.9 W GB/s. A smaller W also saves less than the estimate needs: the
-32 length decoders are about 810 cells each and the resolver about 7,400, so
-W = 24 would remove about 8,300 cells and leave about 62,000, and it would add
-the byte-stream window sequencer of R10. The planned size is therefore
-corrected to about 70,000 cells at W = 32, which is within the specification's
-ceiling of 100,000 cells and its synthesis limit of 1.5 times that.
+place, before the testbench passed on it. The trial netlist is the one placed
+in run 04, after the RTL timing pass (both runs are described in runs/).
+
+W stays at 32 although the count is about 40% above the estimate of 50,000
+cells, for two reasons. The byte rate of 28.8 GB/s in the requirement is met
+only at W = 32, since a window of W bytes a cycle carries 0.9 W GB/s. A
+smaller W also saves less than the estimate needs. The 32 length decoders are
+about 810 cells each and the resolver about 7,400, so W = 24 would remove
+about 8,300 cells and leave about 62,000, and it would add the byte-stream
+window sequencer of R10. The planned size is therefore corrected to about
+70,000 cells at W = 32, which is within the specification's ceiling of
+100,000 cells and its synthesis limit of 1.5 times that.
 
 
 Units and pipeline

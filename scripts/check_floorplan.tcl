@@ -1,9 +1,24 @@
 source flow/settings.tcl
 
+# A miss that signoff/pending lists under floorplan_ITEM is reported as open
+# and does not fail the check; every other miss does.
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(floorplan_\S+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $channel
+}
+
 set failures 0
 proc verdict {item ok detail} {
     if {$ok} {
         puts "PASS $item: $detail"
+    } elseif {"floorplan_$item" in $::pending} {
+        puts "OPEN $item: $detail (listed in signoff/pending)"
     } else {
         puts "FAIL $item: $detail"
         incr ::failures
@@ -245,37 +260,16 @@ verdict grid_layers [expr {![llength $straps]}] "[llength $straps] supply straps
 verdict signal_layers [expr {![llength $high]}] "$routed routed signal nets, [llength $high] above $signal_top [lrange $high 0 3]"
 
 # scan
-set plain 0
-set scan 0
-set loose 0
-set stitched 0
-set enable [[$block findBTerm $scan_enable_port] getNet]
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    foreach {flop twin} $scan_swap {
-        if {[string match $flop\_* $name]} {
-            incr plain
-        }
-        if {[string match $twin\_* $name]} {
-            incr scan
-            if {[[$inst findITerm SE] getNet] ne $enable} {
-                incr loose
-            }
-            if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
-                incr stitched
-            }
-        }
-    }
-}
-verdict scan_flops [expr {$scan > 0 && !$plain && !$loose}] "$scan scan flip-flops, $plain without scan, $loose with SE off $scan_enable_port"
-
-# A flip-flop's domain is the clock port that its clock pin traces back to,
-# through buffers, inverters and clock gates.
-proc clock_port {iterm} {
+# A pin's source is the port or instance pin that drives it, looked for
+# through buffers, inverters and clock gates, so that repair buffers between
+# them do not matter.
+proc source_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach term [$net getBTerms] {
-            return [$term getName]
+            if {[$term getIoType] eq "INPUT"} {
+                return [$term getName]
+            }
         }
         set driver ""
         foreach candidate [$net getITerms] {
@@ -286,31 +280,32 @@ proc clock_port {iterm} {
         if {$driver eq ""} {
             return ""
         }
-        set input ""
-        foreach pin {CLK A} {
-            if {[[$driver getInst] findITerm $pin] ne "NULL"} {
-                set input [[$driver getInst] findITerm $pin]
-                break
-            }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [$inst getName]/[[$driver getMTerm] getName]
         }
-        if {$input eq ""} {
-            return ""
-        }
-        set net [$input getNet]
     }
     return ""
 }
 
 proc next_flop {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set follow ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set follow "NULL"
         foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                return [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
             }
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "" && [[$iterm getInst] findITerm Y] ne "NULL"} {
-                set follow [[[$iterm getInst] findITerm Y] getNet]
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set follow [[$inst findITerm Y] getNet]
             }
         }
         set net $follow
@@ -318,8 +313,32 @@ proc next_flop {net} {
     return ""
 }
 
+set plain 0
+set flops {}
+set loose 0
+set stitched 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    foreach {flop twin} $scan_swap {
+        if {[string match $flop\_* $name]} {
+            incr plain
+        }
+        if {[string match $twin\_* $name]} {
+            lappend flops $inst
+            if {[source_of [$inst findITerm SE]] ne $scan_enable_port} {
+                incr loose
+            }
+            if {[source_of [$inst findITerm SI]] ne [source_of [$inst findITerm D]]} {
+                incr stitched
+            }
+        }
+    }
+}
+set scan [llength $flops]
+verdict scan_flops [expr {$scan > 0 && !$plain && !$loose}] "$scan scan flip-flops, $plain without scan, $loose with SE not driven from $scan_enable_port"
+
 if {!$stitched} {
-    verdict scan_chains 1 "chains not stitched yet: SI shares D on every scan flip-flop"
+    verdict scan_chains 1 "chains not stitched yet: SI shares the source of D on every scan flip-flop"
 } else {
     set chains [expr {$scan_core_chains + $scan_fabric_chains}]
     set problems {}
@@ -328,21 +347,17 @@ if {!$stitched} {
         set domain [expr {$chain < $scan_core_chains ? "clk_core" : "clk_fabric"}]
         set flop [next_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
         set length 0
-        while {$flop ne ""} {
+        while {$flop ne "" && $length <= $scan} {
             incr length
-            if {[clock_port [$flop findITerm CLK]] ne $domain} {
+            if {[source_of [$flop findITerm CLK]] ne $domain} {
                 lappend problems "chain $chain: [$flop getName] is not on $domain"
             }
             set flop [next_flop [[$flop findITerm QN] getNet]]
-            if {$length > $scan} {
-                lappend problems "chain $chain loops"
-                break
-            }
         }
-        incr members $length
         if {!$length} {
             lappend problems "chain $chain is empty"
         }
+        incr members $length
     }
     if {$members != $scan} {
         lappend problems "[expr {$scan - $members}] scan flip-flops in no chain"

@@ -36,6 +36,7 @@ step "function checks" signoff_step function --only lock,design,bench,mutants
 step "flow through placement" make place THREADS="$threads"
 step "early sign-off on the placed database" signoff_step early --early build/place/argus_pdc.odb
 step "floorplan and scan targets" make check-floorplan
+step "floorplan check on broken copies" make check-floorplan-faults
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

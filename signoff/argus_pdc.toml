@@ -7,6 +7,24 @@ synth = "build/synth/argus_pdc.v"
 odb = "build/final/argus_pdc.odb"
 gds = "build/final/argus_pdc.gds"
 
+# The specification gives resets half of their own clock's period, and the
+# shift mode's tester drives and strobes every port at mid-period.
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 1.111]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]

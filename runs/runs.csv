@@ -1,0 +1,6 @@
+run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+01,2026-12-20,uncommitted,synthesis,,,,,,16352,"71,130 cells at W = 32; area of cells and SRAMs"
+02,2026-12-20,uncommitted,global placement,-2193,-13572472,not timed,not routed,not routed,17579,"scan_en free: 51-buffer chain to every SE pin"
+02b,2026-12-20,uncommitted,global placement,-718,-360584,not timed,not routed,not routed,17579,"run 02 timed again with scan_en held at 0: event counters"
+03,2026-12-20,af238b3,detailed placement,-159,-58166,not timed,not routed,not routed,17559,"70,162 cells; head_block to dc_start; core reset paths -226 at global placement"
+04,2026-12-20,c922a84,detailed placement,-310,-74013,not timed,not routed,not routed,17565,"70,745 cells; all failing paths start at rst_core_n; register to register +5.5, port inputs +57.6"
