@@ -834,6 +834,12 @@ transfer takes place on ``lk_``, ``fr_``, ``sn_`` or ``dc_``, whatever valid
 and ready show. At a clk_fabric edge at which ``rst_fabric_n`` is 0 no AHB
 transfer is taken.
 
+The core logic takes ``rst_core_n`` through one register, so that the reset
+has a whole cycle to reach it, and it enters and leaves reset one edge after
+the pin. The ready registers, the valid of the output register and the snoop
+register take the pin itself. An item taken inside the core at the first edge
+of a reset is dropped at the next, so the ports show no difference.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

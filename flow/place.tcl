@@ -8,8 +8,8 @@ set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 estimate_parasitics -placement
 
-# scan_en is a constant in both modes, so repair would leave its 11,000 loads
-# on the port. It is freed for the repair, which then buffers it.
+# scan_en is a constant in both modes, so repair would leave all its loads on
+# the port. It is freed for the repair, which then buffers it.
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -22,7 +22,7 @@ proc set_parasitics_model {} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
     foreach layer $::mesh_layers {
-        set_layer_rc -layer $layer -resistance $::resistance_per_square($layer)
+        set_layer_rc -layer $layer -resistance $::layer_resistance($layer)
     }
 }
 

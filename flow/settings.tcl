@@ -18,8 +18,8 @@ set corners {slow fast}
 set corner_lib(slow) SS
 set corner_lib(fast) FF
 set clock_wire_layer M5
-set resistance_per_square(M8) 8.4e-3
-set resistance_per_square(M9) 8.9e-3
+set layer_resistance(M8) 8.4e-3
+set layer_resistance(M9) 8.9e-3
 
 proc cell_libs {corner vts} {
     set files {}
@@ -49,14 +49,16 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # floorplan
-# The outline comes from scripts/outline.tcl on the first full synthesis and
-# stays fixed from RTL freeze. The die is the bounding box, and the ITLB takes
-# the quarter northeast of the west leg's width and the lower leg's height.
-set die_width 274.104
-set die_height 183.600
+# The outline comes from scripts/outline.tcl (make outline) and stays fixed
+# from RTL freeze. Until then it is sized again only when the RTL moves the
+# starting utilization out of its tolerance. The die is the bounding box, and
+# the ITLB takes the quarter northeast of the west leg's width and the lower
+# leg's height.
+set die_width 276.048
+set die_height 184.680
 set core_margin 1.08
-set west_leg_width 137.052
-set lower_leg_height 91.800
+set west_leg_width 138.024
+set lower_leg_height 92.340
 set target_utilization 46.0
 set utilization_tolerance 1.0
 set site asap7sc7p5t

@@ -194,10 +194,21 @@ module argus_pdc (
 
   wire pipeline_empty = (accept_block == release_block) & output_empty & fill_empty;
 
+  // core reset
+  // The pin's reset is registered once, so that it has a whole cycle to reach
+  // the core logic. The ready, valid and snoop registers at the ports take
+  // the pin itself and keep the ports closed from the first edge of a reset.
+  reg core_reset_n;
+
+  always @(posedge clk_core) begin
+    core_reset_n <= rst_core_n;
+  end
+
   pdc_regs u_regs (
     .clk_core(clk_core),
     .clk_fabric(clk_fabric),
     .rst_core_n(rst_core_n),
+    .core_reset_n(core_reset_n),
     .rst_fabric_n(rst_fabric_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
@@ -229,7 +240,8 @@ module argus_pdc (
 
   pdc_lookup u_lookup (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
+    .port_rst_n(rst_core_n),
     .enable(enable),
     .flush_start(flush_start),
     .lk_valid(lk_valid),
@@ -276,7 +288,7 @@ module argus_pdc (
 
   pdc_way_select u_way_select (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .flush_start(flush_start),
     .accept(accept),
@@ -327,7 +339,7 @@ module argus_pdc (
 
   pdc_lru u_lru (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
     .walk_step(walk_step),
     .walk_set(walk_set),
     .hit_touch(touch_valid),
@@ -342,7 +354,8 @@ module argus_pdc (
 
   pdc_line_queue u_line_queue (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
+    .port_rst_n(rst_core_n),
     .scan_en(scan_en),
     .fr_valid(fr_valid),
     .fr_ready(fr_ready),
@@ -359,7 +372,7 @@ module argus_pdc (
 
   pdc_window_seq u_window_seq (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .accept(accept),
     .accept_index(accept_block[2:0]),
@@ -422,7 +435,7 @@ module argus_pdc (
 
   pdc_stitcher u_stitcher (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .line_accept(line_accept),
     .line_accept_slot(line_accept_slot),
@@ -448,7 +461,7 @@ module argus_pdc (
 
   pdc_merge u_merge (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .lk_end(lk_end),
     .accept(accept),
@@ -524,7 +537,8 @@ module argus_pdc (
 
   pdc_output u_output (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
+    .port_rst_n(rst_core_n),
     .scan_en(scan_en),
     .merge_valid(merge_valid),
     .merge_bytes(merge_bytes),
@@ -551,7 +565,7 @@ module argus_pdc (
 
   pdc_fill u_fill (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .enable(enable),
     .flush_start(flush_start),

@@ -1,6 +1,7 @@
 module pdc_line_queue (
   input               clk,
   input               rst_n,
+  input               port_rst_n,
   input               scan_en,
 
   input               fr_valid,
@@ -30,20 +31,25 @@ module pdc_line_queue (
   wire       room_accepted = lines_accepted < 4'd4;
   wire       room_released = lines_released < 4'd4;
 
+  // The ready register takes the pin's reset, one edge ahead of the queue.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n)
       fr_ready <= 1'b0;
+    else if (!rst_n)
+      fr_ready <= 1'b1;
+    else if (line_accept == release_step)
+      fr_ready <= room_held;
+    else if (line_accept)
+      fr_ready <= room_accepted;
+    else
+      fr_ready <= room_released;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
       line_tail <= 4'd0;
-    end
-    else begin
-      if (line_accept == release_step)
-        fr_ready <= room_held;
-      else if (line_accept)
-        fr_ready <= room_accepted;
-      else
-        fr_ready <= room_released;
+    else
       line_tail <= tail_next;
-    end
   end
 
   // four lines, each written straight from the port

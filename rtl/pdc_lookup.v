@@ -1,6 +1,7 @@
 module pdc_lookup (
   input              clk,
   input              rst_n,
+  input              port_rst_n,
   input              enable,
   input              flush_start,
 
@@ -59,7 +60,7 @@ module pdc_lookup (
   reg [37:6] snoop_addr;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       snoop_valid <= 1'b0;
     else
       snoop_valid <= sn_valid;
@@ -123,9 +124,19 @@ module pdc_lookup (
   wire       ready_accepted = (queue_count_accepted != 2'd2) & (blocks_accepted < 4'd8);
   wire [3:0] accept_block_next = accept_block + {3'd0, accept};
 
+  // The ready register takes the pin's reset, one edge ahead of the logic
+  // behind it, and opens in the edge at which that logic is still held.
+  always @(posedge clk) begin
+    if (!port_rst_n)
+      lk_ready <= 1'b0;
+    else if (!rst_n)
+      lk_ready <= 1'b1;
+    else
+      lk_ready <= accept ? ready_accepted : ready_kept;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      lk_ready <= 1'b0;
       accept_block <= 4'd0;
       queue_valid <= 2'b00;
       queue_read <= 1'b0;
@@ -133,7 +144,6 @@ module pdc_lookup (
       seen_block <= 1'b0;
     end
     else begin
-      lk_ready <= accept ? ready_accepted : ready_kept;
       accept_block <= accept_block_next;
       if (accept)
         seen_block <= 1'b1;

@@ -1,6 +1,7 @@
 module pdc_output (
   input              clk,
   input              rst_n,
+  input              port_rst_n,
   input              scan_en,
 
   input              merge_valid,
@@ -44,7 +45,16 @@ module pdc_output (
   wire skid_next = ~take & (skid_valid | merge_valid);
   wire release_apply = out_valid & out_held & release_valid;
 
-  assign dc_valid = out_valid & ~out_held;
+  // The logic behind the port leaves reset one edge after the pin, so the
+  // valid is closed by a register of the pin's own reset.
+  reg port_open;
+
+  (* keep *)
+  always @(posedge clk) begin
+    port_open <= port_rst_n;
+  end
+
+  assign dc_valid = out_valid & ~out_held & port_open;
   assign event_window = dc_valid & dc_ready;
   assign output_ready = ~skid_valid;
   assign output_released = release_apply;

@@ -2,6 +2,7 @@ module pdc_regs (
   input             clk_core,
   input             clk_fabric,
   input             rst_core_n,
+  input             core_reset_n,
   input             rst_fabric_n,
 
   input             ahb_hsel,
@@ -57,7 +58,7 @@ module pdc_regs (
   reg  [3*COUNTERS-1:0] step;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n)
+    if (!core_reset_n)
       step <= {3*COUNTERS{1'b0}};
     else
       step <= increment;
@@ -78,7 +79,7 @@ module pdc_regs (
       // lower half is read from a copy of the same age, so a read sees a
       // consistent count one cycle old and no 32-bit carry chain is built.
       always @(posedge clk_core) begin
-        if (!rst_core_n) begin
+        if (!core_reset_n) begin
           low <= 16'd0;
           low_seen <= 16'd0;
           high <= 16'd0;
@@ -148,7 +149,7 @@ module pdc_regs (
     else if (is_identity)
       read_value = IDENTITY;
     else if (is_counter)
-      read_value = counts[32*counter_index +: 32];
+      read_value = counts[32*counter_index +: 32] & {32{core_reset_n}};
     else
       read_value = 32'd0;
   end
