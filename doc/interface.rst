@@ -477,10 +477,12 @@ register, which writes it in a cycle in which no walk, snoop or lookup uses the
 SRAM port. A fill moves from its entry to the fill register as soon as the
 register is free, so up to three fills can wait at once, and a fill that finds
 both entries busy is dropped. A fill waits for nothing but the SRAM port and
-the fills ahead of it, with one exception. The fill of a block whose second
+the fills ahead of it, with two exceptions. The fill of a block whose second
 window is held for a stitch waits until the stitch completes or is abandoned,
 because its page-stitch bit depends on the next line. Fills behind it wait
-too.
+too. A fill is also not written in the cycle after a lookup of its set used
+the SRAM port, nor two cycles after one of its set that hit, because that
+lookup's touch of the tree (below) is not known before then.
 
 Each set has a 3-bit tree pseudo-LRU, which points to the victim.
 
@@ -528,11 +530,17 @@ not the merge stage confirms the hit, and when a fill is written into it.
 A fill goes into the way in which its lookup found the block, which happens
 only for a refuted hit, and otherwise into the victim, the way that the tree of
 its set points to after every lookup and fill of the set that used the SRAM
-port before it. The victim is replaced whether or not it is valid. A walk
-clears the three bits of every set. After a walk, fills of four new blocks of
-one set take ways 0, 2, 1 and 3, and a fifth new block replaces the first of
-them, unless a hit touched the first in between. The testbench checks the rule
-over all 256 sets in ``test=fills``.
+port before it. This holds however close together the requests are. Fills of
+one set written on consecutive cycles, or two or three cycles apart, take the
+victims in turn, so that four of them take four different ways, and a fill
+written just after a hit of its set takes the victim that the hit leaves. The
+victim is replaced whether or not it is valid. A walk clears the three bits of
+every set. After a walk, fills of four new blocks of one set take ways 0, 2, 1
+and 3, and a fifth new block replaces the first of them, unless a hit touched
+the first in between. The testbench checks the rule over all 256 sets in
+``test=fills``, and there also with fills of one set written 1, 2 and 3 cycles
+apart and with a hit that reaches the SRAM port one cycle ahead of a waiting
+fill of its set.
 
 
 Registers

@@ -642,6 +642,19 @@ The following rules govern the cache.
 7. While CTRL.enable is 0, lookups miss and get the no-fill bit, and no fill is
    written. Snoops and walks invalidate as usual.
 
+A touch reaches the tree two cycles after its SRAM access, a hit from the hit
+register and a fill through two delay registers, so that the tree has a single
+write port and touches are written in port order. The fill register takes its
+victim one cycle or more before its write, so the tree that it reads may lack
+up to three touches: the one written at that edge, the fill written a cycle
+earlier and the fill written in the same cycle. ``pdc_lru`` applies these to
+the tree bits that it reads out. The fill register keeps the three bits of its
+set and applies the hits of that set while it waits. A lookup of the set in
+the read stage, or a hit of the set in the hit register, has not touched the
+tree yet, so it holds the fill back for that cycle. A fill that read the bare
+tree would put fills of one set written up to three cycles apart into the
+same way.
+
 A block is page-stitched when an instruction crosses from it into the next
 line and that line has ``fr_page_cross`` set (the block that holds the
 crossing start), or when it has ``fr_page_cross`` set itself and a carry above

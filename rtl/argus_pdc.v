@@ -180,7 +180,7 @@ module argus_pdc (
   wire         fill_resolve;
   wire         fill_resolve_page_stitch;
   wire [7:0]   lru_set;
-  wire [3:0]   lru_victim;
+  wire [2:0]   lru_tree;
   wire         fill_valid;
   wire [7:0]   fill_set;
   wire [3:0]   fill_way;
@@ -349,7 +349,7 @@ module argus_pdc (
     .fill_set(fill_set),
     .fill_way(fill_way),
     .read_set(lru_set),
-    .victim(lru_victim)
+    .read_tree(lru_tree)
   );
 
   pdc_line_queue u_line_queue (
@@ -585,8 +585,14 @@ module argus_pdc (
     .compare_addr(compare_addr),
     .compare_mode(compare_mode),
     .compare_snoop(compare_snoop),
+    .read_valid(read_valid),
+    .read_done(read_done),
+    .read_set(read_set),
+    .touch_valid(touch_valid),
+    .touch_set(touch_set),
+    .touch_way(touch_way),
     .lru_set(lru_set),
-    .lru_victim(lru_victim),
+    .lru_tree(lru_tree),
     .fill_valid(fill_valid),
     .fill_set(fill_set),
     .fill_way(fill_way),

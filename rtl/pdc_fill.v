@@ -23,8 +23,15 @@ module pdc_fill (
   input      [1:0]   compare_mode,
   input              compare_snoop,
 
+  input              read_valid,
+  input              read_done,
+  input      [7:0]   read_set,
+  input              touch_valid,
+  input      [7:0]   touch_set,
+  input      [3:0]   touch_way,
+
   output     [7:0]   lru_set,
-  input      [3:0]   lru_victim,
+  input      [2:0]   lru_tree,
 
   output             fill_valid,
   output reg [7:0]   fill_set,
@@ -195,12 +202,53 @@ module pdc_fill (
     register_addr <= head_addr;
     register_mode <= head_mode;
     fill_set <= head_addr[13:6];
-    fill_way <= (head_match != 4'd0) ? head_match : lru_victim;
     fill_tag_word <= {^tag_fields, tag_fields};
     fill_mark_word <= entry_marks[128*read_pointer +: 128];
   end
 
-  assign fill_valid = register_valid & ~register_no_fill;
+  // victim of the waiting fill
+  // The fill register keeps the tree bits of its set and applies the hits of
+  // that set while it waits. A lookup of the set that read the SRAM in the
+  // last two cycles may not have touched the tree yet, so the fill waits for it.
+  reg       register_victim;
+  reg [2:0] register_tree;
+
+  wire       touched = touch_valid & (touch_set == fill_set);
+  wire       read_pending = read_valid & read_done & (read_set == fill_set);
+  wire       touch_left = touch_way[0] | touch_way[1];
+  wire       touch_right = touch_way[2] | touch_way[3];
+  wire [2:0] touched_tree;
+  wire [3:0] head_victim;
+  wire [3:0] touched_victim;
+
+  assign touched_tree[2] = touch_left;
+  assign touched_tree[1] = touch_right ? register_tree[1] : touch_way[0];
+  assign touched_tree[0] = touch_left ? register_tree[0] : touch_way[2];
+
+  assign head_victim[0] = ~lru_tree[2] & ~lru_tree[1];
+  assign head_victim[1] = ~lru_tree[2] & lru_tree[1];
+  assign head_victim[2] = lru_tree[2] & ~lru_tree[0];
+  assign head_victim[3] = lru_tree[2] & lru_tree[0];
+
+  assign touched_victim[0] = ~touched_tree[2] & ~touched_tree[1];
+  assign touched_victim[1] = ~touched_tree[2] & touched_tree[1];
+  assign touched_victim[2] = touched_tree[2] & ~touched_tree[0];
+  assign touched_victim[3] = touched_tree[2] & touched_tree[0];
+
+  always @(posedge clk) begin
+    if (head_load) begin
+      register_victim <= head_match == 4'd0;
+      register_tree <= lru_tree;
+      fill_way <= (head_match != 4'd0) ? head_match : head_victim;
+    end
+    else if (touched) begin
+      register_tree <= touched_tree;
+      if (register_victim)
+        fill_way <= touched_victim;
+    end
+  end
+
+  assign fill_valid = register_valid & ~register_no_fill & ~touched & ~read_pending;
   assign fill_empty = ~entry_valid[0] & ~entry_valid[1] & ~register_valid;
   assign event_fill = fill_grant;
   assign event_page_stitch = fill_grant & register_page_stitch;

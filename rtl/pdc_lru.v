@@ -12,7 +12,7 @@ module pdc_lru (
   input  [3:0] fill_way,
 
   input  [7:0] read_set,
-  output [3:0] victim
+  output [2:0] read_tree
 );
 
   // A fill touches the tree two cycles after its write, on the edge where a
@@ -75,13 +75,51 @@ module pdc_lru (
     end
   endgenerate
 
-  wire read_root = root[read_set];
-  wire read_left = left[read_set];
-  wire read_right = right[read_set];
+  // read port
+  // The fill that reads the tree is written at the earliest one cycle later,
+  // before the last three touches have reached the tree: the one written at
+  // this edge, the fill written a cycle ago and the fill being written now.
+  // They are applied here, so that fills of one set close together take
+  // different ways.
+  reg        read_root;
+  reg        read_left;
+  reg        read_right;
 
-  assign victim[0] = ~read_root & ~read_left;
-  assign victim[1] = ~read_root & read_left;
-  assign victim[2] = read_root & ~read_right;
-  assign victim[3] = read_root & read_right;
+  wire       write_hit = write & (write_set == read_set);
+  wire       delay_hit = fill_delay_valid[0] & (fill_delay_set[0] == read_set);
+  wire       fill_hit = fill_touch & (fill_set == read_set);
+  wire       delay_left = fill_delay_way[0][0] | fill_delay_way[0][1];
+  wire       delay_right = fill_delay_way[0][2] | fill_delay_way[0][3];
+  wire       fill_left = fill_way[0] | fill_way[1];
+  wire       fill_right = fill_way[2] | fill_way[3];
+
+  always @(*) begin
+    read_root = root[read_set];
+    read_left = left[read_set];
+    read_right = right[read_set];
+    if (write_hit) begin
+      read_root = write_left;
+      if (!write_right)
+        read_left = write_way[0];
+      if (!write_left)
+        read_right = write_way[2];
+    end
+    if (delay_hit) begin
+      read_root = delay_left;
+      if (!delay_right)
+        read_left = fill_delay_way[0][0];
+      if (!delay_left)
+        read_right = fill_delay_way[0][2];
+    end
+    if (fill_hit) begin
+      read_root = fill_left;
+      if (!fill_right)
+        read_left = fill_way[0];
+      if (!fill_left)
+        read_right = fill_way[2];
+    end
+  end
+
+  assign read_tree = {read_root, read_left, read_right};
 
 endmodule

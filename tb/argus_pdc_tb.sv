@@ -157,6 +157,7 @@ module argus_pdc_tb;
   int lookup_gap_max;
   int return_delay_pct;
   int return_delay_max;
+  int return_delay_fixed = -1;
   int long_wait_pct;
   int long_wait_max;
   int ready_pct;
@@ -784,6 +785,7 @@ module argus_pdc_tb;
   end
 
   function automatic int return_delay();
+    if (return_delay_fixed >= 0) return return_delay_fixed;
     if (random_below(100) < long_wait_pct) return 10 + random_below(long_wait_max);
     if (random_below(100) < return_delay_pct) return 1 + random_below(return_delay_max);
     return 0;
@@ -1613,10 +1615,98 @@ module argus_pdc_tb;
       report($sformatf("stalled output: FILLS and FILL_DROPS grew by %0d and %0d, expected 5 and 0", later[7] - earlier[7], later[8] - earlier[8]));
   endtask
 
+  // Fills of one set written 1, 2 and 3 cycles apart take the victims in turn. A snoop storm on other sets holds
+  // three fills at the SRAM port and then lets them go on consecutive cycles. Fetch returns 3 cycles apart give
+  // fills 3 cycles apart, and back-to-back returns give 2, since a line leaves as two windows.
+  task automatic spaced_fills(input int spacing);
+    logic [31:0] base_hits;
+    logic [31:0] base_misses;
+    logic [31:0] lines [8];
+    logic [1:0] modes [8];
+    int set;
+    int count;
+    read_register(HITS, base_hits);
+    read_register(MISSES, base_misses);
+    expected_hits = 0;
+    expected_misses = 0;
+    set = random_below(224);
+    count = (spacing == 1) ? 3 : 4;
+    for (int w = 0; w < 4; w++) begin
+      lines[w] = way_line[set][w];
+      modes[w] = way_mode[set][w];
+    end
+    return_delay_fixed = (spacing == 3) ? 2 : 0;
+    @(core_drive);
+    for (int i = 4; i < 4 + count; i++) begin
+      lines[i] = fresh_line(set);
+      modes[i] = random_below(4);
+      void'(tree_lookup(lines[i], modes[i]));
+      expected_misses++;
+      send_lookup(nop_block(lines[i], modes[i], 0, 0, 0, -1, 0));
+    end
+    if (spacing == 1) begin
+      repeat (3) @(core_drive);
+      snoop_storm = 1;
+      while (expected.size() > 0) @(core_drive);
+      repeat (6) @(core_drive);
+      snoop_storm = 0;
+    end
+    drain();
+    return_delay_fixed = -1;
+    wait_empty($sformatf("fills at %0d-cycle spacing", spacing));
+    for (int i = 4; i < 4 + count; i++) cache_lookup(lines[i], modes[i]);
+    for (int i = 0; i < 4; i++) cache_lookup(lines[i], modes[i]);
+    check_hits(base_hits, base_misses, $sformatf("%0d fills of set %0d at %0d-cycle spacing", count, set, spacing));
+  endtask
+
+  // A hit on the victim way reaches the SRAM port while a fill of the same set waits in the fill register, and
+  // the port goes to the fill in the next cycle. The fill takes the victim that the hit leaves.
+  task automatic hit_before_fill();
+    logic [31:0] base_hits;
+    logic [31:0] base_misses;
+    logic [31:0] lines [5];
+    logic [1:0] modes [5];
+    int set;
+    int way;
+    read_register(HITS, base_hits);
+    read_register(MISSES, base_misses);
+    expected_hits = 0;
+    expected_misses = 1;
+    set = random_below(224);
+    for (int w = 0; w < 4; w++) begin
+      lines[w] = way_line[set][w];
+      modes[w] = way_mode[set][w];
+    end
+    lines[4] = fresh_line(set);
+    modes[4] = random_below(4);
+    @(core_drive);
+    send_lookup(nop_block(lines[4], modes[4], 0, 0, 0, -1, 0));
+    repeat (3) @(core_drive);
+    snoop_storm = 1;
+    while (expected.size() > 0) @(core_drive);
+    repeat (6) @(core_drive);
+    way = tree_victim(set);
+    void'(tree_lookup(lines[way], modes[way]));
+    expected_hits++;
+    send_lookup(nop_block(lines[way], modes[way], random_below(64), 0, 0, -1, 0));
+    repeat (2) @(core_drive);
+    snoop_storm = 0;
+    void'(tree_lookup(lines[4], modes[4]));
+    drain();
+    wait_empty("fill after a hit on its victim");
+    cache_lookup(lines[way], modes[way]);
+    for (int i = 0; i < 5; i++) cache_lookup(lines[i], modes[i]);
+    check_hits(base_hits, base_misses, $sformatf("fill of set %0d after a hit on way %0d", set, way));
+  endtask
+
   task automatic run_fills();
     wait_walk_done();
     @(core_drive);
     run_replacement();
+    spaced_fills(1);
+    spaced_fills(2);
+    spaced_fills(3);
+    hit_before_fill();
     storm_fills(1);
     storm_fills(1);
     storm_fills(0);
