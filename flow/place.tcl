@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # scan_en is a constant in both modes, so repair would leave all its loads on
 # the port. It is freed for the repair, which then buffers it.
 unset_case_analysis [get_ports $scan_enable_port]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
