@@ -18,7 +18,10 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width(M9) -spacing $strap_spacing(M9) \
     -pitch $mesh_pitch -offset $strap_offset(M9)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch
+# A stack as wide as the M9 strap lands on M3, M5 and M7 at every rail and
+# closes those vertical tracks along the whole strap. Two cuts a stack carry
+# a rail's current and leave the tracks beside them free.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $rail_via_columns
 
 # SRAMs: their M4 supply pins join the M9 straps that cross them. A halo here
 # would cut the straps that pass beside a macro.

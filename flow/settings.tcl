@@ -107,6 +107,7 @@ set strap_offset(M9) 2.7
 set strap_width(M8) 0.288
 set strap_first_rail(M8) 10
 set via_cut_pitch 0.114
+set rail_via_columns 2
 
 # scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -121,6 +122,21 @@ set slvt_max_fraction 0.25
 set eco_region_width 36.0
 set eco_region_density 0.5
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set clock_balance_limit 24
+set setup_margin 10
+set hold_margin 12
+
 # routing
 set signal_layers {M1 M7}
 set power_layers {M8 M9}
+set signal_route_layers {M2 M7}
+set clock_route_layers {M4 M7}
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
