@@ -16,7 +16,9 @@ sections_pdn := libraries power_grid
 sections_scan := libraries scan
 sections_global_place := libraries placement
 sections_place := libraries placement
-sections_cts := libraries placement routing
+sections_chains := libraries scan placement
+sections_cts := libraries placement clock_tree routing
+sections_global_route := libraries placement clock_tree routing
 sections_route := libraries placement routing
 sections_final := libraries routing
 
@@ -26,11 +28,11 @@ space := $(empty) $(empty)
 build/settings/%.tcl: flow/settings.tcl
 	@mkdir -p $(@D)
 	@awk -v wanted='|$(subst $(space),|,$(sections_$*))|' \
-		'/^# (libraries|synthesis|floorplan|power grid|scan|placement|routing)$$/ { section = substr($$0, 3); gsub(" ", "_", section) } \
+		'/^# (libraries|synthesis|floorplan|power grid|scan|placement|clock tree|routing)$$/ { section = substr($$0, 3); gsub(" ", "_", section) } \
 		index(wanted, "|" section "|")' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all ci synth floorplan pdn scan global_place place cts route final outline image check-floorplan check-floorplan-faults clean
+.PHONY: all ci synth floorplan pdn scan global_place place chains cts global_route route final gds outline image check-floorplan check-floorplan-faults scan-sim scan-sim-faults xcheck xcheck-faults clean
 .DELETE_ON_ERROR:
 .PRECIOUS: build/settings/%.tcl
 
@@ -60,7 +62,9 @@ pdn: build/pdn/$(DESIGN).odb
 scan: build/scan/$(DESIGN).odb
 global_place: build/global_place/$(DESIGN).odb
 place: build/place/$(DESIGN).odb
+chains: build/chains/$(DESIGN).odb
 cts: build/cts/$(DESIGN).odb
+global_route: build/global_route/$(DESIGN).odb
 route: build/route/$(DESIGN).odb
 final: build/final/$(DESIGN).odb
 
@@ -69,8 +73,10 @@ build/pdn/$(DESIGN).odb: build/floorplan/$(DESIGN).odb
 build/scan/$(DESIGN).odb: build/pdn/$(DESIGN).odb
 build/global_place/$(DESIGN).odb: build/scan/$(DESIGN).odb
 build/place/$(DESIGN).odb: build/global_place/$(DESIGN).odb
-build/cts/$(DESIGN).odb: build/place/$(DESIGN).odb
-build/route/$(DESIGN).odb: build/cts/$(DESIGN).odb
+build/chains/$(DESIGN).odb: build/place/$(DESIGN).odb
+build/cts/$(DESIGN).odb: build/chains/$(DESIGN).odb
+build/global_route/$(DESIGN).odb: build/cts/$(DESIGN).odb
+build/route/$(DESIGN).odb: build/global_route/$(DESIGN).odb
 build/final/$(DESIGN).odb: build/route/$(DESIGN).odb
 
 build/%/$(DESIGN).odb: flow/%.tcl build/settings/%.tcl flow/session.tcl $(SDC)
@@ -79,18 +85,23 @@ build/%/$(DESIGN).odb: flow/%.tcl build/settings/%.tcl flow/session.tcl $(SDC)
 	THREADS=$(THREADS) openroad -no_init -exit $< > $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }; \
 	echo "$* $$((SECONDS - start)) s" > $(@D)/runtime.txt; cat $(@D)/runtime.txt
 
+# The routed DEF is streamed with the cells' layouts.
+gds: build/final/$(DESIGN).gds
+build/final/$(DESIGN).gds: build/final/$(DESIGN).odb flow/gds.tcl
+	tclsh flow/gds.tcl > build/final/gds.log 2>&1 || { tail -n 20 build/final/gds.log; exit 1; }
+
 # The picture needs Qt, which runs headless on its offscreen platform.
 image: build/place/$(DESIGN).png
 build/place/$(DESIGN).png: build/place/$(DESIGN).odb scripts/layout_image.tcl
 	openroad -no_init -exit scripts/layout_image.tcl > build/place/image.log 2>&1 || { tail -n 20 build/place/image.log; exit 1; }
 
-# the floorplan and scan targets, on the placed database
-check-floorplan: | build/place/$(DESIGN).odb build/scan/$(DESIGN).odb
+# the floorplan and scan targets, on the placed and stitched databases
+check-floorplan: | build/place/$(DESIGN).odb build/scan/$(DESIGN).odb build/chains/$(DESIGN).odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Each case breaks a copy of the placed database in one way, and the check
 # must fail on it.
-check-floorplan-faults: | build/place/$(DESIGN).odb build/scan/$(DESIGN).odb
+check-floorplan-faults: | build/place/$(DESIGN).odb build/scan/$(DESIGN).odb build/chains/$(DESIGN).odb
 	@failed=0; \
 	for fault in tests/cases/floorplan/*.tcl; do \
 		name=$$(basename $$fault .tcl); \
@@ -104,5 +115,80 @@ check-floorplan-faults: | build/place/$(DESIGN).odb build/scan/$(DESIGN).odb
 	done; \
 	exit $$failed
 
+# scan shift through every chain of the stitched netlist, with the kit's cell
+# models renamed for each threshold voltage
+cell_models := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SIM_DB ?= $(firstword $(wildcard build/final/$(DESIGN).odb) build/chains/$(DESIGN).odb)
+SCAN_SIM_CHAINS ?= build/chains/chains.txt
+
+# The kit's models have no delay. A flip-flop whose clock passes more buffers
+# than its neighbour's would then take the neighbour's new value in the same
+# edge, so every flip-flop output gets 10 ps.
+define scan_sim_run
+mkdir -p $(1); \
+rm -f $(1)/scan.log; \
+start=$$SECONDS; \
+SCAN_SIM_DB=$(SCAN_SIM_DB) SCAN_SIM_NETLIST=$(1)/$(DESIGN).v FAULT=$(2) \
+	openroad -no_init -exit scripts/scan_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -n 20 $(1)/netlist.log; exit 1; }; \
+for vt in R L SL; do \
+	cat $(cell_models)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v $(cell_models)/empty.v | \
+	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*altos_dff\) (/\1 #0.01 (/' > $(1)/cells_$$vt.v; \
+done; \
+iverilog -g2012 -o $(1)/scan.vvp -s scan_shift_tb tb/scan_shift_tb.sv $(1)/$(DESIGN).v \
+	$(1)/cells_*.v tb/macros/*.v > $(1)/compile.log 2>&1 || { grep -v 'sorry: ifnone' $(1)/compile.log | tail -n 20; exit 1; }; \
+timeout 1800 vvp -n $(1)/scan.vvp +chains=$(SCAN_SIM_CHAINS) > $(1)/scan.log; \
+echo "scan-sim $$((SECONDS - start)) s" >> $(1)/scan.log; \
+grep -qx 'SCAN PASS' $(1)/scan.log
+endef
+
+scan-sim: | $(SCAN_SIM_DB)
+	@$(call scan_sim_run,build/scan_sim,) && status=0 || status=1; \
+	cat build/scan_sim/scan.log; exit $$status
+
+# Each case breaks one chain in a copy of the stitched netlist, and the
+# simulation must fail on it.
+scan-sim-faults: | $(SCAN_SIM_DB)
+	@failed=0; \
+	for fault in tests/cases/scan_sim/*.tcl; do \
+		name=$$(basename $$fault .tcl); \
+		if ( $(call scan_sim_run,build/faults/scan_sim/$$name,$$fault) ); then \
+			echo "$$name: simulation passed a broken chain"; failed=1; \
+		elif grep -q '^SCAN FAIL' build/faults/scan_sim/$$name/scan.log; then \
+			echo "$$name: simulation failed as it must"; grep '^FAIL\|^SCAN FAIL' build/faults/scan_sim/$$name/scan.log; \
+		else \
+			echo "$$name: simulation did not run"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# four-state simulation of the RTL from reset
+XCHECK_RTL ?= $(RTL)
+XCHECK_DIR ?= build/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s argus_pdc_xcheck_tb tb/argus_pdc_xcheck_tb.sv $(XCHECK_RTL) tb/macros/*.v \
+		$(cell_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(XCHECK_DIR)/compile.log 2>&1 || { grep -v 'sorry: ifnone' $(XCHECK_DIR)/compile.log | tail -n 20; exit 1; }
+	@timeout 600 vvp -n $(XCHECK_DIR)/xcheck.vvp | tee $(XCHECK_DIR)/xcheck.log; grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# Each patch takes one reset out of a copy of the RTL, and the check must
+# fail on it.
+xcheck-faults:
+	@failed=0; \
+	for fault in tests/cases/xcheck/*.patch; do \
+		name=$$(basename $$fault .patch); \
+		rm -rf build/faults/xcheck/$$name; \
+		mkdir -p build/faults/xcheck/$$name; \
+		cp -r rtl build/faults/xcheck/$$name/rtl; \
+		patch -s -p1 -d build/faults/xcheck/$$name < $$fault || { echo "$$name: patch does not apply"; failed=1; continue; }; \
+		$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$(echo build/faults/xcheck/$$name/rtl/*.v)" XCHECK_DIR=build/faults/xcheck/$$name > build/faults/xcheck/$$name/check.log 2>&1; \
+		if [ $$? -ne 0 ] && grep -q '^XCHECK FAIL' build/faults/xcheck/$$name/check.log; then \
+			echo "$$name: check failed as it must"; grep '^FAIL' build/faults/xcheck/$$name/check.log; \
+		else \
+			echo "$$name: check passed a broken reset"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
 clean:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/global_place build/place build/cts build/route build/final build/faults
+	rm -rf build/synth build/floorplan build/pdn build/scan build/global_place build/place build/chains build/cts build/global_route build/route build/final build/faults build/scan_sim build/xcheck

@@ -33,6 +33,17 @@ read_db build/place/$design.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+
+# The chains are stitched in a stage of their own after placement, so the
+# scan targets are judged there once it has run.
+set scan_block $block
+set scan_source build/place
+if {[file exists build/chains/$design.odb]} {
+    set stitched [odb::dbDatabase_create]
+    odb::read_db $stitched build/chains/$design.odb
+    set scan_block [[$stitched getChip] getBlock]
+    set scan_source build/chains
+}
 if {[info exists ::env(FAULT)]} {
     puts "breaking a copy of the placed design with $::env(FAULT)"
     source $::env(FAULT)
@@ -313,11 +324,33 @@ proc next_flop {net} {
     return ""
 }
 
+# whether a net reaches the named port through buffers and inverters
+proc reaches_port {net name} {
+    set nets [list $net]
+    for {set visited 0} {$visited < 256 && [llength $nets]} {incr visited} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach term [$net getBTerms] {
+            if {[$term getName] eq $name} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+
 set plain 0
 set flops {}
 set loose 0
 set stitched 0
-foreach inst [$block getInsts] {
+foreach inst [$scan_block getInsts] {
     set name [[$inst getMaster] getName]
     foreach {flop twin} $scan_swap {
         if {[string match $flop\_* $name]} {
@@ -335,34 +368,44 @@ foreach inst [$block getInsts] {
     }
 }
 set scan [llength $flops]
-verdict scan_flops [expr {$scan > 0 && !$plain && !$loose}] "$scan scan flip-flops, $plain without scan, $loose with SE not driven from $scan_enable_port"
+verdict scan_flops [expr {$scan > 0 && !$plain && !$loose}] "$scan_source: $scan scan flip-flops, $plain without scan, $loose with SE not driven from $scan_enable_port"
 
 if {!$stitched} {
-    verdict scan_chains 1 "chains not stitched yet: SI shares the source of D on every scan flip-flop"
+    verdict scan_chains [expr {$scan_source eq "build/place"}] "$scan_source: chains not stitched, SI shares the source of D on every scan flip-flop"
 } else {
     set chains [expr {$scan_core_chains + $scan_fabric_chains}]
     set problems {}
     set members 0
+    set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set domain [expr {$chain < $scan_core_chains ? "clk_core" : "clk_fabric"}]
-        set flop [next_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        set flop [next_flop [[$scan_block findBTerm "scan_in\[$chain\]"] getNet]]
         set length 0
+        set last ""
         while {$flop ne "" && $length <= $scan} {
             incr length
             if {[source_of [$flop findITerm CLK]] ne $domain} {
                 lappend problems "chain $chain: [$flop getName] is not on $domain"
             }
+            set last $flop
             set flop [next_flop [[$flop findITerm QN] getNet]]
         }
         if {!$length} {
             lappend problems "chain $chain is empty"
+        } elseif {$length > $scan} {
+            lappend problems "chain $chain runs in a loop"
+        } elseif {![reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]} {
+            lappend problems "chain $chain ends on [$last getName], which does not reach scan_out\[$chain\]"
         }
         incr members $length
+        lappend lengths $length
     }
     if {$members != $scan} {
         lappend problems "[expr {$scan - $members}] scan flip-flops in no chain"
     }
-    verdict scan_chains [expr {![llength $problems]}] "$chains chains, $members flip-flops: [join [lrange $problems 0 4] {; }]"
+    set core_lengths [lsort -integer [lrange $lengths 0 $scan_core_chains-1]]
+    verdict scan_chains [expr {![llength $problems]}] \
+        "$scan_source: $chains chains, $members flip-flops, core chains of [lindex $core_lengths 0] to [lindex $core_lengths end], fabric [join [lrange $lengths $scan_core_chains end] {, }][expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]"
 }
 
 # SLVT share

@@ -1,0 +1,155 @@
+source flow/session.tcl
+open_stage chains
+set block [ord::get_db_block]
+set out build/cts
+file mkdir $out
+
+# SRAM clock pins
+# The tree builder would give the eight SRAMs a macro tree of their own and
+# clock them ahead of the registers. Their pins leave the clock net now and
+# join the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/clk is on no net"
+    }
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+}
+
+# register trees, both clocks in one run
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+
+# The clock port above a net, through tree buffers only, or "" behind a gate.
+proc tree_port {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Each SRAM joins the ungated core leaf net whose driver is nearest its clock
+# pin, so that it is clocked with the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            incr registers
+        }
+    }
+    if {$registers && [tree_port $net] eq "clk_core"} {
+        lappend leaves $inst
+    }
+}
+if {![llength $leaves]} {
+    error "no ungated leaf of the clk_core tree found"
+}
+foreach iterm $sram_clock_pins {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "%s/clk joins %s at %.1f um" [[$iterm getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# tree balance
+# The fabric tree is much smaller than the core tree. Buffers at its root
+# delay it to the core tree's mean arrival, so that the registers that cross
+# between the domains see both clocks within the plan's 30 ps.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set fabric_net [[$block findBTerm clk_fabric] getNet]
+set root [[$block findBTerm clk_fabric] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set root_x [expr {([$root xMin] + [$root xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$root yMax] / double($dbu) + 2.0}]
+set inserted 0
+set step ""
+set previous ""
+while {1} {
+    set core_arrival [mean_clock_arrival clk_core slow]
+    set fabric_arrival [mean_clock_arrival clk_fabric slow]
+    set gap [expr {$core_arrival - $fabric_arrival}]
+    if {$previous ne ""} {
+        set step [expr {$fabric_arrival - $previous}]
+    }
+    puts [format "clk_core %.1f ps, clk_fabric %.1f ps, gap %.1f ps" $core_arrival $fabric_arrival $gap]
+    if {$gap <= 0 || ($step ne "" && $gap < $step / 2.0)} {
+        break
+    }
+    if {$inserted >= $clock_balance_limit} {
+        error "clk_fabric is still $gap ps early after $inserted delay buffers"
+    }
+    incr inserted
+    set previous $fabric_arrival
+    insert_buffer -net [$fabric_net getName] -buffer_cell $clock_delay_buffer \
+        -buffer_name fabric_delay_$inserted -net_name clk_fabric_delayed_$inserted \
+        -location [list $root_x $root_y]
+    estimate_parasitics -placement
+}
+puts "$inserted delay buffers at the clk_fabric root"
+detailed_placement
+
+# repair after the tree, with propagated clocks and port budgets at the
+# registers' mean arrival
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold is repaired with scan_en free, so that the shift paths from each QN to
+# the next SI are repaired with the functional ones.
+# Hold repair takes no SLVT, whose share is kept for setup.
+unset_case_analysis [get_ports $scan_enable_port]
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constraints cts
+estimate_parasitics -placement
+save_stage cts
+report_stage cts
+report_clock_latency -digits 1 > $out/clock_latency.rpt
+report_clock_skew -digits 1 > $out/clock_skew.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $out/hold_fast.rpt
+report_worst_slack -min -digits 1 >> $out/summary.rpt
