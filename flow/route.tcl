@@ -4,8 +4,8 @@ open_stage global_route
 set out build/route
 file mkdir $out
 
-detailed_route -bottom_routing_layer [lindex $signal_route_layers 0] -top_routing_layer [lindex $signal_route_layers 1] \
-    -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
+set_routing_layers -signal [join $signal_route_layers -] -clock [join $clock_route_layers -]
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # The kit has no antenna rules, so this finds nothing; it stays so that a
 # rule added to the technology would be seen.
