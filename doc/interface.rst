@@ -727,7 +727,9 @@ write is discarded. Read data is valid in the data phase of an OKAY read.
 The core sees a CTRL write from the first clk_core edge after the fabric edge
 that ends the write's data phase, and a flush is taken at that core edge. A
 STATUS read whose address phase is taken two or more fabric edges after that
-fabric edge shows the flush's walk while it runs.
+fabric edge shows the flush's walk while it runs. A flush written in the
+transfer right after another flush waits until the core has acknowledged the
+first, and is taken two clk_core edges later than the rule above.
 
 
 Requests that meet

@@ -32,7 +32,7 @@ signoff_step() {
     [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step "function checks" signoff_step function --only lock,design,bench,mutants
+step "function checks" signoff_step function --only lock,design,bench,mutants,coverage
 step "flow through placement" make place THREADS="$threads"
 step "early sign-off on the placed database" signoff_step early --early build/place/argus_pdc.odb
 step "floorplan and scan targets" make check-floorplan

@@ -50,3 +50,22 @@ reason = "scan flip-flops are swapped in and stitched into chains by the flow af
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "pdc_lookup"
+text = ["use_scrub", "scrub_request"]
+reason = "the parity scrub answers a tag word corrupted inside a tag SRAM; the walk writes every word after each core reset, every later write has good parity, and no input changes a stored bit"
+
+# Fetch returns arrive in lookup order, so each block takes its address and
+# mode from its lookup and the copies on the fetch return are not read.
+[[allow]]
+what = "unread_input"
+names = ["fr_addr", "fr_mode"]
+reason = "fetch returns answer lookups in order; the block keeps each lookup's address and mode and does not read the fetch return's copies, which equal them (interface specification, Transfers)"
+
+# The registers are single words with no protection or locking, and CTRL
+# holds bits 1 and 0 only; the other write data bits read as zero.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "an AHB-Lite slave of single-word registers ignores burst, protection and lock, tells transfers by htrans[1] alone, and CTRL stores write data bits 1 and 0 only (interface specification, Registers)"

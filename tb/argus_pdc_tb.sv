@@ -1912,6 +1912,19 @@ module argus_pdc_tb;
     write_register(CTRL, 32'h3);
     check_walk(transfer_end[0] + 1, "flush during a walk");
 
+    // two flushes in back-to-back writes, the second while the first is being taken
+    ahb_acquire();
+    for (int i = 0; i < 2; i++) begin
+      transfer_write[i] = 1;
+      transfer_address[i] = CTRL;
+      transfer_size[i] = 3'b010;
+      transfer_wdata[i] = 32'h3;
+    end
+    ahb_run(2);
+    ahb_busy = 0;
+    if (transfer_error[0] || transfer_error[1]) report("back-to-back flush writes answered ERROR");
+    check_walk(transfer_end[1] + 1, "second of two back-to-back flushes");
+
     // pipeline empty
     output_hold = 1;
     send_lookup(nop_block(fresh_line(17), random_below(4), 0, 0, 0, -1, 0));
