@@ -32,7 +32,7 @@ build/settings/%.tcl: flow/settings.tcl
 		index(wanted, "|" section "|")' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all ci synth floorplan pdn scan global_place place chains cts global_route route final gds outline image check-floorplan check-floorplan-faults scan-sim scan-sim-faults xcheck xcheck-faults clean
+.PHONY: all ci synth floorplan pdn scan global_place place chains cts global_route route final gds outline image check-floorplan check-floorplan-faults check-layout scan-sim scan-sim-faults xcheck xcheck-faults views check-clocks check-clocks-faults signoff clean
 .DELETE_ON_ERROR:
 .PRECIOUS: build/settings/%.tcl
 
@@ -91,13 +91,17 @@ build/final/$(DESIGN).gds: build/final/$(DESIGN).odb flow/gds.tcl
 	tclsh flow/gds.tcl > build/final/gds.log 2>&1 || { tail -n 20 build/final/gds.log; exit 1; }
 
 # The picture needs Qt, which runs headless on its offscreen platform.
-image: build/place/$(DESIGN).png
-build/place/$(DESIGN).png: build/place/$(DESIGN).odb scripts/layout_image.tcl
-	openroad -no_init -exit scripts/layout_image.tcl > build/place/image.log 2>&1 || { tail -n 20 build/place/image.log; exit 1; }
+image: build/final/$(DESIGN).png
+build/final/$(DESIGN).png: build/final/$(DESIGN).odb scripts/layout_image.tcl
+	openroad -no_init -exit scripts/layout_image.tcl > build/final/image.log 2>&1 || { tail -n 20 build/final/image.log; exit 1; }
 
 # the floorplan and scan targets, on the placed and stitched databases
 check-floorplan: | build/place/$(DESIGN).odb build/scan/$(DESIGN).odb build/chains/$(DESIGN).odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the same targets on the final database, routed wires and chains included
+check-layout: | build/final/$(DESIGN).odb build/scan/$(DESIGN).odb
+	LAYOUT_DB=build/final/$(DESIGN).odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Each case breaks a copy of the placed database in one way, and the check
 # must fail on it.
@@ -190,5 +194,65 @@ xcheck-faults:
 	done; \
 	exit $$failed
 
+# hand-off views from the final database, with each mode's SDC and each
+# corner's Liberty in a session of its own
+VIEWS := $(addprefix build/views/$(DESIGN),.gds .lef .v .lvs.v .pin_order.txt _slow.spef _fast.spef \
+	.func.sdc .shift.sdc _slow.lib _fast.lib)
+views: $(VIEWS)
+
+build/views/$(DESIGN).gds: build/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/views/$(DESIGN).lef build/views/$(DESIGN).v build/views/$(DESIGN).lvs.v build/views/$(DESIGN).pin_order.txt \
+build/views/$(DESIGN)_slow.spef build/views/$(DESIGN)_fast.spef &: build/final/$(DESIGN).odb flow/views.tcl flow/session.tcl
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) openroad -no_init -exit flow/views.tcl > $(@D)/views.log 2>&1 || { tail -n 30 $(@D)/views.log; exit 1; }
+
+build/views/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc build/views/$(DESIGN)_slow.spef build/views/$(DESIGN)_fast.spef flow/views_sdc.tcl
+	MODE=$* THREADS=$(THREADS) openroad -no_init -exit flow/views_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -n 30 $(@D)/sdc_$*.log; exit 1; }
+
+build/views/$(DESIGN)_%.lib: build/views/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_liberty.tcl
+	CORNER=$* THREADS=$(THREADS) openroad -no_init -exit flow/views_liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail -n 30 $(@D)/liberty_$*.log; exit 1; }
+
+# clock trees after clock-tree synthesis, one corner a session
+CLOCKS_DATABASE ?= build/final/$(DESIGN).odb
+check-clocks: | $(CLOCKS_DATABASE)
+	@mkdir -p build/clocks; \
+	failed=0; \
+	for corner in slow fast; do \
+		DATABASE=$(CLOCKS_DATABASE) CORNER=$$corner THREADS=$(THREADS) openroad -no_init -exit scripts/check_clocks.tcl > build/clocks/$$corner.log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL) ' build/clocks/$$corner.log || { tail -n 20 build/clocks/$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Each case breaks the clock trees of a copy of the database, and the check
+# must fail on it.
+check-clocks-faults: | $(CLOCKS_DATABASE)
+	@failed=0; \
+	for fault in tests/cases/clocks/*.tcl; do \
+		name=$$(basename $$fault .tcl); \
+		mkdir -p build/faults/clocks_$$name; \
+		FAULT=$$fault DATABASE=$(CLOCKS_DATABASE) CORNER=slow OUT=build/faults/clocks_$$name THREADS=$(THREADS) \
+			openroad -no_init -exit scripts/check_clocks.tcl > build/faults/clocks_$$name/check.log 2>&1; \
+		if [ $$? -ne 0 ] && grep -q '^FAIL' build/faults/clocks_$$name/check.log; then \
+			echo "$$name: check failed as it must"; grep '^FAIL' build/faults/clocks_$$name/check.log; \
+		else \
+			echo "$$name: check passed broken clock trees"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# The whole sign-off: every stage to the GDS, the sign-off command and the
+# project's own checks. It takes hours, so it runs outside CI; each part runs
+# even when an earlier one fails.
+signoff: build/final/$(DESIGN).gds
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed=1; \
+	for check in check-layout check-clocks scan-sim xcheck; do \
+		$(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed=1; \
+	done; \
+	exit $$failed
+
 clean:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/global_place build/place build/chains build/cts build/global_route build/route build/final build/faults build/scan_sim build/xcheck
+	rm -rf build/synth build/floorplan build/pdn build/scan build/global_place build/place build/chains build/cts build/global_route build/route build/final build/views build/clocks build/faults build/scan_sim build/xcheck

@@ -29,7 +29,13 @@ proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-read_db build/place/$design.odb
+# The placed database by default; LAYOUT_DB names a later one, such as the
+# final database, on which the chains and the routed wires are judged too.
+set layout_db build/place/$design.odb
+if {[info exists ::env(LAYOUT_DB)]} {
+    set layout_db $::env(LAYOUT_DB)
+}
+read_db $layout_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,8 +43,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The chains are stitched in a stage of their own after placement, so the
 # scan targets are judged there once it has run.
 set scan_block $block
-set scan_source build/place
-if {[file exists build/chains/$design.odb]} {
+set scan_source [file dirname $layout_db]
+if {![info exists ::env(LAYOUT_DB)] && [file exists build/chains/$design.odb]} {
     set stitched [odb::dbDatabase_create]
     odb::read_db $stitched build/chains/$design.odb
     set scan_block [[$stitched getChip] getBlock]

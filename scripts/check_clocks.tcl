@@ -1,0 +1,199 @@
+source flow/session.tcl
+set corner $::env(CORNER)
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/final/$design.odb"}]
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/clocks"}]
+file mkdir $out
+
+set failures 0
+proc verdict {item ok detail} {
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $item $::corner: $detail"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+# one corner, as in sign-off
+read_db $database
+set block [ord::get_db_block]
+define_corners $corner
+foreach file [concat [cell_libs $corner_lib($corner) $vts] $macro_libs] {
+    read_liberty -corner $corner $file
+}
+if {[info exists ::env(FAULT)]} {
+    puts "breaking a copy of the database with $::env(FAULT)"
+    source $::env(FAULT)
+}
+
+# parasitics, extracted where the design is routed
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        incr routed
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/$corner.spef
+    read_spef -corner $corner $out/$corner.spef
+    puts "parasitics extracted from $routed routed nets"
+} else {
+    set_parasitics_model
+    estimate_parasitics -placement
+    puts "parasitics estimated from placement, nothing is routed"
+}
+
+set ::clock_tree_built 1
+read_constraints
+
+# Each register's arrival is taken midway between its early and late
+# arrival, so that the derates and the source latency window of clk_fabric
+# cancel and the tree's own insertion delay remains.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# registers of each tree, SRAMs aside, by name with their clock pins
+proc register_of {pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    return [expr {$slash < 0 ? "" : [string range $name 0 $slash-1]}]
+}
+
+set clocks {clk_core clk_fabric}
+foreach clock $clocks {
+    set registers($clock) {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set name [register_of $pin]
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+            dict set registers($clock) $name $pin
+        }
+    }
+}
+
+proc stats {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# insertion delay of each tree
+foreach clock $clocks {
+    set period [get_property [get_clocks $clock] period]
+    set on_port 0
+    set late {}
+    set unread {}
+    set arrivals($clock) {}
+    dict for {name pin} $registers($clock) {
+        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+            incr on_port
+        }
+        set time [arrival $pin]
+        if {$time eq ""} {
+            lappend unread $name
+            continue
+        }
+        # A rising edge later than half the period has passed an inverting
+        # tree or no tree at all, and either would be misread.
+        if {$time > $period / 2.0} {
+            lappend late $name
+        }
+        dict set arrivals($clock) $name $time
+    }
+    set count [dict size $registers($clock)]
+    set item tree_$clock
+    if {!$count} {
+        verdict $item 0 "no register found on the clock"
+    } elseif {![get_property [get_clocks $clock] is_propagated]} {
+        verdict $item 0 "the clock is not propagated"
+    } elseif {$on_port} {
+        verdict $item 0 "$on_port of $count registers hang on the port's net, so no tree is built"
+    } elseif {[llength $unread]} {
+        verdict $item 0 "no arrival at [llength $unread] registers, for example [lrange $unread 0 2]"
+    } elseif {[llength $late]} {
+        verdict $item 0 "[llength $late] registers see the rising edge after half the period, for example [lrange $late 0 2]"
+    } else {
+        lassign [stats [dict values $arrivals($clock)]] mean low high
+        set measured($clock) 1
+        verdict $item 1 [format "insertion delay %.1f ps on average, spread %.1f ps (%.1f to %.1f) over %d registers" \
+            $mean [expr {$high - $low}] $low $high $count]
+    }
+}
+
+# registers at both ends of the paths between the two trees
+set core_side {}
+set fabric_side {}
+foreach pin [all_registers -clock clk_fabric -edge_triggered -data_pins] {
+    set fabric_register [register_of $pin]
+    if {![dict exists $registers(clk_fabric) $fabric_register]} {
+        continue
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        set name [register_of $start]
+        if {[dict exists $registers(clk_core) $name]} {
+            dict set core_side $name 1
+            dict set fabric_side $fabric_register 1
+        }
+    }
+}
+foreach pin [all_registers -clock clk_fabric -edge_triggered -output_pins] {
+    set fabric_register [register_of $pin]
+    if {![dict exists $registers(clk_fabric) $fabric_register]} {
+        continue
+    }
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        set name [register_of $end]
+        if {[dict exists $registers(clk_core) $name]} {
+            dict set core_side $name 1
+            dict set fabric_side $fabric_register 1
+        }
+    }
+}
+set core_side [lsort [dict keys $core_side]]
+set fabric_side [lsort [dict keys $fabric_side]]
+
+set report [open $out/crossing_$corner.rpt w]
+puts $report "clock\tarrival_ps\tdeviation_ps\tregister"
+set means {}
+foreach {clock side} [list clk_core $core_side clk_fabric $fabric_side] {
+    set times {}
+    foreach name $side {
+        if {[dict exists $arrivals($clock) $name]} {
+            lappend times [dict get $arrivals($clock) $name]
+        }
+    }
+    if {![llength $side] || [llength $times] != [llength $side]} {
+        lappend means ""
+        continue
+    }
+    set mean [lindex [stats $times] 0]
+    lappend means $mean
+    foreach name $side time $times {
+        puts $report [format "%s\t%.1f\t%+.1f\t%s" $clock $time [expr {$time - $mean}] $name]
+    }
+}
+close $report
+
+lassign $means core_mean fabric_mean
+set crossing_limit_ps 30.0
+if {![llength $core_side] || ![llength $fabric_side]} {
+    verdict crossing 0 "found [llength $core_side] core and [llength $fabric_side] fabric registers on paths between the trees"
+} elseif {![info exists measured(clk_core)] || ![info exists measured(clk_fabric)] || $core_mean eq "" || $fabric_mean eq ""} {
+    verdict crossing 0 [format "not judged, the trees are not measured (clk_fabric %s ps at %d registers, clk_core %s ps at %d registers)" \
+        [expr {$fabric_mean eq "" ? "no figure" : [format %.1f $fabric_mean]}] [llength $fabric_side] \
+        [expr {$core_mean eq "" ? "no figure" : [format %.1f $core_mean]}] [llength $core_side]]
+} else {
+    set difference [expr {$fabric_mean - $core_mean}]
+    verdict crossing [expr {abs($difference) <= $crossing_limit_ps}] [format \
+        "clk_fabric %.1f ps at %d registers, clk_core %.1f ps at %d registers, difference %+.1f ps, limit %.0f ps" \
+        $fabric_mean [llength $fabric_side] $core_mean [llength $core_side] $difference $crossing_limit_ps]
+}
+
+if {$failures} {
+    puts "$failures of the clock checks failed at the $corner corner"
+    exit 1
+}
