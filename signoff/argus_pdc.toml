@@ -2,6 +2,9 @@ include = "signoff/argus_pdc.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_fabric"]]
 
+# 70,000 cells flat: the tools get four times their usual time
+patience = 4
+
 [files]
 synth = "build/synth/argus_pdc.v"
 odb = "build/final/argus_pdc.odb"
@@ -69,3 +72,9 @@ reason = "fetch returns answer lookups in order; the block keeps each lookup's a
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "an AHB-Lite slave of single-word registers ignores burst, protection and lock, tells transfers by htrans[1] alone, and CTRL stores write data bits 1 and 0 only (interface specification, Registers)"
+
+# A window always starts on a 32-byte boundary.
+[[allow]]
+what = "constant_output"
+names = ["dc_addr[0]", "dc_addr[1]", "dc_addr[2]", "dc_addr[3]", "dc_addr[4]"]
+reason = "dc_addr is the byte address of the window's first byte, and windows start on 32-byte boundaries, so bits 4 to 0 are always 0 (interface specification, Ports)"
