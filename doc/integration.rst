@@ -169,8 +169,8 @@ see runs/.
 Views
 -----
 
-The Makefile builds the hand-off views from the routed database. Each is
-delivered for A0 and for B0.
+``make views`` builds the hand-off views from the final database into
+``build/views``, each mode and each corner in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -179,18 +179,30 @@ delivered for A0 and for B0.
    * - View
      - Content
    * - GDS
-     - Layout of the block, SRAMs included.
+     - Layout of the block. The platform has no layout for the SRAMs, so
+       they are empty cells of their own names, to be replaced by the
+       memory compiler's layout at the chip.
    * - LEF
-     - Abstract with the L outline, the pins, the M9 supply straps and the
-       obstructions.
+     - Abstract with the pins, the M9 supply straps and an obstruction over
+       the bounding box on every layer. The technology LEF has no overlap
+       layer, so the L outline cannot be stated in LEF, and the ITLB quarter
+       is covered by the obstruction.
    * - Liberty
-     - Timing model of the block at its sign-off corners.
+     - Timing model of the block at the slow and the fast corner, each
+       written with only its corner loaded and without the SDC's driving
+       cells.
    * - Netlist
-     - Final Verilog netlist with scan.
+     - Final Verilog netlist with scan, without physical-only cells, and a
+       second one with taps, fill and supply pins for LVS.
    * - SPEF
-     - Parasitics extracted from the routed layout.
+     - Parasitics extracted from the routed layout with the platform's
+       extraction rules, for the slow and the fast corner.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes.
+     - Constraints of the ``func`` and ``shift`` modes as read after the
+       clock tree, with the reference pins resolved.
+   * - Pin order
+     - Each pin's side, layer and position, checked against the final
+       database.
 
 Area, timing, power and IR figures of each stepping are from the sign-off
 run, see runs/.

@@ -78,3 +78,58 @@ reason = "an AHB-Lite slave of single-word registers ignores burst, protection a
 what = "constant_output"
 names = ["dc_addr[0]", "dc_addr[1]", "dc_addr[2]", "dc_addr[3]", "dc_addr[4]"]
 reason = "dc_addr is the byte address of the window's first byte, and windows start on 32-byte boundaries, so bits 4 to 0 are always 0 (interface specification, Ports)"
+
+# Registers whose next state is a constant: the start mark at each entry's
+# own first byte, fixed fields of the resolver's last-start table and the
+# valid bit of the fill's tag word. Synthesis puts the constant in their
+# place, so the rtl check compares what they feed by random runs.
+[[retimed]]
+registers = [
+    "fill_tag_word[32]",
+    "resolver_last_starts[4]",
+    "resolver_last_starts[9]",
+    "resolver_last_starts[14]",
+    "resolver_last_starts[19]",
+    "resolver_last_starts[24]",
+    "resolver_last_starts[29]",
+    "resolver_last_starts[34]",
+    "resolver_last_starts[39]",
+    "resolver_last_starts[44]",
+    "resolver_last_starts[49]",
+    "resolver_last_starts[54]",
+    "resolver_last_starts[59]",
+    "resolver_last_starts[64]",
+    "resolver_last_starts[69]",
+    "resolver_last_starts[74]",
+    "resolver_last_starts[79]",
+    "resolver_starts[0]",
+    "resolver_starts[33]",
+    "resolver_starts[66]",
+    "resolver_starts[99]",
+    "resolver_starts[132]",
+    "resolver_starts[165]",
+    "resolver_starts[198]",
+    "resolver_starts[231]",
+    "resolver_starts[264]",
+    "resolver_starts[297]",
+    "resolver_starts[330]",
+    "resolver_starts[363]",
+    "resolver_starts[396]",
+    "resolver_starts[429]",
+    "resolver_starts[462]",
+    "u_resolver.last_q[14]",
+    "u_resolver.last_q[17]",
+    "u_resolver.last_q[19]",
+    "u_resolver.last_q[20]",
+    "u_resolver.last_q[21]",
+    "u_resolver.last_q[22]",
+    "u_resolver.last_q[23]",
+    "u_resolver.last_q[38]",
+    "u_resolver.last_q[41]",
+    "u_resolver.last_q[43]",
+    "u_resolver.last_q[44]",
+    "u_resolver.last_q[45]",
+    "u_resolver.last_q[46]",
+    "u_resolver.last_q[47]"
+]
+reason = "each has a constant D input, so it holds that constant from its first edge and synthesis replaces it by the constant"
