@@ -32,7 +32,7 @@ build/settings/%.tcl: flow/settings.tcl
 		index(wanted, "|" section "|")' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all ci synth floorplan pdn scan global_place place chains cts global_route route final gds outline image check-floorplan check-floorplan-faults check-layout scan-sim scan-sim-faults xcheck xcheck-faults views check-clocks check-clocks-faults signoff clean
+.PHONY: all ci synth floorplan pdn scan global_place place chains cts global_route route final gds congestion outline image check-floorplan check-floorplan-faults check-layout scan-sim scan-sim-faults xcheck xcheck-faults views check-clocks check-clocks-faults signoff clean
 .DELETE_ON_ERROR:
 .PRECIOUS: build/settings/%.tcl
 
@@ -89,6 +89,10 @@ build/%/$(DESIGN).odb: flow/%.tcl build/settings/%.tcl flow/session.tcl $(SDC)
 gds: build/final/$(DESIGN).gds
 build/final/$(DESIGN).gds: build/final/$(DESIGN).odb flow/gds.tcl
 	tclsh flow/gds.tcl > build/final/gds.log 2>&1 || { tail -n 20 build/final/gds.log; exit 1; }
+
+# The congestion map of the global route, read at the inside corner.
+congestion: | build/global_route/$(DESIGN).odb
+	THREADS=$(THREADS) openroad -no_init -gui scripts/congestion.tcl 2>&1 | tee build/global_route/congestion.log | grep -E '^(inside corner|lower leg|west leg above it):'
 
 # The picture needs Qt, which runs headless on its offscreen platform.
 image: build/final/$(DESIGN).png

@@ -24,15 +24,6 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
 
-# congestion map, to be read at the inside corner before detailed routing
-save_image -width 900 \
-    -display_option {Layers/M1 false} \
-    -display_option {Layers/M2 false} \
-    -display_option {Layers/M8 false} \
-    -display_option {Layers/M9 false} \
-    -display_option {{Heat Maps/Routing Congestion} true} \
-    $out/congestion.png
-
 global_connect
 check_supplies
 check_constraints global_route
