@@ -34,30 +34,37 @@ architecture and would be reviewed again.
 
 .. list-table:: Synthesized size at W = 32
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
    * - Figure
      - First synthesis
      - Trial netlist
+     - Frozen RTL
    * - Total cells, SRAMs included
      - 71,130
      - 70,745
+     - 70,498
    * - Buffers and tie cells
      - 6,075
      - 5,935
+     - 5,746
    * - Logic cells (total less buffers, ties and SRAMs)
      - 65,047
      - 64,802
+     - 64,744
    * - Flip-flops
      - 11,589
      - 11,473
+     - 11,477
    * - Standard-cell and SRAM area (um2)
      - 16,352
      - 16,266
+     - 16,273
 
 The first synthesis ran on the first RTL that elaborated with every unit in
 place, before the testbench passed on it. The trial netlist is the one placed
-in run 04, after the RTL timing pass (both runs are described in runs/).
+in run 04, after the RTL timing pass, and the frozen RTL is the one of run
+07 (all three runs are described in runs/).
 
 W stays at 32 although the count is about 40% above the estimate of 50,000
 cells, for two reasons. The byte rate of 28.8 GB/s in the requirement is met
@@ -921,6 +928,12 @@ covers 28,800 um², room for 6,130 um² of standard cells. The outline from the
 first synthesis, with its cell area, is recorded in runs/ (first synthesis).
 Should the cell area fall below about 4,400 um², the bounds would stand and
 the starting utilization would come out below 46%.
+
+The outline frozen at RTL freeze is a bounding box of 276.048 by 184.680 um,
+a die area of 50,980.5 um², with the ITLB quarter from (138.024, 92.340) to
+(276.048, 184.680) um. The core is inset 1.08 um from the die edge, and the L
+core covers 37,493 um². The frozen RTL places at 46.43% starting utilization
+(run 07).
 
 Timing budgets
 ~~~~~~~~~~~~~~

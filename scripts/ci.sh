@@ -35,8 +35,11 @@ signoff_step() {
 step "function checks" signoff_step function --only lock,design,bench,mutants,coverage
 step "flow through placement" make place THREADS="$threads"
 step "early sign-off on the placed database" signoff_step early --early build/place/argus_pdc.odb
+step "scan chains" make chains THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on broken copies" make check-floorplan-faults
+step "four-state check after reset" make xcheck
+step "four-state check on broken resets" make xcheck-faults
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
