@@ -64,7 +64,7 @@
       "+test=duplicates",
       "+test=resets",
       "+test=page_stitch",
-      "+test=latency",
+      "+test=latency +tag_flip=600:3a6c915a:5",
       "+test=ahb",
       "+test=fills"
     ]

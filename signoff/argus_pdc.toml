@@ -54,11 +54,6 @@ reason = "scan flip-flops are swapped in and stitched into chains by the flow af
 mode = "func"
 workload = "test=workload"
 
-[[coverage.exclude]]
-module = "pdc_lookup"
-text = ["use_scrub", "scrub_request"]
-reason = "the parity scrub answers a tag word corrupted inside a tag SRAM; the walk writes every word after each core reset, every later write has good parity, and no input changes a stored bit"
-
 # Fetch returns arrive in lookup order, so each block takes its address and
 # mode from its lookup and the copies on the fetch return are not read.
 [[allow]]

@@ -167,6 +167,11 @@ module argus_pdc_tb;
   bit control_churn;
   bit idle_junk;
   real period_ns;
+  string flip_text;
+  int flip_edge = -1;
+  logic [31:0] flip_line = 0;
+  int flip_bit = 0;
+  int parity_expected = 0;
 
   // timing
   event core_drive;
@@ -490,6 +495,7 @@ module argus_pdc_tb;
         returns_accepted = 0;
         windows_delivered = 0;
         snoops_taken = 0;
+        parity_expected = 0;
         core_resets++;
       end
       core_reset_previous = 1;
@@ -1144,7 +1150,8 @@ module argus_pdc_tb;
     if (data[0]) report("STATUS[0] walk active did not clear");
   endtask
 
-  // the walk runs for 256 cycles after the edge that starts it
+  // The walk writes one set in each of the 256 cycles after the edge that starts it, and STATUS shows the core
+  // value of at most three cycles before the address edge.
   task automatic check_walk(input int start_edge, input string what);
     logic [31:0] data;
     int polls;
@@ -1155,9 +1162,9 @@ module argus_pdc_tb;
     while (data[0] && polls < 200) begin
       read_register(STATUS, data);
       polls++;
-      if (!data[0] && transfer_start[0] <= start_edge + 250)
+      if (!data[0] && transfer_start[0] <= start_edge + 256)
         report($sformatf("%s: STATUS[0] reads 0 at address edge %0d, the walk started at edge %0d", what, transfer_start[0], start_edge));
-      if (data[0] && !late && transfer_start[0] >= start_edge + 263) begin
+      if (data[0] && !late && transfer_start[0] >= start_edge + 260) begin
         report($sformatf("%s: STATUS[0] still reads 1 at address edge %0d, the walk started at edge %0d", what, transfer_start[0], start_edge));
         late = 1;
       end
@@ -1176,7 +1183,7 @@ module argus_pdc_tb;
     expect_read(LOOKUPS, lookups_accepted, "LOOKUPS");
     expect_read(WINDOWS, windows_delivered, "WINDOWS");
     expect_read(SNOOPS, snoops_taken, "SNOOPS");
-    expect_read(PARITY, 0, "PARITY");
+    expect_read(PARITY, parity_expected, "PARITY");
     read_register(HITS, hits);
     read_register(MISSES, misses);
     read_register(FILLS, fills);
@@ -1266,6 +1273,31 @@ module argus_pdc_tb;
     repeat (8) @(core_drive);
   endtask
 
+  // Both fetch returns wait until the second lookup has been accepted, and then come on consecutive edges, with
+  // the second's lookup accepted at least two edges before its return.
+  task automatic back_to_back_release(input block_t first, input block_t second, input bit second_hits, input int wait_cycles,
+                                      input string what);
+    int serial;
+    int t;
+    serial = issued.size();
+    return_hold = serial;
+    send_lookup(first);
+    send_lookup(second);
+    repeat (wait_cycles) @(core_drive);
+    @(core_sample);
+    return_hold = -1;
+    drain();
+    t = issued[serial + 1].return_edge;
+    if (t != issued[serial].return_edge + 1 || issued[serial + 1].lookup_edge > t - 2)
+      report($sformatf("bench fault: %s has lookups at edges %0d and %0d and fetch returns at %0d and %0d", what,
+                       issued[serial].lookup_edge, issued[serial + 1].lookup_edge, issued[serial].return_edge, t));
+    if (issued[serial + 1].appear_first > t + (second_hits ? 5 : 6) || issued[serial + 1].appear_second > t + (second_hits ? 6 : 7))
+      report($sformatf("%s: the block after the confirmed hit (hit %0d) left its windows after edges %0d and %0d, its fetch return was accepted at %0d (bound +%0d, +%0d)",
+                       what, second_hits, issued[serial + 1].appear_first, issued[serial + 1].appear_second, t,
+                       second_hits ? 5 : 6, second_hits ? 6 : 7));
+    repeat (8) @(core_drive);
+  endtask
+
   // latency, cache hits and stitch holds, each alone in the pipeline
   task automatic run_latency();
     logic [31:0] earlier [16];
@@ -1281,6 +1313,8 @@ module argus_pdc_tb;
     int hold_total;
     logic [31:0] data;
     wait_walk_done();
+    if (flip_edge < 0) report("test=latency needs +tag_flip=EDGE:LINE:BIT for its parity case");
+    else run_parity();
     read_counters(earlier);
     @(core_drive);
     for (int i = 0; i < 5; i++) begin
@@ -1359,6 +1393,21 @@ module argus_pdc_tb;
       repeat (8) @(core_drive);
       delay = i[3] ? random_below(3) : -1;
       stitch_release(first, second, i[1], delay < 0 || i[0], delay, $sformatf("release case %0d", i));
+    end
+
+    // the block after a confirmed hit with a crossing, the two fetch returns back to back
+    for (int i = 0; i < 8; i++) begin
+      line = fresh_line(11 * i + 160);
+      mode = random_below(4);
+      cross_at = 50 + random_below(14);
+      crossing_pair(line, mode, random_below(cross_at + 1), cross_at, 65 - cross_at + random_below(cross_at - 49), first, second);
+      send_lookup(first);
+      send_lookup(second);
+      drain();
+      repeat (8) @(core_drive);
+      if (!i[0]) snoop_now(line + 1);
+      repeat (8) @(core_drive);
+      back_to_back_release(first, second, i[0], i[2:1], $sformatf("back-to-back case %0d", i));
     end
 
     // a refuted hit waits for its decoded crossing, not the stored one
@@ -1713,6 +1762,115 @@ module argus_pdc_tb;
     stalled_fills();
   endtask
 
+  // The tag SRAM model inverts one bit of the stored tag word of flip_line at edge flip_edge, so the next lookup of
+  // that block finds a parity error. It misses and counts in PARITY, the word is written invalid, and the block is
+  // filled again. With a tag bit inverted the refill takes another way, and only the invalidation keeps a third
+  // lookup from finding the error again.
+  task automatic run_parity();
+    logic [31:0] earlier [16];
+    logic [31:0] middle [16];
+    logic [31:0] later [16];
+    logic [31:0] line;
+    logic [1:0] mode;
+    if (flip_bit == 32) report("parity case: +tag_flip inverts the valid bit, which leaves no parity error");
+    line = flip_line;
+    mode = random_below(4);
+    read_counters(earlier);
+    probe(nop_block(line, mode, 0, 0, 0, -1, 0), PROBE_MISS);
+    wait_empty("fill before the parity error");
+    if (cycle >= flip_edge - 2) report($sformatf("bench fault: the parity case filled its block by edge %0d, not before the flip at edge %0d", cycle, flip_edge));
+    while (cycle < flip_edge + 2) @(core_drive);
+    probe(nop_block(line, mode, random_below(64), 0, 0, -1, 0), PROBE_MISS);
+    wait_empty("refill after the parity error");
+    read_counters(middle);
+    parity_expected++;
+    if (middle[10] - earlier[10] != 1 || middle[5] != earlier[5] || middle[6] - earlier[6] != 2)
+      report($sformatf("parity error: PARITY, HITS and MISSES grew by %0d, %0d and %0d, expected 1, 0 and 2",
+                       middle[10] - earlier[10], middle[5] - earlier[5], middle[6] - earlier[6]));
+    if (middle[7] - earlier[7] != 2 || middle[8] != earlier[8])
+      report($sformatf("parity error: FILLS and FILL_DROPS grew by %0d and %0d, expected 2 (the fill and the refill) and 0",
+                       middle[7] - earlier[7], middle[8] - earlier[8]));
+    probe(nop_block(line, mode, random_below(64), 0, 0, -1, 0), PROBE_HIT);
+    read_counters(later);
+    if (later[5] - middle[5] != 1 || later[10] != middle[10])
+      report($sformatf("after the parity error: HITS and PARITY grew by %0d and %0d, expected 1 and 0",
+                       later[5] - middle[5], later[10] - middle[10]));
+  endtask
+
+  // Two flushes in back-to-back CTRL writes. The first is taken at the core edge after the fabric edge that ends
+  // its data phase, and the second two core edges later than that rule gives for it. Of two cached blocks, the one
+  // looked up at the edge before the first flush hits and the one looked up at the flush's edge misses. Of two
+  // new blocks, the one looked up at the last edge of the second flush's walk gets the no-fill bit and the one
+  // looked up at the edge after it is filled.
+  task automatic flush_pair();
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] lines [4];
+    logic [1:0] modes [4];
+    int serial;
+    int address_edge;
+    int first_edge;
+    int second_edge;
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = fresh_line(41 * i + 20);
+      modes[i] = random_below(4);
+    end
+    probe(nop_block(lines[0], modes[0], 0, 0, 0, -1, 0), 0);
+    probe(nop_block(lines[1], modes[1], 0, 0, 0, -1, 0), 0);
+    wait_empty("fills before two flushes");
+    read_counters(earlier);
+    ahb_acquire();
+    for (int i = 0; i < 2; i++) begin
+      transfer_write[i] = 1;
+      transfer_address[i] = CTRL;
+      transfer_size[i] = 3'b010;
+      transfer_wdata[i] = 32'h3;
+      transfer_start[i] = 0;
+    end
+    serial = issued.size();
+    fork
+      ahb_run(2);
+      begin
+        // with no wait state the first flush is due three core edges after the first address edge
+        while (transfer_start[0] == 0) @(core_drive);
+        address_edge = transfer_start[0];
+        while (cycle < address_edge + 1) @(core_drive);
+        send_lookup(nop_block(lines[0], modes[0], 0, 0, 0, -1, 0));
+        send_lookup(nop_block(lines[1], modes[1], 0, 0, 0, -1, 0));
+      end
+    join
+    ahb_busy = 0;
+    if (transfer_error[0] || transfer_error[1]) report("back-to-back flush writes answered ERROR");
+    first_edge = transfer_end[0] + 1;
+    second_edge = transfer_end[1] + 3;
+    if (issued[serial].lookup_edge != first_edge - 1 || issued[serial + 1].lookup_edge != first_edge)
+      report($sformatf("bench fault: lookups at edges %0d and %0d, the first flush is due at %0d",
+                       issued[serial].lookup_edge, issued[serial + 1].lookup_edge, first_edge));
+    fork
+      check_walk(second_edge, "second of two back-to-back flushes");
+      begin
+        while (cycle < second_edge + 255) @(core_drive);
+        send_lookup(nop_block(lines[2], modes[2], 0, 0, 0, -1, 0));
+        send_lookup(nop_block(lines[3], modes[3], 0, 0, 0, -1, 0));
+      end
+    join
+    if (issued[serial + 2].lookup_edge != second_edge + 256 || issued[serial + 3].lookup_edge != second_edge + 257)
+      report($sformatf("bench fault: lookups at edges %0d and %0d, the second flush is due at %0d",
+                       issued[serial + 2].lookup_edge, issued[serial + 3].lookup_edge, second_edge));
+    drain();
+    wait_empty("fills after two flushes");
+    read_counters(later);
+    if (later[4] - earlier[4] != 4 || later[5] - earlier[5] != 1 || later[6] - earlier[6] != 3 || later[7] - earlier[7] != 1)
+      report($sformatf("two flushes due at edges %0d and %0d: LOOKUPS, HITS, MISSES and FILLS grew by %0d, %0d, %0d and %0d, expected 4, 1, 3 and 1",
+                       first_edge, second_edge, later[4] - earlier[4], later[5] - earlier[5], later[6] - earlier[6], later[7] - earlier[7]));
+    read_counters(earlier);
+    for (int i = 0; i < 4; i++) probe(nop_block(lines[i], modes[i], 0, 0, 0, -1, 0), 0);
+    read_counters(later);
+    if (later[5] - earlier[5] != 1 || later[6] - earlier[6] != 3)
+      report($sformatf("after two flushes: HITS and MISSES grew by %0d and %0d, expected 1 (the block filled after the walk) and 3",
+                       later[5] - earlier[5], later[6] - earlier[6]));
+  endtask
+
   // register map, flush and enable
   task automatic run_ahb();
     logic [31:0] data;
@@ -1728,7 +1886,7 @@ module argus_pdc_tb;
 
     expect_read(ID, ID_VALUE, "ID");
     expect_read(CTRL, 32'h1, "CTRL reset value");
-    check_walk(last_reset_edge, "walk after reset");
+    check_walk(last_reset_edge + 1, "walk after reset");
 
     // control bits
     write_register(CTRL, 32'hFFFF_FFFC);
@@ -1912,18 +2070,7 @@ module argus_pdc_tb;
     write_register(CTRL, 32'h3);
     check_walk(transfer_end[0] + 1, "flush during a walk");
 
-    // two flushes in back-to-back writes, the second while the first is being taken
-    ahb_acquire();
-    for (int i = 0; i < 2; i++) begin
-      transfer_write[i] = 1;
-      transfer_address[i] = CTRL;
-      transfer_size[i] = 3'b010;
-      transfer_wdata[i] = 32'h3;
-    end
-    ahb_run(2);
-    ahb_busy = 0;
-    if (transfer_error[0] || transfer_error[1]) report("back-to-back flush writes answered ERROR");
-    check_walk(transfer_end[1] + 1, "second of two back-to-back flushes");
+    flush_pair();
 
     // pipeline empty
     output_hold = 1;
@@ -2208,6 +2355,11 @@ module argus_pdc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random_mix";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", case_name)) case_name = (test_name == "ahb") ? "hits_loop" : test_name;
+    if ($value$plusargs("tag_flip=%s", flip_text) && $sscanf(flip_text, "%d:%h:%d", flip_edge, flip_line, flip_bit) != 3) begin
+      $display("error: +tag_flip=%s is not EDGE:LINE:BIT", flip_text);
+      $display("BENCH FAIL");
+      $finish;
+    end
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 32'h1;
     configure();
