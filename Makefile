@@ -32,7 +32,7 @@ build/settings/%.tcl: flow/settings.tcl
 		index(wanted, "|" section "|")' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all ci synth floorplan pdn scan global_place place chains cts global_route route final gds congestion outline image check-floorplan check-floorplan-faults check-layout scan-sim scan-sim-faults xcheck xcheck-faults views check-clocks check-clocks-faults signoff clean
+.PHONY: all ci synth floorplan pdn scan global_place place chains cts global_route route final gds congestion outline image check-floorplan check-floorplan-faults check-layout scan-sim scan-sim-faults xcheck xcheck-faults bench-faults views check-clocks check-clocks-faults signoff clean
 .DELETE_ON_ERROR:
 .PRECIOUS: build/settings/%.tcl
 
@@ -194,6 +194,31 @@ xcheck-faults:
 			echo "$$name: check failed as it must"; grep '^FAIL' build/faults/xcheck/$$name/check.log; \
 		else \
 			echo "$$name: check passed a broken reset"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Each patch breaks a copy of the RTL or gives a copy of the testbench a wrong
+# expectation, and the run named for it in tests/cases/README.rst must fail.
+bench-faults:
+	@failed=0; \
+	for fault in tests/cases/bench/*.patch; do \
+		name=$$(basename $$fault .patch); \
+		dir=build/faults/bench/$$name; \
+		rm -rf $$dir; \
+		mkdir -p $$dir; \
+		cp -r rtl tb $$dir/; \
+		patch -s -p1 -d $$dir < $$fault || { echo "$$name: patch does not apply"; failed=1; continue; }; \
+		run=$$(awk -v name=$$name '$$1 == name { print $$2 }' tests/cases/README.rst); \
+		plusargs=$$(python3 -c 'import json, sys; d = json.load(open("design.json")); [p] = [p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]]; print(p, "+period_ns=%g" % d["clocks"][0]["period_ns"])' "$$run") || { echo "$$name: no run '$$run' in design.json"; failed=1; continue; }; \
+		verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -MAKEFLAGS OPT_FAST=-O0 \
+			--top-module argus_pdc_tb -Mdir $$dir/obj -o bench $$dir/tb/argus_pdc_tb.sv $$dir/rtl/*.v tb/macros/*.v \
+			$(cell_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$dir/build.log 2>&1 || { echo "$$name: bench does not build"; failed=1; continue; }; \
+		timeout 600 $$dir/obj/bench $$plusargs > $$dir/bench.log 2>&1; \
+		if grep -q '^BENCH FAIL' $$dir/bench.log; then \
+			echo "$$name: $$run failed as it must"; grep '^error' $$dir/bench.log | head -n 3; \
+		else \
+			echo "$$name: $$run did not fail"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed

@@ -66,7 +66,7 @@
       "+test=page_stitch",
       "+test=latency +tag_flip=600:3a6c915a:5",
       "+test=ahb",
-      "+test=fills"
+      "+test=fills +tag_flip=1500:71d4e3c9:33"
     ]
   },
   "spec": "doc/interface.rst",

@@ -528,9 +528,10 @@ not the merge stage confirms the hit, and when a fill is written into it.
      - 0
 
 A fill goes into the way in which its lookup found the block, which happens
-only for a refuted hit, and otherwise into the victim, the way that the tree of
-its set points to after every lookup and fill of the set that used the SRAM
-port before it. This holds however close together the requests are. Fills of
+only for a refuted hit. A fill whose lookup found a way with the block's tag
+and mode but a parity error goes into that way. Any other fill goes into the
+victim, the way that the tree of its set points to after every lookup and fill
+of the set that used the SRAM port before it. This holds however close together the requests are. Fills of
 one set written on consecutive cycles, or two or three cycles apart, take the
 victims in turn, so that four of them take four different ways, and a fill
 written just after a hit of its set takes the victim that the hit leaves. The
@@ -539,8 +540,9 @@ every set. After a walk, fills of four new blocks of one set take ways 0, 2, 1
 and 3, and a fifth new block replaces the first of them, unless a hit touched
 the first in between. The testbench checks the rule over all 256 sets in
 ``test=fills``, and there also with fills of one set written 1, 2 and 3 cycles
-apart and with a hit that reaches the SRAM port one cycle ahead of a waiting
-fill of its set.
+apart, with a hit that reaches the SRAM port one cycle ahead of a waiting
+fill of its set, and with the refill of a block whose parity bit was inverted
+in a full set.
 
 
 Registers
@@ -591,7 +593,8 @@ fabric copies follow them at every fabric edge outside a core reset.
      - RO
      - 0
      - Lookups that found none, including lookups during a walk, while
-       disabled, and with a parity error.
+       disabled, and with a parity error in any way of the set, even when
+       another way matches.
    * - 0x01C
      - FILLS
      - RO

@@ -617,8 +617,9 @@ The following rules govern the cache.
    entry, which must equal the stored entry offset or lie above it on a stored
    start mark. Otherwise the window takes decoded marks.
 2. A block marked by the decoders is written, with its actual entry, through a
-   fill entry. The fill goes into the way that already matches its tag and
-   mode, which the lookup's match vector names, and otherwise into the
+   fill entry. The fill goes into the way whose valid word had the block's
+   tag and mode when its lookup read the set, which the lookup's match vector
+   names whether or not that word's parity was good, and otherwise into the
    victim of the set's pseudo-LRU tree. A fill that matches a pending fill
    entry is dropped, and so is a fill that finds both entries busy. Fills use
    the cycles in which no snoop or lookup needs the SRAM port. Argus-PDC
@@ -642,10 +643,15 @@ The following rules govern the cache.
    and the fill register. A flush that arrives during a walk starts it again
    at set 0. Lookups are accepted during the walk, miss, and get the no-fill
    bit, so nothing is written but the walk's own words.
-6. A valid tag word whose parity bit disagrees has a parity error. The lookup
-   counts it as a miss, and the word is written invalid through a fill entry.
-   When no entry is free the invalidation is not made, and the next lookup of
-   the set finds the error again.
+6. A valid tag word whose parity bit disagrees has a parity error. A lookup
+   that reads a word with a parity error in any way of its set counts as a
+   miss, even when another way matches. The words in error are written
+   invalid through the scrub register, which takes the SRAM port after
+   lookups and ahead of fills. An error found while the scrub register is
+   busy is not invalidated then, and the next lookup of the set finds it
+   again. When the word still holds the block's tag and mode, the block's
+   refill goes into the same way (rule 2), so that the block never occupies
+   two ways.
 7. While CTRL.enable is 0, lookups miss and get the no-fill bit, and no fill is
    written. Snoops and walks invalidate as usual.
 

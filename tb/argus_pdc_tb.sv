@@ -1532,7 +1532,6 @@ module argus_pdc_tb;
     int count;
     read_register(HITS, base_hits);
     read_register(MISSES, base_misses);
-    tree_walk();
     expected_hits = 0;
     expected_misses = 0;
     for (int set = 0; set < 256; set++) begin
@@ -1748,9 +1747,84 @@ module argus_pdc_tb;
     check_hits(base_hits, base_misses, $sformatf("fill of set %0d after a hit on way %0d", set, way));
   endtask
 
+  // The tag SRAM model inverts a bit of flip_line's tag word that leaves tag, mode and valid as they were, in a full
+  // set. The lookup of that block counts in PARITY, and its refill goes into the corrupted way and not into the
+  // victim, so the other three blocks of the set still hit.
+  task automatic parity_refill();
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] lines [4];
+    logic [1:0] modes [4];
+    int ways [4];
+    int set;
+    int corrupted;
+    int victim;
+    int refill_way;
+    bit hit;
+    if (flip_edge < 0) begin
+      report("test=fills needs +tag_flip=EDGE:LINE:BIT for its parity refill");
+      return;
+    end
+    if (flip_bit != 33 && (flip_bit < 26 || flip_bit > 31))
+      report($sformatf("parity refill: +tag_flip inverts bit %0d, which changes the tag, mode or valid bit", flip_bit));
+    set = int'(flip_line[7:0]);
+    for (int i = 0; i < 3; i++) begin
+      do lines[i] = fresh_line(set); while (lines[i][31:8] == flip_line[31:8]);
+      modes[i] = random_below(4);
+    end
+    lines[3] = flip_line;
+    modes[3] = random_below(4);
+    read_counters(earlier);
+    for (int i = 0; i < 4; i++) cache_lookup(lines[i], modes[i]);
+    for (int i = 0; i < 4; i++) ways[i] = tree_find(lines[i], modes[i]);
+    corrupted = ways[3];
+    victim = tree_victim(set);
+    if (victim == corrupted) report("bench fault: the parity refill case has the corrupted way as its victim");
+    $display("note: parity refill set %0d filled by edge %0d, corrupted way %0d, victim way %0d", set, cycle, corrupted, victim);
+    if (cycle >= flip_edge - 2) report($sformatf("bench fault: the parity refill case filled its set by edge %0d, not before the flip at edge %0d", cycle, flip_edge));
+    while (cycle < flip_edge + 2) @(core_drive);
+
+    // the refill takes the way that held the corrupted word
+    refill_way = corrupted;
+    probe(nop_block(flip_line, modes[3], 0, 0, 0, -1, 0), PROBE_MISS);
+    wait_empty("refill after the parity error");
+    parity_expected++;
+    expected_misses++;
+    way_valid[set][corrupted] = 0;
+    way_line[set][refill_way] = flip_line;
+    way_mode[set][refill_way] = modes[3];
+    way_valid[set][refill_way] = 1;
+    tree_touch(set, refill_way);
+    for (int i = 0; i < 4; i++) begin
+      read_register(HITS, hits_before);
+      hit = tree_lookup(lines[i], modes[i]);
+      if (hit) expected_hits++;
+      else expected_misses++;
+      probe(nop_block(lines[i], modes[i], hit ? random_below(64) : 0, 0, 0, -1, 0), hit ? PROBE_HIT : PROBE_MISS);
+      wait_empty($sformatf("lookup %0d after the parity refill", i));
+      read_register(HITS, hits_after);
+      if (hits_after - hits_before != 32'(hit))
+        report($sformatf("parity refill in set %0d: line %h in way %0d %s, expected a %s (refill into way %0d)", set, lines[i], ways[i],
+                         (hits_after - hits_before == 1) ? "hit" : "missed", hit ? "hit" : "miss", refill_way));
+    end
+    read_counters(later);
+    if (later[10] - earlier[10] != 1 || later[5] - earlier[5] != expected_hits || later[6] - earlier[6] != expected_misses)
+      report($sformatf("parity refill: PARITY, HITS and MISSES grew by %0d, %0d and %0d, expected 1, %0d and %0d",
+                       later[10] - earlier[10], later[5] - earlier[5], later[6] - earlier[6], expected_hits, expected_misses));
+    if (later[7] - earlier[7] != expected_misses || later[8] != earlier[8])
+      report($sformatf("parity refill: FILLS and FILL_DROPS grew by %0d and %0d, expected %0d and 0",
+                       later[7] - earlier[7], later[8] - earlier[8], expected_misses));
+  endtask
+
   task automatic run_fills();
     wait_walk_done();
     @(core_drive);
+    tree_walk();
+    expected_hits = 0;
+    expected_misses = 0;
+    parity_refill();
     run_replacement();
     spaced_fills(1);
     spaced_fills(2);
