@@ -10,80 +10,90 @@ stitcher for the next line. The block is hardened flat in ASAP7, in an
 L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 450 MHz fabric clock.
 
-![Placed trial netlist](doc/layout.png)
+![Placed layout](doc/layout.png)
 
-The picture is the placement density of the trial netlist after detailed
-placement (run 04): the SRAM row in the north of the west leg, the logic
-along the lower leg, the sparser region kept for the late changes at the
-east end, and the ITLB quarter in the northeast left empty.
+The picture is the placement density of the trial netlist (run 04): the SRAM
+row in the north of the west leg, the logic along the lower leg, the sparser
+region kept for the late changes at the east end, and the ITLB quarter in the
+northeast left empty.
 
 ## Status
 
-The design is **not signed off**. This revision is the trial netlist: the
-specification, the reference model, the Murphi models, the full RTL and its
-testbench, the constraints by mode and the flow through detailed placement.
-Clock trees, routing, the GDS and the whole sign-off run are the next stage,
-and RTL freeze has not been declared. Every open item is listed in
-`signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen, and run 07 took it
+through placement, scan chains, clock trees and global routing without
+overflow; its detailed routing and the whole sign-off run are the figures
+still to come, and runs/ records what was measured so far. Every open item
+is listed in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | -310 ps after placement, all on the core reset input; register to register +5.5 ps, port inputs +57.6 ps | run 04, c922a84 |
-| Fabric clock, setup | 2,222 ps | +12.6 ps after placement | run 04, c922a84 |
-| Hold | 8 ps uncertainty | not timed before the clock tree | |
-| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained and exceptions pass in `signoff run --early` | run 04 database, 724769c with the configuration of this commit |
-| Window rate | 100 windows per 100 cycles | 100.00 | bench `test=workload`, 724769c |
-| Hit latency | 5 cycles | first window 4, second 5 | bench `test=latency`, 724769c |
-| Miss latency | 6 cycles | first window 6, second 7 | bench `test=latency`, 724769c |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, 724769c |
-| Cells | about 50,000 planned, 100,000 ceiling | 70,745 (64,802 logic cells) at W = 32 | run 04 |
-| SLVT | at most 25% of cells | 0% after placement | run 04, `make check-floorplan` |
-| Starting utilization | 46% | 47.02% (open, see signoff/pending) | run 04, `make check-floorplan` |
-| ITLB quarter, pin sides, macro orientation | as the plan | met | run 04, `make check-floorplan` |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +10.8 ps after global routing with estimated parasitics; -30.9 ps after placement, before any timing repair | run 07, e93143e |
+| Hold | 8 ps uncertainty, both corners | +9.2 ps after global routing, scan paths included | run 07, e93143e |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 333.1 ps, fabric 349.8 ps; +9.6 ps at the crossing registers at SS, -11.3 ps at FF | run 07, `make check-clocks` |
+| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained and exceptions pass in `signoff run --early` | CI on 11cdf5c |
+| Window rate | 100 windows per 100 cycles | 100.00 | bench `test=workload` |
+| Hit latency | 5 cycles | first window 4, second 5 | bench `test=latency` |
+| Miss latency | 6 cycles | first window 6, second 7 | bench `test=latency` |
+| Coverage | 90% of lines and branches | 100% of 732 lines and 341 branches | `signoff --only coverage`, 6be1b50 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants`, 6be1b50 |
+| Cells | about 50,000 planned, 100,000 ceiling | 70,498 (64,744 logic cells) at W = 32 | run 07 synthesis |
+| SLVT | at most 25% of cells | 0% after placement | run 07, `make check-floorplan` |
+| Starting utilization | 46% | 46.43% | run 07, `make check-floorplan` |
+| ITLB quarter, pin sides, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 | run 07, `make check-floorplan`, `make scan-sim` |
+| Routing | no overflow, M1-M7 for signals | 0 overflow at global route; inside corner at most 85.7% on the congestion map | run 07, `make congestion` |
 | Static IR drop | 3% per rail | not yet run | |
-| Layers | M1-M7 signals, M8-M9 power | settings and grid met; not yet routed | run 04, `make check-floorplan` |
 
-Closed in this revision: the function checks that CI runs (design, bench,
-mutants), the early sign-off of the constraints, and the floorplan targets
-but utilization. Open: placed timing on the core reset input, starting
-utilization, the replacement of back-to-back fills in one set, a bubble when
-a miss follows a few hits from an empty pipeline, and everything from the
-clock tree on. The level is flat, so flat timing across a hierarchy does not
-apply.
+The level is flat, so flat timing across a hierarchy does not apply: there is
+no lower level whose views could disagree with the block's own timing.
+
+## RTL freeze
+
+The RTL is frozen at commit e93143e. Later RTL changes need a reason from a
+report, a review finding or a failing test. The frozen outline is a bounding
+box of 276.048 by 184.680 um (50,980.5 um² of die), less the ITLB quarter from
+(138.024, 92.340) to (276.048, 184.680) um; the derivation is in the plan,
+section Outline size.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command,
 which judges every check; only its SIGNOFF PASS is a sign-off), Yosys with
-read_slang, OpenROAD, Verilator, Python 3 and, for `make model` only, rumur
-(the Debian package). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+read_slang, OpenROAD, KLayout, Icarus Verilog, Verilator, Python 3 and, for
+`make model` only, rumur (the Debian package). The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its broken copies |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement and scan chains, `signoff run --early` on the placed database, the four-state check, and the floorplan and scan check, each own check also on its broken inputs |
 | `make place` | Synthesis, floorplan, power grid, scan swap, global and detailed placement, one database per stage in `build/` |
-| `make check-floorplan` | The project's own check of the placed design against the floorplan and scan targets |
-| `make check-floorplan-faults` | The same check on deliberately broken copies; it must fail on each |
+| `make final gds` | Scan chains, clock trees, global and detailed routing, fill and the GDS |
+| `make signoff` | The flow to the GDS, `signoff run`, and the project's own checks on the final database (hours; outside CI) |
+| `make views` | Hand-off views: LEF, Liberty, netlists, SPEF, SDC, pin order and GDS |
+| `make check-floorplan`, `make check-layout` | Floorplan, scan and Vt targets on the placed or the final database |
+| `make check-clocks` | Insertion delay of both trees and their difference at the registers that cross between the clocks |
+| `make congestion` | The global route's congestion map, read at the inside corner |
+| `make scan-sim` | Shifts a pattern through every scan chain of the stitched netlist |
+| `make xcheck` | Four-state simulation: no control output unknown after reset |
 | `make model` | The two Murphi models of the mark cache (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates the case files in `tests/cases/` |
 
-`build/` is the build folder; it may be a link to a cache folder. `make ci`
-took 53 minutes in run 04 on 8 threads, 30 of them in global placement, so
-the aim of 20 minutes is not met yet.
+`build/` is the build folder; it may be a link to a cache folder. Each own
+check has a `-faults` target that runs it on deliberately broken inputs, on
+which it must fail.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | The RTL, one module per file |
-| `tb/` | The self-checking testbench and the SRAM behavioural models |
+| `tb/` | The self-checking testbench, the scan and four-state benches, and the SRAM behavioural models |
 | `model/` | The reference model, the case generator and the Murphi models |
-| `tests/cases/` | Generated case files and the floorplan check's broken inputs |
+| `tests/cases/` | Generated case files and the own checks' broken inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | One Tcl script per stage and the settings by stage |
-| `scripts/` | Outline sizing, the floorplan check, the layout picture, CI |
+| `flow/` | One Tcl script per stage, the views and the settings by stage |
+| `scripts/` | Outline sizing, the own checks, the congestion map, the layout picture, CI |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Plan, interface, integration notes and the design review |
-| `runs/` | The table of runs and a record of each run that decided something |
+| `runs/` | The table of runs, a record of each run that decided something, and `signoff.csv` |
