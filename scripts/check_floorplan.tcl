@@ -310,9 +310,16 @@ proc source_of {iterm} {
     return ""
 }
 
+# The next flip-flop of a chain is the one whose SI the net reaches through
+# buffers and inverters. A QN can drive functional repair buffers besides
+# the hold buffers of its scan hop, so every branch is followed.
 proc next_flop {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set follow "NULL"
+    set nets [list $net]
+    for {set visited 0} {$visited < 256 && [llength $nets]} {incr visited} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -322,10 +329,9 @@ proc next_flop {net} {
                 return $inst
             }
             if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                set follow [[$inst findITerm Y] getNet]
+                lappend nets [[$inst findITerm Y] getNet]
             }
         }
-        set net $follow
     }
     return ""
 }
