@@ -32,7 +32,9 @@ pdngen
 
 # M8 straps lie on one power and one ground rail in each mesh pitch, and join
 # M9 through those rails' via stacks. pdngen refuses any via stack that passes
-# near one of its own M8 straps, so these are drawn after it.
+# near one of its own M8 straps, so these are drawn after it. The two rails
+# are three rows apart, since straps 0.288 um wide on neighbouring rails,
+# 0.27 um apart, would overlap and short the supplies.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rails_per_pitch [expr {round($mesh_pitch * $dbu) / $row_height}]
 set half_width [expr {round($strap_width(M8) * $dbu / 2)}]
@@ -46,7 +48,7 @@ foreach net [list $supply_power $supply_ground] {
             }
             set center [expr {([$box yMin] + [$box yMax]) / 2}]
             set rail [expr {($center - round($core_margin * $dbu) + $row_height / 2) / $row_height}]
-            if {($rail - $strap_first_rail(M8)) % $rails_per_pitch < 2} {
+            if {($rail - $strap_first_rail(M8)) % $rails_per_pitch in $strap_rails(M8)} {
                 odb::dbSBox_create $straps $m8 [$box xMin] [expr {$center - $half_width}] \
                     [$box xMax] [expr {$center + $half_width}] STRIPE
             }

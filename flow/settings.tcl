@@ -106,6 +106,7 @@ set strap_spacing(M9) 0.8
 set strap_offset(M9) 2.7
 set strap_width(M8) 0.288
 set strap_first_rail(M8) 10
+set strap_rails(M8) {0 3}
 set via_cut_pitch 0.114
 set rail_via_columns 2
 
