@@ -24,9 +24,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $rail_via_columns
 
 # SRAMs: their M4 supply pins join the M9 straps that cross them. A halo here
-# would cut the straps that pass beside a macro.
+# would cut the straps that pass beside a macro. A stack as wide as the strap
+# would leave 1.6 um of M7, over the deck's largest M7 width of 0.64 um.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains Core -halo 0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $via_cut_pitch -max_columns $rail_via_columns
 
 pdngen
 

@@ -22,6 +22,20 @@ name = "rst_fabric_n"
 modes = ["func"]
 input_ns = [0.0, 1.111]
 
+# Scan ports carry no functional traffic, and the functional SDC keeps them
+# timed at half of the period of their chain's clock.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 1.111]
+output_ns = [0.0, 1.111]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
