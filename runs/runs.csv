@@ -6,4 +6,4 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 04,2026-12-20,c922a84,detailed placement,-310,-74013,not timed,not routed,not routed,17565,"70,745 cells; all failing paths start at rst_core_n; register to register +5.5, port inputs +57.6"
 05,2026-12-20,311d22b,detailed placement,-334.9,-148307,not timed,not routed,not routed,17594,"resized outline, a buffer at every port; all failing paths still start at rst_core_n"
 06,2026-12-21,526102c,global route,+9.5,0,+8.3,5,not routed,17977,"registered core reset: -61.1 placed; 5 overflows under the M9 via stacks; area after clock trees"
-07,2026-12-21,e93143e,global route,+10.8,0,+9.2,0,in progress,18478,"frozen RTL, two-cut rail stacks: -30.9 placed, +13.1 after clock trees; area at global route"
+07,2026-12-21,e93143e,sign-off,-6.8,-6.8,-7.3,0,3,11213,"frozen RTL, two-cut rail stacks; -30.9 placed; sign-off FAIL: VDD-VSS short on M8, 67 M7.W.2, IR 8.8%; area of cells without fill"
