@@ -108,7 +108,7 @@ names are runs of the testbench (``+test=NAME``).
      - minor
      - The fabric tree is built to the core tree's insertion delay, within
        30 ps at the crossing registers.
-     - clock-tree stage, not yet run
+     - ``make check-clocks``; run 07: -21.4 ps at SS, routed
    * - R13
      - The locked ceiling of 100,000 cells lets synthesis reach 150,000
        before the size check fails.
