@@ -852,7 +852,12 @@ Layers and power grid
 Signals use M1 to M7. The power grid has rails on M1 and M2 along the rows
 and a mesh on M8 and M9, joined by via stacks. The M4 supply pins of each
 SRAM are joined to the mesh over the macro. No strap is placed on M3 to M7.
-The block's supply pins are its M9 straps. The IR-drop limit, which belongs
+The M9 straps run north to south in pairs every 10.8 um, and each rail meets
+them through a stack of two cuts a level, so that the stacks leave the
+vertical tracks of M3, M5 and M7 free and no landing exceeds the M7 width
+limit. The M8 straps run east to west over one power and one ground rail of
+each 10.8 um pitch, three rows apart so that they keep their spacing. The
+block's supply pins are its M9 straps. The IR-drop limit, which belongs
 to this block alone, is given in Argus-PDC integration notes, section
 Power.
 
