@@ -147,6 +147,38 @@ while {1} {
     estimate_parasitics -placement
 }
 puts "$inserted delay buffers at the clk_fabric root"
+
+# leaf slew
+# A leaf driver whose sinks see more than clock_leaf_slew at SS takes the
+# next larger clock buffer, up to the largest; sizing a leaf up makes it
+# earlier by a few ps, which the repair below sees.
+set upsized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set size [lsearch $clock_buffers $master]
+    if {$size < 0 || [[$inst findITerm Y] getNet] eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set slew [get_property [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    if {$worst <= $clock_leaf_slew} {
+        continue
+    }
+    if {$size + 1 >= [llength $clock_buffers]} {
+        puts [format "%s (%s) drives %.1f ps and is the largest clock buffer" [$inst getName] $master $worst]
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+    incr upsized
+    puts [format "%s %s -> %s, %.1f ps at its sinks" [$inst getName] $master [lindex $clock_buffers [expr {$size + 1}]] $worst]
+}
+puts "$upsized clock buffers sized up for leaf slew"
+estimate_parasitics -placement
 detailed_placement
 
 # repair after the tree, with propagated clocks and port budgets at the

@@ -133,7 +133,41 @@ proc repair_hold {} {
     unset_dont_use [get_lib_cells $::hold_cells]
     set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
     repair_timing -hold -hold_margin $::hold_margin
+    hold_cell_rounds
     unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
     set_dont_use [get_lib_cells $::hold_cells]
     set_case_analysis 0 [get_ports $::scan_enable_port]
+}
+
+# repair_timing -hold leaves a few endpoints short of its margin in each
+# round (RSZ-0064; run 08 routed three shift hops at -0.8 to 0.0 ps). Each
+# such endpoint with room for setup gets a delay cell at its pin, for up to
+# three rounds; the stage's detailed placement then legalizes them.
+proc hold_cell_rounds {} {
+    set cell [get_lib_cells $::hold_fix_cell]
+    for {set round 1} {$round <= 3} {incr round} {
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $::hold_margin] {
+            lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+        set inserted 0
+        foreach name [lsort -unique $endpoints] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {![llength $pin]} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup < $::hold_fix_setup_room} {
+                continue
+            }
+            while {[[ord::get_db_block] findInst hold_fix_[incr ::hold_fix_count]] ne "NULL"} {}
+            incr inserted
+            insert_buffer -load_pins $pin -buffer_cell $cell \
+                -buffer_name hold_fix_$::hold_fix_count -net_name hold_fix_net_$::hold_fix_count
+        }
+        puts "hold cell round $round: [llength [lsort -unique $endpoints]] endpoints under $::hold_margin ps, $inserted delay cells"
+        if {!$inserted} {
+            break
+        }
+    }
 }

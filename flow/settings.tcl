@@ -141,15 +141,24 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_buffer_gap 2.0
-set clock_cluster_size 30
-set clock_cluster_diameter 50
+# A 30-sink leaf 35 um across on a BUFx8 gave 70 ps of clock slew at TT in
+# run 08, against 60: leaves are smaller now, and the tree stage sizes up a
+# leaf driver whose sinks still see more than clock_leaf_slew at SS.
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_leaf_slew 65
 set clock_balance_limit 24
 # Delay cells for hold repair: a direct QN-to-SI hop took up to five BUFx2
 # in run 07 (5,298 of its 8,783 hold buffers).
 set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
     */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 set setup_margin 10
-set hold_margin 12
+# Run 08 routed three shift hops at -0.8 to 0.0 ps of hold after a 12 ps
+# margin at global routing; hold_cell_rounds mends what repair_timing leaves.
+set hold_margin 15
+set hold_fix_cell */HB1xp67_ASAP7_75t_R
+set hold_fix_setup_room 100
+set hold_fix_count 0
 
 # routing
 set signal_layers {M1 M7}
