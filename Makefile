@@ -245,26 +245,38 @@ bench-faults:
 	done; \
 	exit $$failed
 
-# hand-off views from the final database, with each mode's SDC and each
-# corner's Liberty in a session of its own
-VIEWS := $(addprefix build/views/$(DESIGN),.gds .lef .v .lvs.v .pin_order.txt _slow.spef _fast.spef \
-	.func.sdc .shift.sdc _slow.lib _fast.lib)
-views: $(VIEWS)
+# hand-off views of A0 (build/views) and B0 (build/b0/views), each from its
+# level's final database, with each mode's SDC and each corner's Liberty in a
+# session of its own
+view_files = $(addprefix $(1)/$(DESIGN),.gds .lef .v .lvs.v .pin_order.txt _slow.spef _typical.spef _fast.spef \
+	.func.sdc .shift.sdc _slow.lib _typical.lib _fast.lib)
 
-build/views/$(DESIGN).gds: build/final/$(DESIGN).gds
-	@mkdir -p $(@D)
-	cp $< $@
+# $(1) is the views folder, $(2) the level's final folder
+define views_rules
+$(1)/$(DESIGN).gds: $(2)/$(DESIGN).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-build/views/$(DESIGN).lef build/views/$(DESIGN).v build/views/$(DESIGN).lvs.v build/views/$(DESIGN).pin_order.txt \
-build/views/$(DESIGN)_slow.spef build/views/$(DESIGN)_fast.spef &: build/final/$(DESIGN).odb flow/views.tcl flow/session.tcl
-	@mkdir -p $(@D)
-	THREADS=$(THREADS) openroad -no_init -exit flow/views.tcl > $(@D)/views.log 2>&1 || { tail -n 30 $(@D)/views.log; exit 1; }
+$(addprefix $(1)/$(DESIGN),.lef .v .lvs.v .pin_order.txt _slow.spef _typical.spef _fast.spef) &: $(2)/$(DESIGN).odb flow/views.tcl flow/session.tcl
+	@mkdir -p $$(@D)
+	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) THREADS=$$(THREADS) \
+		openroad -no_init -exit flow/views.tcl > $(1)/views.log 2>&1 || { tail -n 30 $(1)/views.log; exit 1; }
 
-build/views/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc build/views/$(DESIGN)_slow.spef build/views/$(DESIGN)_fast.spef flow/views_sdc.tcl
-	MODE=$* THREADS=$(THREADS) openroad -no_init -exit flow/views_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -n 30 $(@D)/sdc_$*.log; exit 1; }
+$(1)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(1)/$(DESIGN)_slow.spef flow/views_sdc.tcl
+	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) MODE=$$* THREADS=$$(THREADS) \
+		openroad -no_init -exit flow/views_sdc.tcl > $(1)/sdc_$$*.log 2>&1 || { tail -n 30 $(1)/sdc_$$*.log; exit 1; }
 
-build/views/$(DESIGN)_%.lib: build/views/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_liberty.tcl
-	CORNER=$* THREADS=$(THREADS) openroad -no_init -exit flow/views_liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail -n 30 $(@D)/liberty_$*.log; exit 1; }
+$(1)/$(DESIGN)_%.lib: $(1)/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_liberty.tcl
+	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) CORNER=$$* THREADS=$$(THREADS) \
+		openroad -no_init -exit flow/views_liberty.tcl > $(1)/liberty_$$*.log 2>&1 || { tail -n 30 $(1)/liberty_$$*.log; exit 1; }
+endef
+
+$(eval $(call views_rules,build/views,build/final))
+$(eval $(call views_rules,build/b0/views,build/b0/final))
+.PHONY: views-a0 views-b0
+views-a0: $(call view_files,build/views)
+views-b0: $(call view_files,build/b0/views)
+views: views-a0 views-b0
 
 # clock trees after clock-tree synthesis, one corner a session
 CLOCKS_DATABASE ?= build/final/$(DESIGN).odb

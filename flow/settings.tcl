@@ -17,6 +17,9 @@ set vt_suffix(SLVT) SL
 set corners {slow fast}
 set corner_lib(slow) SS
 set corner_lib(fast) FF
+# the hand-off views add the typical corner
+set corner_lib(typical) TT
+set view_corners {slow typical fast}
 set clock_wire_layer M5
 set layer_resistance(M8) 8.4e-3
 set layer_resistance(M9) 8.9e-3

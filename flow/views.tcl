@@ -1,7 +1,8 @@
 source flow/session.tcl
-set out build/views
+# VIEWS_DATABASE is a level's final database, VIEWS_OUT its views folder.
+set out $::env(VIEWS_OUT)
 file mkdir $out
-read_db build/final/$design.odb
+read_db $::env(VIEWS_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -77,7 +78,7 @@ if {!$routed} {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
+foreach corner $view_corners {
     write_spef $out/${design}_$corner.spef
     if {![file exists $out/${design}_$corner.spef] || ![file size $out/${design}_$corner.spef]} {
         error "no SPEF written for the $corner corner"

@@ -1,6 +1,7 @@
 source flow/session.tcl
 set corner $::env(CORNER)
-read_db build/final/$design.odb
+set out $::env(VIEWS_OUT)
+read_db $::env(VIEWS_DATABASE)
 
 # this corner alone
 # With several corners loaded, write_timing_model can give one corner's model
@@ -9,7 +10,7 @@ define_corners $corner
 foreach file [concat [cell_libs $corner_lib($corner) $vts] $macro_libs] {
     read_liberty -corner $corner $file
 }
-read_spef -corner $corner build/views/${design}_$corner.spef
+read_spef -corner $corner $out/${design}_$corner.spef
 
 # write_timing_model would count the SDC's driving cells into every arc, the
 # clock ports' too. The functional constraints are therefore read with
@@ -23,4 +24,4 @@ try {
     rename ::set_driving_cell {}
     rename ::views_set_driving_cell ::set_driving_cell
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design build/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

@@ -1,15 +1,16 @@
 source flow/session.tcl
 set mode $::env(MODE)
-read_db build/final/$design.odb
+set out $::env(VIEWS_OUT)
+read_db $::env(VIEWS_DATABASE)
 read_timing_views
 foreach corner $corners {
-    read_spef -corner $corner build/views/${design}_$corner.spef
+    read_spef -corner $corner $out/${design}_$corner.spef
 }
 
 # constraints after the tree, with the reference pins that they resolve to
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
-set written build/views/$design.$mode.sdc
+set written $out/$design.$mode.sdc
 write_sdc -no_timestamp $written.new
 
 # write_sdc gives no units, and a reader that assumes ns would take every
