@@ -156,15 +156,14 @@ set upsized 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set size [lsearch $clock_buffers $master]
-    if {$size < 0 || [[$inst findITerm Y] getNet] eq "NULL"} {
+    if {$size < 0 || [[$inst findITerm Y] getNet] eq "NULL"
+        || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
         continue
     }
     set worst 0.0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set slew [get_property [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]] slew_max]
-            set worst [expr {max($worst, $slew)}]
-        }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $sink slew_max])}]
     }
     if {$worst <= $clock_leaf_slew} {
         continue
