@@ -33,7 +33,7 @@ space := $(empty) $(empty)
 build/settings/%.tcl: flow/settings.tcl
 	@mkdir -p $(@D)
 	@awk -v wanted='|$(subst $(space),|,$(sections_$*))|' \
-		'/^# (libraries|synthesis|floorplan|power grid|scan|placement|clock tree|routing)$$/ { section = substr($$0, 3); gsub(" ", "_", section) } \
+		'/^# (libraries|synthesis|floorplan|power grid|scan|placement|clock tree|routing|views)$$/ { section = substr($$0, 3); gsub(" ", "_", section) } \
 		index(wanted, "|" section "|")' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -17,9 +17,6 @@ set vt_suffix(SLVT) SL
 set corners {slow fast}
 set corner_lib(slow) SS
 set corner_lib(fast) FF
-# the hand-off views add the typical corner
-set corner_lib(typical) TT
-set view_corners {slow typical fast}
 set clock_wire_layer M5
 set layer_resistance(M8) 8.4e-3
 set layer_resistance(M9) 8.9e-3
@@ -178,3 +175,8 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # sign-off, so small margins are enough
 set repair_setup_margin 5
 set repair_hold_margin 5
+
+# views
+# The hand-off views add the typical corner. No stage reads this section.
+set corner_lib(typical) TT
+set view_corners {slow typical fast}
