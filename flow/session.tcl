@@ -142,22 +142,29 @@ proc repair_hold {} {
 # repair_timing -hold leaves a few endpoints short of its margin in each
 # round (RSZ-0064; run 08 routed three shift hops at -0.8 to 0.0 ps). Each
 # such endpoint with room for setup gets a delay cell at its pin, for up to
-# three rounds; the stage's detailed placement then legalizes them.
+# three rounds of at most hold_fix_round_cells; the stage's detailed
+# placement then legalizes them. Pins are kept as objects, since a macro's
+# bus pin and an escaped register name need different quoting.
 proc hold_cell_rounds {} {
-    set cell [get_lib_cells $::hold_fix_cell]
+    set cell [lindex [get_lib_cells $::hold_fix_cell] 0]
     for {set round 1} {$round <= 3} {incr round} {
-        set endpoints {}
+        set endpoints [dict create]
         foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $::hold_margin] {
-            lappend endpoints [get_full_name [get_property $path endpoint]]
+            set pin [get_property $path endpoint]
+            dict set endpoints [get_full_name $pin] $pin
         }
         set inserted 0
-        foreach name [lsort -unique $endpoints] {
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-            if {![llength $pin]} {
+        set no_room 0
+        dict for {name pin} $endpoints {
+            if {$inserted >= $::hold_fix_round_cells} {
+                break
+            }
+            if {[get_property $pin is_port]} {
                 continue
             }
             set setup [get_property $pin slack_max]
             if {$setup ne "INF" && $setup < $::hold_fix_setup_room} {
+                incr no_room
                 continue
             }
             while {[[ord::get_db_block] findInst hold_fix_[incr ::hold_fix_count]] ne "NULL"} {}
@@ -165,7 +172,7 @@ proc hold_cell_rounds {} {
             insert_buffer -load_pins $pin -buffer_cell $cell \
                 -buffer_name hold_fix_$::hold_fix_count -net_name hold_fix_net_$::hold_fix_count
         }
-        puts "hold cell round $round: [llength [lsort -unique $endpoints]] endpoints under $::hold_margin ps, $inserted delay cells"
+        puts "hold cell round $round: [dict size $endpoints] endpoints under $::hold_margin ps, $inserted delay cells, $no_room without setup room"
         if {!$inserted} {
             break
         }

@@ -158,6 +158,7 @@ set setup_margin 10
 set hold_margin 15
 set hold_fix_cell */HB1xp67_ASAP7_75t_R
 set hold_fix_setup_room 100
+set hold_fix_round_cells 200
 set hold_fix_count 0
 
 # routing
