@@ -354,10 +354,11 @@ eco_start_b0 := build/eco2/final/$(DESIGN).odb
 eco_chains_b0 := build/eco2/final/chains.txt
 eco_synth := $(foreach level,$(eco_levels),build/$(level)/synth/$(DESIGN).v)
 eco_final := $(foreach level,$(eco_levels),build/$(level)/final/$(DESIGN).odb)
+eco_gds := $(foreach level,$(eco_levels),build/$(level)/final/$(DESIGN).gds)
 
 .PHONY: $(eco_levels)
-eco2: build/eco2/final/$(DESIGN).odb
-b0: build/b0/final/$(DESIGN).odb
+eco2: build/eco2/final/$(DESIGN).gds
+b0: build/b0/final/$(DESIGN).gds
 
 build/eco2/synth/$(DESIGN).v: build/eco2/src/.patched
 build/b0/synth/$(DESIGN).v: build/b0/src/.patched
@@ -381,3 +382,9 @@ $(eco_final): build/%/final/$(DESIGN).odb: build/%/synth/$(DESIGN).v flow/eco.tc
 	ECO_LEVEL=$* ECO_START=$(eco_start_$*) ECO_START_CHAINS=$(eco_chains_$*) THREADS=$(ROUTE_THREADS) \
 		openroad -no_init -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }; \
 	echo "$* eco $$((SECONDS - start)) s" > $(@D)/runtime.txt; cat $(@D)/runtime.txt
+
+# Each level's GDS is streamed from its own routed DEF, as the final stage's
+# is. The stage also writes the [frozen] table that the level's sign-off
+# configuration includes.
+$(eco_gds): build/%/final/$(DESIGN).gds: build/%/final/$(DESIGN).odb flow/gds.tcl
+	GDS_DEF=build/$*/final/$(DESIGN).def GDS_OUT=build/$*/final tclsh flow/gds.tcl > build/$*/final/gds.log 2>&1 || { tail -n 20 build/$*/final/gds.log; exit 1; }

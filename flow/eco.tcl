@@ -14,6 +14,7 @@ file mkdir $out
 read_db $start
 read_timing_views
 set_parasitics_model
+set_dont_use $place_dont_use
 read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -1006,6 +1007,25 @@ foreach net [$block getNets] {
     }
 }
 
+# the pins of each routed net, to find the nets whose wires must go
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins "port [$bterm getName]"
+    }
+    lsort $pins
+}
+
+set start_pins {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set start_pins [$net getName] [net_pins $net]
+    }
+}
+
 # The global router follows every change from here on.
 set_routing_layers -signal [join $signal_route_layers -] -clock [join $clock_route_layers -]
 foreach {layer adjustment} $routing_adjustments {
@@ -1504,13 +1524,14 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Removed flip-flops leave their chain: the next one in it takes their SI.
+# Removed flip-flops leave their chain: the next one in it takes their SI,
+# through the buffers and hold delay cells of the shift hop.
 foreach name $removed_registers {
     set inst [$block findInst $name]
     set scan_in [[$inst findITerm SI] getNet]
     set qn [[$inst findITerm QN] getNet]
     foreach iterm [db_loads $qn] {
-        if {[[$iterm getMTerm] getName] ne "SI" && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] ne "SI" && ![is_buffer [[[$iterm getInst] getMaster] getName]]} {
             error "$name is removed but still drives [[$iterm getInst] getName]"
         }
         connect $iterm $scan_in
@@ -1664,71 +1685,6 @@ proc clear_fill {box} {
     }
 }
 
-# The window of fill taken out grows until every new cell finds a place.
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getId]]} {
-        dict set locked $inst [$inst getPlacementStatus]
-    }
-}
-foreach {window_x window_rows} {3000 2 8000 4 20000 8} {
-    foreach inst $new_cells {
-        lassign [box $inst] x0 y0 x1 y1
-        clear_fill [list [expr {$x0 - $window_x}] [expr {$y0 - $window_rows * $row_height}] \
-            [expr {$x1 + $window_x}] [expr {$y1 + $window_rows * $row_height}]]
-    }
-    dict for {inst status} $locked {
-        if {![dict exists $destroyed_fillers $inst]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    set failed [catch {detailed_placement} message]
-    dict for {inst status} $locked {
-        if {![dict exists $destroyed_fillers $inst]} {
-            $inst setPlacementStatus $status
-        }
-    }
-    if {!$failed} {
-        break
-    }
-    if {$window_x == 20000} {
-        error "new cells found no place: $message"
-    }
-}
-set new_by_bucket {}
-foreach inst $new_cells {
-    clear_fill [box $inst]
-    foreach key [bucket_keys [box $inst]] {
-        dict lappend new_by_bucket $key $inst
-    }
-}
-
-set restored 0
-dict for {name filler} $removed_fillers {
-    lassign $filler master location orient
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    set clash 0
-    foreach key [bucket_keys [box $inst]] {
-        if {![dict exists $new_by_bucket $key]} {
-            continue
-        }
-        foreach other [dict get $new_by_bucket $key] {
-            if {[overlaps [box $inst] [box $other]]} {
-                set clash 1
-            }
-        }
-    }
-    if {$clash} {
-        odb::dbInst_destroy $inst
-    } else {
-        $inst setPlacementStatus PLACED
-        dict unset removed_fillers $name
-        incr restored
-    }
-}
-puts "$restored fill cells put back, [dict size $removed_fillers] gave way to new cells"
 
 # Clocks
 # A new flip-flop joins the nearest leaf of the tree that clocks its like:
@@ -1866,6 +1822,304 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $channel
 
+# Sizing
+# The new cells come at the netlist's sizes and drive wires that synthesis
+# never saw. They are repaired on global-route parasitics, as in the flow's
+# own global-route stage: on placement parasitics the unchanged paths are
+# faster than they were repaired for, and hold repair adds cells that are not
+# needed. Every start cell and every net whose pins did not change is
+# dont_touch, so that no unchanged wire has to be routed again, and clock nets
+# stay as the tree left them. A start cell on a changed net stays free, since
+# the resizer cannot buffer a net with a dont_touch pin on it (RSZ-3006). Such
+# a cell may take another flavor, which has the same layout, and it keeps its
+# place.
+set held_before {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        dict set held_before net:[$net getName] 1
+    } elseif {![dict exists $touched [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} {
+        $net setDoNotTouch 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set held_before inst:[$inst getName] 1
+        continue
+    }
+    if {![dict exists $start_cells [$inst getName]]} {
+        continue
+    }
+    set boundary 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+            set boundary 1
+        }
+    }
+    if {!$boundary} {
+        $inst setDoNotTouch 1
+    }
+}
+set copied_masters {}
+foreach inst $added_cells {
+    dict set copied_masters [$inst getName] [[$inst getMaster] getName]
+}
+set before_repair {}
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
+
+# worst setup and hold slack of the paths through the given cells
+proc slack_through {insts} {
+    set pins [get_pins -of_objects [get_cells [lmap inst $insts {$inst getName}]]]
+    set slacks {}
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+    return $slacks
+}
+
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "through the new cells before repair: setup and hold [slack_through $added_cells] ps"
+puts "slack on global-route parasitics before repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Hold is repaired with scan_en free and the flow's delay cells, as in the
+# flow's own stages. The endpoints that repair_timing leaves short of the
+# margin take a delay cell at the pin, where the pin's net may change.
+unset_case_analysis [get_ports $scan_enable_port]
+unset_dont_use [get_lib_cells $hold_cells]
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
+set hold_cell [lindex [get_lib_cells $hold_fix_cell] 0]
+set hold_cell_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    set endpoints [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        dict set endpoints [get_full_name $pin] $pin
+    }
+    set inserted 0
+    dict for {name pin} $endpoints {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup ne "INF" && $setup < $hold_fix_setup_room} {
+            continue
+        }
+        while {[$block findInst ${level}_hold_[incr hold_cell_count]] ne "NULL"} {}
+        insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+            -buffer_name ${level}_hold_$hold_cell_count -net_name ${level}_hold_net_$hold_cell_count
+        incr inserted
+    }
+    puts "hold cell round $round: $inserted delay cells"
+    if {!$inserted} {
+        break
+    }
+}
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $hold_cells]
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts "after repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+proc without_flavor {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} master
+    return $master
+}
+
+# A start cell that the repair made larger keeps its new size where it still
+# fits in its row at the same origin, over fill cells only. Otherwise it takes
+# its old size again. No start cell moves.
+set start_index {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        foreach key [bucket_keys [box $inst]] {
+            dict lappend start_index $key $inst
+        }
+    }
+}
+
+proc fits_in_place {inst} {
+    set cell [box $inst]
+    foreach key [bucket_keys $cell] {
+        if {![dict exists $::start_index $key]} {
+            continue
+        }
+        foreach other [dict get $::start_index $key] {
+            if {$other ne $inst && [overlaps $cell [box $other]]} {
+                return 0
+            }
+        }
+    }
+    lassign $cell x0 y0 x1 y1
+    foreach row [$::block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == $y0 && [$row_box xMin] <= $x0 && $x1 <= [$row_box xMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set kept_size 0
+set grown {}
+foreach inst [$block getInsts] {
+    if {![dict exists $held_before inst:[$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        continue
+    }
+    set master [lindex [dict get $start_cells $name] 2]
+    if {[without_flavor [[$inst getMaster] getName]] eq [without_flavor $master]} {
+        continue
+    }
+    if {[fits_in_place $inst]} {
+        clear_fill [box $inst]
+        lappend grown $inst
+    } else {
+        $inst swapMaster [$db findMaster $master]
+        incr kept_size
+    }
+}
+puts "[llength $grown] start cells that the repair sized up keep their new size in place,\
+    $kept_size take their old size again"
+
+# The paths through the cells that took their old size again are sized
+# again, new cells only.
+if {$kept_size} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] && ![dict exists $held_before inst:[$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    foreach inst [$block getInsts] {
+        if {![dict exists $held_before inst:[$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+}
+dict for {name master} $before_repair {
+    if {[dict exists $start_cells $name] && [$block findInst $name] eq "NULL"} {
+        puts "the repair removed start cell $name ($master)"
+        lappend removed_cells "$name $master"
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $held_before net:[$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+set repair_added {}
+set repair_resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    if {![dict exists $copied_masters $name]} {
+        lappend repair_added $name
+    } elseif {[dict get $copied_masters $name] ne [[$inst getMaster] getName]} {
+        lappend repair_resized $name
+    }
+}
+puts "repair: [llength $repair_resized] new cells resized, [llength $repair_added] cells added"
+set repaired_slack [slack_through [lmap name [concat [dict keys $copied_masters] $repair_added] {
+    expr {[$block findInst $name] eq "NULL" ? [continue] : [$block findInst $name]}
+}]]
+puts "through the new cells after repair: setup and hold $repaired_slack ps"
+
+# Legalization
+# The window of fill taken out grows until every new cell finds a place.
+global_route -start_incremental
+set new_cells {}
+set is_new {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $start_cells [$inst getName]]} {
+        lappend new_cells $inst
+        dict set is_new [$inst getId] 1
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getId]]} {
+        dict set locked $inst [$inst getPlacementStatus]
+    }
+}
+foreach {window_x window_rows} {3000 2 8000 4 20000 8} {
+    foreach inst $new_cells {
+        lassign [box $inst] x0 y0 x1 y1
+        clear_fill [list [expr {$x0 - $window_x}] [expr {$y0 - $window_rows * $row_height}] \
+            [expr {$x1 + $window_x}] [expr {$y1 + $window_rows * $row_height}]]
+    }
+    dict for {inst status} $locked {
+        if {![dict exists $destroyed_fillers $inst]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    dict for {inst status} $locked {
+        if {![dict exists $destroyed_fillers $inst]} {
+            $inst setPlacementStatus $status
+        }
+    }
+    if {!$failed} {
+        break
+    }
+    if {$window_x == 20000} {
+        error "new cells found no place: $message"
+    }
+}
+set new_by_bucket {}
+foreach inst [concat $new_cells $grown] {
+    clear_fill [box $inst]
+    foreach key [bucket_keys [box $inst]] {
+        dict lappend new_by_bucket $key $inst
+    }
+}
+
+set restored 0
+dict for {name filler} $removed_fillers {
+    lassign $filler master location orient
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    set clash 0
+    foreach key [bucket_keys [box $inst]] {
+        if {![dict exists $new_by_bucket $key]} {
+            continue
+        }
+        foreach other [dict get $new_by_bucket $key] {
+            if {[overlaps [box $inst] [box $other]]} {
+                set clash 1
+            }
+        }
+    }
+    if {$clash} {
+        odb::dbInst_destroy $inst
+    } else {
+        $inst setPlacementStatus PLACED
+        dict unset removed_fillers $name
+        incr restored
+    }
+}
+puts "$restored fill cells put back, [dict size $removed_fillers] gave way to new cells"
+set added_cells $new_cells
+
 # Cells added and moved stay within the specification's 400.
 set cell_limit 400
 set moved {}
@@ -1893,24 +2147,144 @@ if {[llength $added_cells] + [llength $moved] > $cell_limit} {
 }
 
 # Routing
-set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# A net whose pins changed, or whose cells moved or took another size, loses
+# its wire. Every other wire stays as it was routed, also at a cell that only
+# took another flavor.
+set changed_cells {}
+foreach name $moved {
+    dict set changed_cells $name 1
+}
+foreach name $resized {
+    if {[without_flavor [[[$block findInst $name] getMaster] getName]] ne [without_flavor [lindex [dict get $start_cells $name] 2]]} {
+        dict set changed_cells $name 1
     }
 }
-puts "wires of $destroyed nets taken out"
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        lappend unrouted $name
+    }
+}
+puts "wires of [llength $unrouted] nets taken out"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# Detailed routing can stop on a pin without an access point (DRT-1231),
-# on a net that was not touched. The wires at the pins that it names are
-# taken out too, and the router runs again.
+# The detailed router's first pass visits every region of the die that holds
+# a regular net, routed or not, which on this block was projected at over an
+# hour and 27 GB. So each routed net is made a special net for the run, with
+# its wire's shapes as special wires and its own wire set aside, and the
+# router then works only where a net lost its wire. Afterwards every such net
+# gets its wire back.
+set held {}
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc hold_net {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::wire_path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                continue
+            }
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            # Stripes end where their box ends; the router would extend a
+            # plain shape by half its width. It takes a stripe's width from
+            # the box and its centre line from half of that, so an odd width
+            # (a patch) grows by one unit.
+            if {$x1 - $x0 >= $y1 - $y0} {
+                set direction $::odb::dbSBox_HORIZONTAL
+                set y1 [expr {$y1 + ($y1 - $y0) % 2}]
+            } else {
+                set direction $::odb::dbSBox_VERTICAL
+                set x1 [expr {$x1 + ($x1 - $x0) % 2}]
+            }
+            odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 STRIPE $direction
+        }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    dict set ::held [$net getName] [list $net $wire $swire]
+}
+
+proc release_net {name} {
+    lassign [dict get $::held $name] net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    dict unset ::held $name
+}
+
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        hold_net $net
+    }
+}
+puts "[dict size $held] routed nets held as special nets for detailed routing"
+
+# The start database keeps the pin access points of its own routing, and the
+# new cells have none. With that mix the router crashes when it writes its
+# access points back (in dbITerm::setAccessPoint), so the whole catalog is
+# emptied first, and the router finds access afresh for the cells of the nets
+# that it routes. No shape changes.
+set access_slots 0
+set masters {}
+foreach inst [$block getInsts] {
+    set access_slots [expr {max($access_slots, [$inst getPinAccessIdx] + 1)}]
+    $inst setPinAccessIdx -1
+    dict set masters [$inst getMaster] 1
+}
+foreach master [dict keys $masters] {
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            for {set slot 0} {$slot < $access_slots} {incr slot} {
+                $mpin clearPinAccess $slot
+            }
+        }
+    }
+}
+foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+}
+
+# Detailed routing can stop on a pin without an access point (DRT-1231).
+# The nets at the pins that it names lose their wires too, and the router
+# runs again.
 proc route_design {} {
     detailed_route -output_drc $::out/drc.rpt -droute_end_iter $::route_iterations -verbose 1
 }
 
+proc peak_memory {} {
+    set channel [open /proc/self/status]
+    regexp {VmHWM:\s+(\d+)} [read $channel] -> kilobytes
+    close $channel
+    format "%.1f GB" [expr {$kilobytes / 1048576.0}]
+}
+
+set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -file $out/route_$attempt.log route_design} message]} {
         break
@@ -1938,17 +2312,25 @@ for {set attempt 1} {1} {incr attempt} {
             }
         }
     }
-    if {![llength $nets]} {
-        error "DRT-1231 names no net or pin that was found"
+    set names [lsort -unique [lmap net $nets {$net getName}]]
+    set released [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
+    if {![llength $released]} {
+        error "DRT-1231 names no routed net that could be taken out: $names"
     }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched [$net getName] 1
+    foreach name $released {
+        release_net $name
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        lappend unrouted $name
     }
-    puts "DRT-1231: wires of [llength [lsort -unique $nets]] more nets taken out"
+    puts "DRT-1231: wires of [llength $released] more nets taken out"
 }
+set route_seconds [expr {[clock seconds] - $route_start}]
+foreach name [dict keys $held] {
+    release_net $name
+}
+puts "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
+
 check_antennas -report_file $out/antenna.rpt
 
 # fill, where the new cells left gaps
@@ -1996,43 +2378,60 @@ lappend lines "cells resized: [llength $resized] $resized"
 lappend lines "cells moved: [llength $moved] $moved"
 lappend lines "cells added and moved: [expr {[llength $added_cells] + [llength $moved]}] of at most $cell_limit"
 lappend lines "fill cells removed: [dict size $removed_fillers], added: $new_fillers"
+lappend lines "new cells resized by repair: [llength $repair_resized] $repair_resized"
+lappend lines "cells added by repair: [llength $repair_added] $repair_added"
+lappend lines "wires taken out: [llength $unrouted]"
 lappend lines "nets rerouted: $rerouted"
+lappend lines "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
 lappend lines {*}$joined
 set channel [open $out/eco.rpt w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
 
-# The [frozen] table for this level's sign-off: start cells that the ECO
-# removed and the flip-flops that joined the clock tree. Sign-off's
-# placement check does not count fill cells.
-set except [concat [lmap cell $removed_cells {lindex $cell 0}] $added_registers]
+# The [frozen] table for this level's sign-off, which its configuration
+# includes. Each exception is a start cell that the ECO removed with the
+# logic that the new logic replaces, or a new flip-flop, which is a new sink
+# of the clock tree. Sign-off's placement check does not count fill cells.
+set entries {}
+foreach cell $removed_cells {
+    lassign $cell name master
+    set kind [expr {[is_register $master] ? "flip-flop" : "gate"}]
+    lappend entries [list $name "$kind removed ($master), its logic replaced by the ECO"]
+}
+foreach name $added_registers {
+    set leaf [[[$block findInst $name] findITerm CLK] getNet]
+    lappend entries [list $name "new flip-flop ([[[$block findInst $name] getMaster] getName]) on clock leaf [$leaf getName]"]
+}
 set channel [open $out/frozen.toml w]
 puts $channel {[frozen]}
 puts $channel "start = \"$start\""
 puts $channel {keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]}
-puts $channel "except = \[\n[join [lmap name $except {string cat "    '" $name "'"}] ",\n"]\n\]"
-puts $channel "reason = \"$level: [llength $removed_cells] gates and flip-flops removed with the logic that the new logic\
-    replaces, and [llength $added_registers] new flip-flops on existing clock leaves\""
+puts $channel "except = \["
+foreach entry $entries {
+    lassign $entry name why
+    puts $channel "    '$name',  # $why"
+}
+puts $channel "\]"
+puts $channel "reason = \"$level: [llength $removed_cells] start cells removed with the logic that the new logic replaces, and\
+    [llength $added_registers] new flip-flops, each on an existing clock leaf and in an existing scan chain; the comment beside\
+    each name gives its own cause\""
 close $channel
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_routed_parasitics $out/$design.spef
 report_stage $level/final
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $out/hold_fast.rpt
 report_worst_slack -min -digits 1 >> $out/summary.rpt
-
-# GDS, streamed as flow/gds.tcl streams the final database
-set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
-exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-    --template $platform/KLayout/asap7.lyt --output $out/klayout.lyt \
-    --lef-files {*}$lefs --reference-dir $out >@ stdout 2>@ stderr
-set cell_gds {}
-foreach vt $vts {
-    lappend cell_gds $platform/gds/asap7sc7p5t_28_$vt_suffix($vt)_220121a.gds
+set routed_slack [slack_through $added_cells]
+set channel [open $out/eco.rpt a]
+puts $channel "through the new cells on placement parasitics after repair: setup and hold $repaired_slack ps"
+puts $channel "through the new cells on extracted parasitics: setup and hold $routed_slack ps"
+close $channel
+puts "through the new cells on extracted parasitics: setup and hold $routed_slack ps"
+foreach corner $corners {
+    foreach delay {max min} {
+        puts "worst $delay slack at $corner:"
+        report_checks -path_delay $delay -scenes $corner -format end -group_path_count 1 -digits 1
+    }
 }
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-exec klayout -zz -rd design_name=$design -rd in_def=$out/$design.def \
-    -rd in_files=[join $cell_gds] -rd seal_file= -rd layer_map= \
-    -rd tech_file=$out/klayout.lyt -rd out_file=$out/$design.gds \
-    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

@@ -1,4 +1,6 @@
-include = "signoff/argus_pdc.limits.toml"
+# The [frozen] table comes from the ECO stage, which names what it removed
+# and the flip-flops that it added.
+include = ["signoff/argus_pdc.limits.toml", "build/b0/final/frozen.toml"]
 design = "build/b0/src/design.json"
 related_clocks = [["clk_core", "clk_fabric"]]
 
