@@ -173,8 +173,10 @@ see runs/.
 Views
 -----
 
-``make views`` builds the hand-off views from the final database into
-``build/views``, each mode and each corner in a session of its own.
+``make views`` builds the hand-off views of both steppings, A0 from the
+final database into ``build/views`` and B0 from the B0 database into
+``build/b0/views`` (``make views-a0`` and ``make views-b0`` build one), each
+mode and each corner in a session of its own. The views are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -192,15 +194,16 @@ Views
        layer, so the L outline cannot be stated in LEF, and the ITLB quarter
        is covered by the obstruction.
    * - Liberty
-     - Timing model of the block at the slow and the fast corner, each
-       written with only its corner loaded and without the SDC's driving
-       cells.
+     - Timing model of the block at the slow, typical and fast corners,
+       each written with only its corner loaded and without the SDC's
+       driving cells. The SRAMs have one timing view, used at every corner.
    * - Netlist
      - Final Verilog netlist with scan, without physical-only cells, and a
        second one with taps, fill and supply pins for LVS.
    * - SPEF
      - Parasitics extracted from the routed layout with the platform's
-       extraction rules, for the slow and the fast corner.
+       extraction rules, one file for each corner. The platform has one
+       set of extraction rules, so the three files are equal.
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes as read after the
        clock tree, with the reference pins resolved.

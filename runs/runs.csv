@@ -9,3 +9,6 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 07,2026-12-21,e93143e,sign-off,-6.8,-6.8,-7.3,0,3,11213,"frozen RTL, two-cut rail stacks; -30.9 placed; sign-off FAIL: VDD-VSS short on M8, 67 M7.W.2, IR 8.8%; area of cells without fill"
 08,2026-12-21,e93143e,sign-off,+8.0,0,-0.8,0,0,11133,"flow 0c84881; rows cut below the ITLB quarter, own SRAM clock buffers, HB hold cells, layer adjustments; route 7264 s; flavor-swap repair; IR 0.83/1.16%; DRC, LVS, routing pass; open: hold on 3 shift hops, one clock leaf's slew, one data slew"
 08a,2026-12-21,e93143e,sign-off,-19.8,-125.5,-1.1,0,0,11133,"run 08 final without the repair stage, every layout check"
+09-1,2026-12-21,e93143e,clock tree,,,,,,,"flow 4651937 from an empty build folder; tree stage stopped with STA-2200 in its new leaf slew step (escaped names looked up again)"
+09-2,2026-12-21,e93143e,clock tree,,,,,,,"flow 2cd4a6f; tree stage stopped with STA-0116 in its new hold delay cell step (cells of two corners given as one)"
+09,2026-12-21,e93143e,repair (flow),+5.5,0,+3.5,0,0,10291,"flow 2179ce5 from the tree stage on 09-1's earlier stages; leaves of 24 sinks within 30 um; hold margin 15 ps and delay cells where repair leaves endpoints; route 6947 s, 0 markers; 32 flavor swaps from -42.7 setup; area of cells and taps (make check-layout)"

@@ -1,0 +1,137 @@
+Run 09: A0 from an empty build folder
+=====================================
+
+Run 09 is the first ``make signoff`` of A0 from an empty build folder, in a
+fresh clone of the repository, with fixes for the three classes that run 08
+left open. It ran on 8 threads and detailed routing on 12, with the ECO
+layout work on the same machine (load 8 to 13 on 15 cores).
+
+Synthesis to scan chains ran at commit 4651937. The tree stage stopped
+twice on errors of its own new steps (below), and the flow was started again
+from the tree stage at commit 2cd4a6f and then at the commit that this
+record belongs with, with make told that the earlier stages' databases were
+up to date (``-o``). The commits between change, of what those stages
+read, only the hold repair procedures in flow/session.tcl, which only the
+tree and global route stages call, and a section of flow/settings.tcl that
+no stage reads.
+
+.. list-table:: Stage run times (s)
+   :header-rows: 1
+
+   * - Stage
+     - Run 08
+     - Run 09
+   * - synthesis
+     - not run
+     - 245
+   * - floorplan, power grid, scan swap
+     - 50, 115, 43
+     - 40, 146, 59
+   * - global placement, detailed placement
+     - 1,343, 325
+     - 1,795, 375
+   * - scan chains
+     - 216
+     - 262
+   * - clock trees and repair
+     - 1,027
+     - 1,237
+   * - global route and repair
+     - 716
+     - 1,055
+   * - detailed route (12 threads)
+     - 7,264
+     - ROUTE_TIME
+
+Changes against run 08
+----------------------
+
+Clock leaves. Run 08's one leaf over the clock slew limit drove 30
+registers spread over 35 by 33 um from a BUFx8. Sink clusters now hold at
+most 24 registers within 30 um, and the tree stage sizes up any clock
+buffer whose sinks still see more than 65 ps at SS (placement parasitics).
+In this run one buffer was sized up; three trunk buffers above the leaves
+are already BUFx12f and drive their buffer inputs at 73.9 to 96.1 ps at SS::
+
+   clkbuf_3_0_0_clk_core_regs (BUFx12f_ASAP7_75t_L) drives 91.2 ps and is the largest clock buffer
+   clkbuf_3_6_0_clk_core_regs (BUFx12f_ASAP7_75t_L) drives 73.9 ps and is the largest clock buffer
+   clkbuf_1_1_0_u_output.skid_clock (BUFx12f_ASAP7_75t_L) drives 96.1 ps and is the largest clock buffer
+   1 clock buffers sized up for leaf slew
+
+Hold. Run 08 routed three direct QN-to-SI shift hops at -0.8 to 0.0 ps after
+a 12 ps margin at global routing, and ``repair_timing -hold`` leaves a few
+endpoints short of its margin in each stage (RSZ-0064). The margin is now
+15 ps, and after ``repair_timing -hold`` each endpoint still under it, with
+at least 100 ps of setup slack, gets an HB1xp67 delay cell at its pin, for up
+to three rounds::
+
+   tree stage:    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+                  [INFO RSZ-0032] Inserted 61 hold buffers.
+                  hold cell round 1: 26 endpoints under 15 ps, 26 delay cells, 0 without setup room
+                  hold cell round 2: 20 endpoints under 15 ps, 20 delay cells, 0 without setup room
+                  hold cell round 3: 0 endpoints under 15 ps, 0 delay cells, 0 without setup room
+   global route:  [INFO RSZ-0032] Inserted 29 hold buffers.
+                  hold cell round 1: 0 endpoints under 15 ps, 0 delay cells, 0 without setup room
+
+Data slew. The repair stage's slew step (5a22ebe) swaps the driver of each
+pin over its slew limit to the next faster flavor before the timing swaps.
+
+Failed tries
+------------
+
+- 09-1: the tree stage's leaf slew step looked up each sink pin by the
+  database's name, in which the register names are already escaped, and
+  stopped with STA-2200 (``read_set\[3\]_reg/CLK`` not found). It now reads
+  the sinks of each clock net from the timer.
+- 09-2: the delay cell step gave ``insert_buffer`` the HB1xp67 cell of both
+  corners' libraries and stopped with STA-0116. Tried on the scan chains
+  database, a first fix also missed the SRAM write-data pins, whose bus
+  names must not be escaped; the step now keeps each endpoint as the
+  timer's pin object.
+
+Timing before routing
+---------------------
+
+The known cost of the hold cells at SS shows again: at global route the 24
+failing setup endpoints (-46.5 ps, -737.9 ps in all) are the snoop address
+registers, reached from the ``sn_valid`` port through two HB4xp67 hold
+cells, 139.5 and 106.7 ps at SS. Run 08 had the same paths at -22.3 ps after
+routing, and its repair stage cleared them by flavor swaps.
+
+Routing and repair
+------------------
+
+Global routing ended with 0 overflow (27.3% of the adjusted resources,
+799,409 um of wire). Detailed routing took 6,947 s on 12 threads, against
+7,264 s in run 08, and ended with 0 markers::
+
+   violations after iterations 0 to 5: 26,413, 3,619, 2,657, 112, 5, 0
+   [INFO DRT-0267] cpu time = 18:11:49, elapsed time = 01:42:08, peak = 32282.68 (MB)
+
+The route stage times the extracted parasitics of each corner; the repair
+stage then swapped 32 cells to another flavor, 25 of them HB4xp67 hold cells
+on the snoop address paths, and added, moved and rerouted nothing::
+
+   after routing (route stage):   worst slack max -42.7   worst slack min 3.5   tns max -718.7
+                                  56 scan-enable pins at up to 327.4 ps of slew against 320 at SS
+   after the repair stage:        worst slack max 5.5     worst slack min 3.5   tns max 0.0
+                                  no slew, capacitance or fanout violator
+
+     18 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_SL
+      7 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L
+      5 AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_L
+      1 OR4x1_ASAP7_75t_L -> OR4x1_ASAP7_75t_SL
+      1 BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_L    (the slew step: the scan-enable buffer)
+
+``make check-layout`` on the final database passes: utilization 46.43%, SLVT
+86 of 78,068 cells (0.1%), pin order as committed, 16 chains of 762 or 763
+and 39 flip-flops.
+
+Sign-off
+--------
+
+The ``signoff run`` of ``make signoff`` reads the final database in the
+clone, where no lock folder lies beside the checkout, so its lock check is
+N/A there; ``signoff run --only lock`` in the project checkout passes (2 of
+2). At the commit of this paragraph the sign-off run had not ended, and
+none of its layout or timing verdicts is recorded here.

@@ -20,27 +20,27 @@ empty.
 
 ## Status
 
-The design is **not signed off**. Run 08 took the frozen RTL through every
-stage to the GDS with the fixes for run 07's misses, and its sign-off runs
-(runs/08_a0_closure.rst) pass DRC, LVS, routing, the power grid, static IR
-drop, power, equivalence, gate simulation, the RTL comparison, crossings and
-the port and constraint checks. Three misses are left, each in
-`signoff/pending` with its figure: hold by 0.8 ps on three scan shift hops at
-FF, the slew of one clock leaf (70 ps against 60 ps at TT on 16 pins), and
-one data pin's slew at SS. No single `make signoff` from a clean checkout has
-run yet: the A0 flow alone takes about four hours here.
+The design is **not signed off**. Run 09 (runs/09_a0_signoff.rst) is the first
+`make signoff` of A0 from an empty build folder, in a fresh clone. It routed
+with 0 markers, and after its repair stage the flow's own timing on the
+extracted parasitics reads +5.5 ps of setup at SS and +3.5 ps of hold at FF,
+with no slew violator. At this commit its `signoff run` had not ended, so
+the rows of A0 in `signoff/pending` stay, and the table below still gives
+run 08's sign-off figures where run 09 has none.
 
 The two late changes, ECO 2 (a fill block bit) and ECO 1 (early release at
 page-end crossings, stepping B0), are specified, reviewed and verified on
 their RTL (`make eco2-source`, `make b0-source`: bench, coverage and mutants
-pass on both). Their layout stage copies and places the changed logic but
-does not yet size or route it, so neither ECO level has a database, and
-release 1.0 is not made.
+pass on both). The ECO layout stage (`make eco2`) now sizes the copied logic
+and routes only the changed nets; on run 09's global-route database ECO 2
+came to 399 added cells of at most 400, and its frozen and equiv checks
+passed there. No ECO level has a routed, signed-off database: the B0 copy
+needs 1,599 cells, and release 1.0 is not made.
 
 | Target | Specification | Measured (A0) | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +8.0 ps after the repair stage; -19.8 ps before it, 7 endpoints | run 08 sign-off, 0c84881 |
-| Hold | 8 ps uncertainty, both corners, both modes | -0.8 ps at FF on 3 shift hops after the repair stage; -1.1 ps before it | run 08 sign-off, 0c84881 |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +8.0 ps after the repair stage; -19.8 ps before it, 7 endpoints (run 09 flow: +5.5 ps after the repair stage) | run 08 sign-off, 0c84881; run 09 flow, 2179ce5 |
+| Hold | 8 ps uncertainty, both corners, both modes | -0.8 ps at FF on 3 shift hops after the repair stage; -1.1 ps before it (run 09 flow: +3.5 ps) | run 08 sign-off, 0c84881; run 09 flow, 2179ce5 |
 | Port skew | within 55.5 ps of the mean | 24.4 ps at most at SS, met in both modes at every corner | run 08 sign-off |
 | Clock-pin slew | 60 ps at TT | 70.0 ps on 16 of 11,477 pins, one leaf | run 08 sign-off |
 | Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 351.0 ps (320.1 to 383.5), fabric 353.3 ps at SS; +0.3 ps at the crossing registers | run 08, `make check-clocks` |
@@ -60,7 +60,7 @@ release 1.0 is not made.
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | run 08 sign-off |
 | Power | workload activity, SRAMs at 5 and 2 mW | 80.6 mW at TT | run 08 sign-off |
 | Static IR drop | 3% per rail | 0.83% VDD, 1.16% VSS | run 08 sign-off |
-| ECO cells | at most 400 added or moved per ECO | not laid out | |
+| ECO cells | at most 400 added or moved per ECO | ECO 2: 399 added, 304 removed, 0 moved, on the A0 global-route database; B0: 1,599 in a trial copy | ECO layout stage, 9efb848 |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 no lower level whose views could disagree with the block's own timing.
@@ -89,9 +89,9 @@ read_slang, OpenROAD, KLayout, Icarus Verilog, Verilator, Python 3 and, for
 | `make place` | Synthesis, floorplan, power grid, scan swap, global and detailed placement, one database per stage in `build/` |
 | `make final gds` | Scan chains, clock trees, global and detailed routing, the repair by flavor swaps, fill and the GDS |
 | `make eco2-source`, `make b0-source` | The ECO 2 and B0 sources: copies of the RTL, testbench and model with the patches in `eco/` |
-| `make eco2`, `make b0` | The ECO layout stage on the level below's final database (not yet complete: it stops before routing) |
+| `make eco2`, `make b0` | The ECO layout stage on the level below's final database: copy, sizing, placement, routing of the changed nets, GDS and the level's [frozen] table |
 | `make signoff` | The flow to the GDS, `signoff run`, and the project's own checks on the final database (hours; outside CI) |
-| `make views` | Hand-off views: LEF, Liberty, netlists, SPEF, SDC, pin order and GDS |
+| `make views` | Hand-off views of A0 and B0 (`make views-a0`, `make views-b0`): LEF, Liberty and SPEF at three corners, netlists, SDC of both modes, pin order and GDS |
 | `make check-floorplan`, `make check-layout` | Floorplan, scan and Vt targets on the placed or the final database |
 | `make check-clocks` | Insertion delay of both trees and their difference at the registers that cross between the clocks |
 | `make hold-buffers` | The final database's hold buffers, counted by the pin that they delay |
