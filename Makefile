@@ -25,6 +25,7 @@ sections_cts := libraries placement clock_tree routing
 sections_global_route := libraries placement clock_tree routing
 sections_route := libraries placement routing
 sections_repair := libraries scan placement clock_tree routing
+sections_balance := libraries balance
 sections_final := libraries routing
 
 empty :=
@@ -33,11 +34,11 @@ space := $(empty) $(empty)
 build/settings/%.tcl: flow/settings.tcl
 	@mkdir -p $(@D)
 	@awk -v wanted='|$(subst $(space),|,$(sections_$*))|' \
-		'/^# (libraries|synthesis|floorplan|power grid|scan|placement|clock tree|routing|views)$$/ { section = substr($$0, 3); gsub(" ", "_", section) } \
+		'/^# (libraries|synthesis|floorplan|power grid|scan|placement|clock tree|routing|balance|views)$$/ { section = substr($$0, 3); gsub(" ", "_", section) } \
 		index(wanted, "|" section "|")' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all ci pin-order hold-buffers synth floorplan pdn scan global_place place chains cts global_route route repair final gds congestion outline image check-floorplan check-floorplan-faults check-layout scan-sim scan-sim-faults xcheck xcheck-faults bench-faults views check-clocks check-clocks-faults signoff clean
+.PHONY: all ci pin-order hold-buffers synth floorplan pdn scan global_place place chains cts global_route route repair balance final gds congestion outline image check-floorplan check-floorplan-faults check-layout scan-sim scan-sim-faults xcheck xcheck-faults bench-faults views check-clocks check-clocks-faults signoff clean
 .DELETE_ON_ERROR:
 .PRECIOUS: build/settings/%.tcl
 
@@ -72,6 +73,7 @@ cts: build/cts/$(DESIGN).odb
 global_route: build/global_route/$(DESIGN).odb
 route: build/route/$(DESIGN).odb
 repair: build/repair/$(DESIGN).odb
+balance: build/balance/$(DESIGN).odb
 final: build/final/$(DESIGN).odb
 
 build/floorplan/$(DESIGN).odb: build/synth/$(DESIGN).v
@@ -84,7 +86,8 @@ build/cts/$(DESIGN).odb: build/chains/$(DESIGN).odb
 build/global_route/$(DESIGN).odb: build/cts/$(DESIGN).odb
 build/route/$(DESIGN).odb: build/global_route/$(DESIGN).odb
 build/repair/$(DESIGN).odb: build/route/$(DESIGN).odb
-build/final/$(DESIGN).odb: build/repair/$(DESIGN).odb
+build/balance/$(DESIGN).odb: build/repair/$(DESIGN).odb
+build/final/$(DESIGN).odb: build/balance/$(DESIGN).odb
 
 build/%/$(DESIGN).odb: flow/%.tcl build/settings/%.tcl flow/session.tcl $(SDC)
 	@mkdir -p $(@D)
@@ -318,7 +321,7 @@ signoff: build/final/$(DESIGN).gds
 	exit $$failed
 
 clean:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/global_place build/place build/chains build/cts build/global_route build/route build/repair build/final build/views build/clocks build/faults build/scan_sim build/xcheck
+	rm -rf build/synth build/floorplan build/pdn build/scan build/global_place build/place build/chains build/cts build/global_route build/route build/repair build/balance build/final build/views build/clocks build/faults build/scan_sim build/xcheck
 
 # ECO sources
 # Each level is a copy of the level below it (the checkout for eco2) with

@@ -5,22 +5,11 @@ set block [ord::get_db_block]
 set out build/final
 file mkdir $out
 
-# The repair stage's flavor swaps go onto the routed database itself, since
-# its own database was saved after extraction, which drops the router's
-# patches.
-set channel [open build/repair/swaps.txt]
-foreach line [split [string trim [read $channel]] "\n"] {
-    if {$line eq ""} {
-        continue
-    }
-    lassign $line name old new
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
-        error "swap $line does not match the routed database"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $new]
-}
-close $channel
+# The flavor swaps of the repair and balance stages go onto the routed
+# database itself, since their own databases were saved after extraction,
+# which drops the router's patches.
+apply_swaps build/repair/swaps.txt
+apply_swaps build/balance/swaps.txt
 
 # every free site filled, so that the wells and rails run unbroken
 filler_placement $filler_cells

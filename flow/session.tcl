@@ -178,3 +178,22 @@ proc hold_cell_rounds {} {
         }
     }
 }
+
+# Applies a list of flavor swaps, one "instance old new" a line, to the open
+# database; a line that does not match it stops the stage.
+proc apply_swaps {file} {
+    set block [ord::get_db_block]
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name old new
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+            error "swap $line does not match the routed database"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $new]
+    }
+    close $channel
+}

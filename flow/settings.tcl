@@ -177,6 +177,10 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 set repair_setup_margin 5
 set repair_hold_margin 5
 
+# balance
+# the balance stage's aim for the crossing registers of the two trees (ps)
+set clock_balance_target 8
+
 # views
 # The hand-off views add the typical corner. No stage reads this section.
 set corner_lib(typical) TT

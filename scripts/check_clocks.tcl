@@ -46,34 +46,11 @@ if {$routed} {
 set ::clock_tree_built 1
 read_constraints
 
-# Each register's arrival is taken midway between its early and late
-# arrival, so that the derates and the source latency window of clk_fabric
-# cancel and the tree's own insertion delay remains.
-proc arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        return ""
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-# registers of each tree, SRAMs aside, by name with their clock pins
-proc register_of {pin} {
-    set name [get_full_name $pin]
-    set slash [string last / $name]
-    return [expr {$slash < 0 ? "" : [string range $name 0 $slash-1]}]
-}
+source flow/crossing.tcl
 
 set clocks {clk_core clk_fabric}
 foreach clock $clocks {
-    set registers($clock) {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set name [register_of $pin]
-        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
-            dict set registers($clock) $name $pin
-        }
-    }
+    set registers($clock) [clock_registers $clock]
 }
 
 proc stats {values} {
@@ -125,36 +102,7 @@ foreach clock $clocks {
 }
 
 # registers at both ends of the paths between the two trees
-set core_side {}
-set fabric_side {}
-foreach pin [all_registers -clock clk_fabric -edge_triggered -data_pins] {
-    set fabric_register [register_of $pin]
-    if {![dict exists $registers(clk_fabric) $fabric_register]} {
-        continue
-    }
-    foreach start [get_fanin -to $pin -startpoints_only -flat] {
-        set name [register_of $start]
-        if {[dict exists $registers(clk_core) $name]} {
-            dict set core_side $name 1
-            dict set fabric_side $fabric_register 1
-        }
-    }
-}
-foreach pin [all_registers -clock clk_fabric -edge_triggered -output_pins] {
-    set fabric_register [register_of $pin]
-    if {![dict exists $registers(clk_fabric) $fabric_register]} {
-        continue
-    }
-    foreach end [get_fanout -from $pin -endpoints_only -flat] {
-        set name [register_of $end]
-        if {[dict exists $registers(clk_core) $name]} {
-            dict set core_side $name 1
-            dict set fabric_side $fabric_register 1
-        }
-    }
-}
-set core_side [lsort [dict keys $core_side]]
-set fabric_side [lsort [dict keys $fabric_side]]
+lassign [crossing_registers $registers(clk_core) $registers(clk_fabric)] core_side fabric_side
 
 set report [open $out/crossing_$corner.rpt w]
 puts $report "clock\tarrival_ps\tdeviation_ps\tregister"
