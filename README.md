@@ -24,9 +24,13 @@ The design is **not signed off**. Run 09 (runs/09_a0_signoff.rst) is the first
 `make signoff` of A0 from an empty build folder, in a fresh clone. It routed
 with 0 markers, and after its repair stage the flow's own timing on the
 extracted parasitics reads +5.5 ps of setup at SS and +3.5 ps of hold at FF,
-with no slew violator. At this commit its `signoff run` had not ended, so
-the rows of A0 in `signoff/pending` stay, and the table below still gives
-run 08's sign-off figures where run 09 has none.
+with no slew violator. Its first sign-off run passed every check that it
+reached (slack and electrical with nothing left under their pending rows,
+which are removed) until it was stopped, since `make check-clocks` found the
+crossing registers 31.6 ps apart at SS against 30. A balance stage now swaps
+fabric tree buffers to another flavor (+5.2 ps at SS, -18.4 ps at FF on run
+09's routed database), and `make signoff` runs again from that stage. The
+table below gives run 08's sign-off figures where run 09 has none yet.
 
 The two late changes, ECO 2 (a fill block bit) and ECO 1 (early release at
 page-end crossings, stepping B0), are specified, reviewed and verified on
