@@ -130,8 +130,47 @@ and 39 flip-flops.
 Sign-off
 --------
 
-The ``signoff run`` of ``make signoff`` reads the final database in the
-clone, where no lock folder lies beside the checkout, so its lock check is
-N/A there; ``signoff run --only lock`` in the project checkout passes (2 of
-2). At the commit of this paragraph the sign-off run had not ended, and
-none of its layout or timing verdicts is recorded here.
+Sign-off runs in the clone, where no lock folder lies beside the checkout,
+so its lock check is N/A there; ``signoff run --only lock`` in the project
+checkout passes (2 of 2).
+
+First run (09a), on the final database of the repair stage. It was stopped
+after 1,627 s, once the IR check had ended, because ``make check-clocks``
+on the same database had failed (below). Its verdicts until then::
+
+   PASS  size, structure, design, grid, crossings, equiv, bench, coverage,
+         placement, gatesim, mutants, lvs, macros, power, parasitics,
+         corners, drc (3 of 3; 58,001 markers in 18 rules that stock blocks
+         break too), ir (2 of 2)
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row argus_pdc:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row argus_pdc:slack: remove the row
+
+So slack and electrical passed on their own items, and the pending rows of
+run 08 were removed.
+
+``make check-clocks`` on that database::
+
+   PASS tree_clk_core slow: insertion delay 349.2 ps on average, spread 83.8 ps (291.3 to 375.1) over 11438 registers
+   FAIL crossing slow: clk_fabric 322.3 ps at 35 registers, clk_core 354.0 ps at 410 registers, difference -31.6 ps, limit 30 ps
+   FAIL crossing fast: clk_fabric 181.8 ps at 35 registers, clk_core 214.4 ps at 410 registers, difference -32.6 ps, limit 30 ps
+
+The tree stage delays clk_fabric to the core tree's mean arrival on
+placement parasitics, and stops when the next delay buffer would overshoot
+by more than the gap left: it left 15.6 ps there, and routed, the crossing
+registers of the core tree came 4.8 ps later than its mean. A balance stage
+after the repair stage now times the routed database at SS alone, as the
+check does, and swaps the fabric tree's buffers to another flavor, root
+first, each kept only where it brings the two means closer, until they are
+within 8 ps. On run 09 it swapped 7 buffers::
+
+   clk_fabric - clk_core at 35 and 410 crossing registers: -31.6 ps, 11 fabric tree buffers
+   clk_fabric - clk_core: -31.6 ps before, +5.2 ps after 7 swaps
+
+The tree stage's own balance should aim at the crossing registers rather
+than the core mean, and round to the nearer side; that change needs a new
+tree and was not made in this run.
+
+Second run (09b): ``make signoff`` again in the clone, from the balance
+stage, at commit fd7c1c0.
