@@ -298,7 +298,7 @@ Each is fixed in the flow and covered by a check of run 08.
        pins 130.4 ps of slew at TT and port registers 80.9 ps from the mean.
      - moderate
      - Each SRAM has its own clock buffer from the leaf's feed.
-     - clocks, run 08: port skew met; one other leaf still at 70 ps
+     - clocks, run 08: port skew met; the leaf size is L9
    * - L7
      - Two scan inputs reached their first flip-flop with no buffer.
      - minor
@@ -310,3 +310,45 @@ Each is fixed in the flow and covered by a check of run 08.
      - minor
      - The route and repair stages read the extracted SPEF into each corner.
      - run 08: flow -22.3 ps setup and -1.1 ps hold, sign-off -19.8 and -1.1
+
+Run 08 and the first sign-off of run 09 showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L9
+     - A clock leaf of 30 registers spread over 35 by 33 um on a BUFx8
+       gave 16 clock pins 70.0 ps of slew at TT against 60.
+     - minor
+     - Leaves hold at most 24 registers within 30 um, and the tree stage
+       sizes up a leaf driver over 65 ps at SS.
+     - clocks, run 09
+   * - L10
+     - Hold repair left endpoints short of its margin (RSZ-0064), and three
+       shift hops routed at -0.8 to 0.0 ps.
+     - minor
+     - A 15 ps margin, and a delay cell at each endpoint that repair
+       leaves under it.
+     - slack, run 09: hold +3.5 ps in the flow
+   * - L11
+     - A data pin (run 08) and 56 scan-enable pins (run 09, after routing)
+       over the 320 ps slew limit at SS.
+     - minor
+     - The repair stage swaps the driver of each pin over its limit to the
+       next faster flavor.
+     - electrical, run 09
+   * - L12
+     - The crossing registers of the two trees stood 31.6 ps apart at SS
+       after routing, against the plan's 30 ps (R12), since the tree stage
+       balances clk_fabric to the core tree's mean on placement parasitics.
+     - moderate
+     - A balance stage swaps fabric tree buffers to another flavor on the
+       routed database until the two means are within 8 ps at SS.
+     - make check-clocks, run 09
+
