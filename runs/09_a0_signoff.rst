@@ -174,3 +174,28 @@ tree and was not made in this run.
 
 Second run (09b): ``make signoff`` again in the clone, from the balance
 stage, at commit fd7c1c0.
+
+``make check-clocks`` on the balanced final database (09b)::
+
+   PASS tree_clk_core slow: insertion delay 349.2 ps on average, spread 83.8 ps (291.3 to 375.1) over 11438 registers
+   PASS tree_clk_fabric slow: insertion delay 359.1 ps on average, spread 3.2 ps (357.6 to 360.8) over 39 registers
+   PASS crossing slow: clk_fabric 359.2 ps at 35 registers, clk_core 354.0 ps at 410 registers, difference +5.2 ps, limit 30 ps
+   PASS tree_clk_core fast: insertion delay 206.3 ps on average, spread 55.5 ps (174.2 to 229.8) over 11438 registers
+   PASS tree_clk_fabric fast: insertion delay 196.0 ps on average, spread 2.5 ps (194.8 to 197.4) over 39 registers
+   PASS crossing fast: clk_fabric 196.0 ps at 35 registers, clk_core 214.4 ps at 410 registers, difference -18.4 ps, limit 30 ps
+
+The core tree spreads 83.8 ps at SS, against 63.5 ps in run 08: the smaller
+leaves gave the tree more levels to balance. Hold buffers, by the pin that
+they delay (``make hold-buffers``), against 5,411 in run 08; the margin is
+3 ps larger::
+
+   6305 hold buffers in build/final/argus_pdc.odb
+    cells chains  ending at
+       12     12  SRAM wd_in
+       41     41  flip-flop D
+     1111    966  gate input
+     4505   4463  scan input
+      636    621  several loads
+
+Ordering the scan chains by clock leaf, which would remove most of the
+buffers on scan inputs, was not done; it stays a later area recovery.

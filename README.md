@@ -12,7 +12,7 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 08 without the M1, M2, M8 and
+The picture is the routed A0 database of run 09 (after its balance stage) without the M1, M2, M8 and
 M9 grid: the SRAM row in the north of the west leg, with signal routing over
 it on M5 to M7, the logic along the lower leg, the sparser region kept for
 the late changes at the east end, and the ITLB quarter in the northeast left
