@@ -184,8 +184,8 @@ stage, at commit fd7c1c0.
    PASS tree_clk_fabric fast: insertion delay 196.0 ps on average, spread 2.5 ps (194.8 to 197.4) over 39 registers
    PASS crossing fast: clk_fabric 196.0 ps at 35 registers, clk_core 214.4 ps at 410 registers, difference -18.4 ps, limit 30 ps
 
-The core tree spreads 83.8 ps at SS, against 63.5 ps in run 08: the smaller
-leaves gave the tree more levels to balance. Hold buffers, by the pin that
+The core tree spreads 83.8 ps at SS, against 63.5 ps in run 08 with its
+larger leaves; the cause of the wider spread was not analysed. Hold buffers, by the pin that
 they delay (``make hold-buffers``), against 5,411 in run 08; the margin is
 3 ps larger::
 
