@@ -180,6 +180,11 @@ set repair_hold_margin 5
 # balance
 # the balance stage's aim for the crossing registers of the two trees (ps)
 set clock_balance_target 8
+# registers earlier than this before the core tree's mean are delayed (ps)
+set clock_early_limit 50
+# and no clock pin below a swapped buffer may pass this slew at SS (ps);
+# run 09's clock pins read 1.16 times their TT slew at SS, and TT allows 60
+set clock_balance_slew 69
 
 # views
 # The hand-off views add the typical corner. No stage reads this section.
