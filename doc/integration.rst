@@ -21,8 +21,10 @@ The block's SDC signs this off by timing every path between the domains with
 the source latency of clk_fabric at −20 ps and at +20 ps against clk_core,
 for setup and for hold. Inside the block the fabric tree is built to the
 core tree's insertion delay, within 30 ps at the registers that cross between
-the domains. The insertion delays of both trees are from the sign-off run,
-see runs/.
+the domains: after routing, a balance stage swaps fabric tree buffers to
+another flavor until the two means at those registers are within 8 ps at
+SS. In run 09 they stood +5.2 ps apart at SS and -18.4 ps at FF, with
+insertion delays of 349.2 ps (core) and 359.1 ps (fabric) at SS.
 
 In the scan shift mode both clock pins carry the 100 MHz tester clock.
 
@@ -154,7 +156,8 @@ The static IR-drop limit of 3% per rail belongs to this block alone, because
 it is flat and has no lower level to share it with. It is measured from the
 M9 straps down, at the workload's power with 5 mW for each 256x128 SRAM and
 2 mW for each 256x34 SRAM, so the chip's own drop to the straps comes on top
-of it. Run 08 measured 0.83% on VDD and 1.16% on VSS at 80.6 mW, at TT. The
+of it. Run 09 measured 0.81% on VDD and 1.16% on VSS at 80.9 mW, at TT;
+sign-off measures power at TT only, so no figure by corner is given. The
 power figure rests on the SRAMs' typical-only views and on the fixed SRAM
 powers above, so it is an estimate for the SRAMs' share.
 

@@ -1835,9 +1835,13 @@ close $channel
 # place.
 set held_before {}
 foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        # the supplies stay free: fill cells on them come and go
+        continue
+    }
     if {[$net isDoNotTouch]} {
         dict set held_before net:[$net getName] 1
-    } elseif {![dict exists $touched [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} {
+    } elseif {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"} {
         $net setDoNotTouch 1
     }
 }

@@ -188,7 +188,8 @@ proc apply_swaps {file} {
         if {$line eq ""} {
             continue
         }
-        lassign $line name old new
+        # split on blanks, since a database name keeps its escaped brackets
+        lassign [regexp -all -inline {\S+} $line] name old new
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
             error "swap $line does not match the routed database"

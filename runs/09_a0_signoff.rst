@@ -173,7 +173,48 @@ than the core mean, and round to the nearer side; that change needs a new
 tree and was not made in this run.
 
 Second run (09b): ``make signoff`` again in the clone, from the balance
-stage, at commit fd7c1c0.
+stage, at commit fd7c1c0, with ``--record`` (runs/signoff.csv)::
+
+   SIGNOFF FAIL argus_pdc (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       15 of 16 items passed, 2359 s
+         fail port_skew/func/SS/clk_core: 0.057924 ns (at most 0.05555), u_line_queue.g_slot[1].page_cross_reg/CLK at 0.2913, mean 0.3492; 1 of 3080 port registers over
+   slew/func/TT: 58.305 ps (at most 60), u_line_queue.g_slot[1].page_cross_reg/CLK; 0 of 11477 pins over
+   drop/VDD: 0.80957 % (at most 3), 5.67 mV at clkbuf_3_2_0_clk_core_regs (94.5, 133.11)
+   drop/VSS: 1.1566 % (at most 3), 8.1 mV at u_lookup.u_tag_way2.u_ram (65.915, 103.56)
+   setup +8.1 ps, hold +3.5 ps, power 80.9 mW at TT, 638,444 um of wire
+
+Every other check passed: slack (36 of 36), electrical (13 of 13), drc,
+lvs, routing (6 of 6), ir, power, grid, gatesim, equiv, rtl, crossings,
+sdc, constrained, exceptions, corners, parasitics, placement, macros,
+size, structure, design, bench, coverage and mutants. The clock slew limit
+is met, with 1.7 ps to spare on the same register.
+
+The port register that fails hangs on ``clkbuf_1_1__f_u_line_queue.g_slot[1].slot_clock``,
+a BUFx16f above the 13 leaf buffers of that clock gate's tree, and so sees
+the clock 57.9 ps before the core tree's mean. The balance stage now also
+delays any register more than 50 ps before the mean, by a slower flavor on
+the buffer that feeds its driver and then on the driver, each kept only
+where no register passes the mean by more than 50 ps and no clock pin below
+it passes 69 ps of slew at SS (the clock pins of run 09 read 1.16 times
+their TT slew at SS, and TT allows 60)::
+
+   core tree mean 349.2 ps at SS, 2 registers more than 50.0 ps before it
+   clkbuf_0_u_output.out_clock BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_R: dc_bytes[196]_reg/CLK at 305.4 ps, sinks at 63.4 ps of slew
+   clkbuf_0_u_line_queue.g_slot\[1\].slot_clock BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_R: u_line_queue.g_slot[1].page_cross_reg/CLK at 299.0 ps, sinks at 67.7 ps of slew
+   clkbuf_1_1__f_u_line_queue.g_slot\[1\].slot_clock BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_R not kept: u_line_queue.g_slot[1].page_cross_reg/CLK at 308.4 ps, latest register 375.1 ps, sinks at 74.9 ps of slew
+   u_line_queue.g_slot[1].page_cross_reg/CLK at 299.0 ps, 50.2 ps before the mean
+
+The final stage's swap list reader split its lines as Tcl lists, which
+drops the escapes of a name with brackets; it now splits on blanks.
+
+Third run (09c): the balance and final stages of commit 5f5d3b4 with that
+reader fix, on run 09's routed database, in a scratch folder, judged by
+``signoff run --only clocks`` and ``make check-clocks`` alone.
+``make check-clocks`` passes with the same figures as above (+5.2 ps at SS,
+-18.4 ps at FF at the crossing registers). The sign-off clocks check had
+not ended at this commit, so the port skew of the rebalanced database is
+not yet judged, and no whole ``make signoff`` of the committed flow has
+passed.
 
 ``make check-clocks`` on the balanced final database (09b)::
 

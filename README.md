@@ -21,16 +21,19 @@ empty.
 ## Status
 
 The design is **not signed off**. Run 09 (runs/09_a0_signoff.rst) is the first
-`make signoff` of A0 from an empty build folder, in a fresh clone. It routed
-with 0 markers, and after its repair stage the flow's own timing on the
-extracted parasitics reads +5.5 ps of setup at SS and +3.5 ps of hold at FF,
-with no slew violator. Its first sign-off run passed every check that it
-reached (slack and electrical with nothing left under their pending rows,
-which are removed) until it was stopped, since `make check-clocks` found the
-crossing registers 31.6 ps apart at SS against 30. A balance stage now swaps
-fabric tree buffers to another flavor (+5.2 ps at SS, -18.4 ps at FF on run
-09's routed database), and `make signoff` runs again from that stage. The
-table below gives run 08's sign-off figures where run 09 has none yet.
+`make signoff` of A0 from an empty build folder, in a fresh clone; it was
+run again from a new balance stage after its first sign-off. The second
+sign-off (09b, commit fd7c1c0) gave SIGNOFF FAIL with 26 checks passed and
+one failed: port skew at SS, where one port register that the tree hangs
+above the leaves sees the clock 57.9 ps before the mean, against 55.5.
+Setup (+8.1 ps), hold (+3.5 ps), clock slew (58.3 ps against 60), DRC, LVS,
+routing, IR (0.81% and 1.16%) and every other check passed, and
+`make check-layout`, `make check-clocks`, `make scan-sim` and `make xcheck`
+passed on that database. The balance stage now also delays registers more
+than 50 ps before the mean (50.2 ps for that register in the flow's own
+timing, run 09c), but that database's sign-off had not ended at this
+commit. `signoff/pending` lists no open A0 check: the rows of run 08 were
+removed when their checks passed.
 
 The two late changes, ECO 2 (a fill block bit) and ECO 1 (early release at
 page-end crossings, stepping B0), are specified, reviewed and verified on
@@ -43,27 +46,27 @@ needs 1,599 cells, and release 1.0 is not made.
 
 | Target | Specification | Measured (A0) | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +8.0 ps after the repair stage; -19.8 ps before it, 7 endpoints (run 09 flow: +5.5 ps after the repair stage) | run 08 sign-off, 0c84881; run 09 flow, 2179ce5 |
-| Hold | 8 ps uncertainty, both corners, both modes | -0.8 ps at FF on 3 shift hops after the repair stage; -1.1 ps before it (run 09 flow: +3.5 ps) | run 08 sign-off, 0c84881; run 09 flow, 2179ce5 |
-| Port skew | within 55.5 ps of the mean | 24.4 ps at most at SS, met in both modes at every corner | run 08 sign-off |
-| Clock-pin slew | 60 ps at TT | 70.0 ps on 16 of 11,477 pins, one leaf | run 08 sign-off |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 351.0 ps (320.1 to 383.5), fabric 353.3 ps at SS; +0.3 ps at the crossing registers | run 08, `make check-clocks` |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +8.1 ps after the repair stage (-42.7 ps in the flow before it) | run 09b sign-off, fd7c1c0 |
+| Hold | 8 ps uncertainty, both corners, both modes | +3.5 ps | run 09b sign-off, fd7c1c0 |
+| Port skew | within 55.5 ps of the mean | 57.9 ps at SS on 1 of 3,080 port registers (run 09b, fd7c1c0); the balance stage now delays that register to 50.2 ps before the mean in the flow's own timing (run 09c), not yet judged by sign-off | run 09b, 09c sign-off |
+| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | run 09b sign-off, fd7c1c0 |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.2 ps (291.3 to 375.1), fabric 359.1 ps at SS; +5.2 ps at SS and -18.4 ps at FF at the crossing registers | run 09b, `make check-clocks` |
 | Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained and exceptions pass | run 08 sign-off |
 | Window rate | 100 windows per 100 cycles | 100.00 (A0, ECO 2 and B0 sources) | bench `test=workload` |
 | Hit latency | 5 cycles | first window 4, second 5 | bench `test=latency` |
 | Miss latency | 6 cycles | first window 6, second 7 | bench `test=latency` |
 | Coverage | 90% of lines and branches | 100% of lines and branches | run 07 sign-off; ECO 2 and B0 sources |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 07 sign-off; ECO 2 and B0 sources |
-| Gate simulation, equivalence, RTL comparison, crossings | pass | pass on the run 08 netlist | run 08 sign-off |
-| Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,133 um² of cells in the final database | run 08 sign-off |
-| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | run 08 sign-off |
-| SLVT | at most 25% of cells | 0.1% | run 08, `make check-layout` |
-| Starting utilization | 46% | 46.43% | run 08, `make check-layout` |
-| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39, shifted through in simulation | run 08, `make check-layout`, `make scan-sim` |
-| Routing | M1-M7 for signals, no fault | 0 overflow at global route, 0 router markers, no short | run 08 sign-off |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | run 08 sign-off |
-| Power | workload activity, SRAMs at 5 and 2 mW | 80.6 mW at TT | run 08 sign-off |
-| Static IR drop | 3% per rail | 0.83% VDD, 1.16% VSS | run 08 sign-off |
+| Gate simulation, equivalence, RTL comparison, crossings | pass | pass on the run 09 netlist | run 09b sign-off |
+| Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells in the final database, 6,305 of them hold cells | run 09b sign-off |
+| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | run 09b sign-off |
+| SLVT | at most 25% of cells | 0.1% (86 of 78,068) | run 09, `make check-layout` |
+| Starting utilization | 46% | 46.43% | run 09, `make check-layout` |
+| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 | run 09, `make check-layout`; shifted through in simulation in run 08 (`make scan-sim`) |
+| Routing | M1-M7 for signals, no fault | 0 overflow at global route, 0 router markers, no short; detailed route 6,947 s on 12 threads | run 09b sign-off |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | run 09b sign-off |
+| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | run 09b sign-off |
+| Static IR drop | 3% per rail | 0.81% VDD, 1.16% VSS | run 09b sign-off |
 | ECO cells | at most 400 added or moved per ECO | ECO 2: 399 added, 304 removed, 0 moved, on the A0 global-route database; B0: 1,599 in a trial copy | ECO layout stage, 9efb848 |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
