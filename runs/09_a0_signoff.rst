@@ -211,10 +211,10 @@ Third run (09c): the balance and final stages of commit 5f5d3b4 with that
 reader fix, on run 09's routed database, in a scratch folder, judged by
 ``signoff run --only clocks`` and ``make check-clocks`` alone.
 ``make check-clocks`` passes with the same figures as above (+5.2 ps at SS,
--18.4 ps at FF at the crossing registers). The sign-off clocks check had
-not ended at this commit, so the port skew of the rebalanced database is
-not yet judged, and no whole ``make signoff`` of the committed flow has
-passed.
+-18.4 ps at FF at the crossing registers). The sign-off clocks check was
+stopped by the 30-minute time-out that its command was given, before a
+verdict, so the port skew of the rebalanced database is not judged, and no
+whole ``make signoff`` of the committed flow has passed.
 
 ``make check-clocks`` on the balanced final database (09b)::
 

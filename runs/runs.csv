@@ -14,4 +14,4 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,2026-12-21,e93143e,repair (flow),+5.5,0,+3.5,0,0,10291,"flow 2179ce5 from the tree stage on 09-1's earlier stages; leaves of 24 sinks within 30 um; hold margin 15 ps and delay cells where repair leaves endpoints; route 6947 s, 0 markers; 32 flavor swaps from -42.7 setup; area of cells and taps (make check-layout)"
 09a,2026-12-21,e93143e,sign-off,,,,0,0,,"run 09 final at 2179ce5: stopped after ir; all passed to there, slack and electrical failing only on stale pending rows; make check-clocks failed the crossing registers at -31.6 ps against 30"
 09b,2026-12-21,e93143e,sign-off,+8.1,0,+3.5,0,0,11241,"make signoff from the balance stage at fd7c1c0: SIGNOFF FAIL, 26 passed, clocks failed on port skew 57.9 ps against 55.5 at one register; clock slew 58.3 ps; IR 0.81/1.16%; 80.9 mW"
-09c,2026-12-21,e93143e,sign-off (clocks),,,,,,,"balance and final stages of 5f5d3b4 with the swap reader fix on the run 09 routed database: make check-clocks passes; the sign-off clocks check had not ended at this commit"
+09c,2026-12-21,e93143e,sign-off (clocks),,,,,,,"balance and final stages of 5f5d3b4 with the swap reader fix on the run 09 routed database: make check-clocks passes; the sign-off clocks check was stopped by its 30-minute time-out before a verdict"

@@ -31,9 +31,10 @@ routing, IR (0.81% and 1.16%) and every other check passed, and
 `make check-layout`, `make check-clocks`, `make scan-sim` and `make xcheck`
 passed on that database. The balance stage now also delays registers more
 than 50 ps before the mean (50.2 ps for that register in the flow's own
-timing, run 09c), but that database's sign-off had not ended at this
-commit. `signoff/pending` lists no open A0 check: the rows of run 08 were
-removed when their checks passed.
+timing, run 09c), but the sign-off run of that database's clocks was
+stopped by its time-out before a verdict. `signoff/pending` lists that port skew miss, the ECO levels and the
+hit-to-miss bubble; the rows of run 08 for slack and electrical were
+removed when run 09 passed them.
 
 The two late changes, ECO 2 (a fill block bit) and ECO 1 (early release at
 page-end crossings, stepping B0), are specified, reviewed and verified on
