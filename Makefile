@@ -174,9 +174,11 @@ echo "scan-sim $$((SECONDS - start)) s" >> $(1)/scan.log; \
 grep -qx 'SCAN PASS' $(1)/scan.log
 endef
 
+SCAN_SIM_DIR ?= build/scan_sim
+
 scan-sim: | $(SCAN_SIM_DB)
-	@$(call scan_sim_run,build/scan_sim,) && status=0 || status=1; \
-	cat build/scan_sim/scan.log; exit $$status
+	@$(call scan_sim_run,$(SCAN_SIM_DIR),) && status=0 || status=1; \
+	cat $(SCAN_SIM_DIR)/scan.log; exit $$status
 
 # Each case breaks one chain in a copy of the stitched netlist, and the
 # simulation must fail on it.
@@ -196,11 +198,12 @@ scan-sim-faults: | $(SCAN_SIM_DB)
 
 # four-state simulation of the RTL from reset
 XCHECK_RTL ?= $(RTL)
+XCHECK_TB ?= tb/argus_pdc_xcheck_tb.sv
 XCHECK_DIR ?= build/xcheck
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s argus_pdc_xcheck_tb tb/argus_pdc_xcheck_tb.sv $(XCHECK_RTL) tb/macros/*.v \
+	@iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s argus_pdc_xcheck_tb $(XCHECK_TB) $(XCHECK_RTL) tb/macros/*.v \
 		$(cell_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(XCHECK_DIR)/compile.log 2>&1 || { grep -v 'sorry: ifnone' $(XCHECK_DIR)/compile.log | tail -n 20; exit 1; }
 	@timeout 600 vvp -n $(XCHECK_DIR)/xcheck.vvp | tee $(XCHECK_DIR)/xcheck.log; grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
@@ -309,16 +312,38 @@ check-clocks-faults: | $(CLOCKS_DATABASE)
 	done; \
 	exit $$failed
 
-# The whole sign-off: every stage to the GDS, the sign-off command and the
-# project's own checks. It takes hours, so it runs outside CI; each part runs
-# even when an earlier one fails.
-signoff: build/final/$(DESIGN).gds
+# The whole sign-off: every stage to the GDS of A0, then ECO 2 on it and ECO 1
+# on that, with the sign-off command and the project's own checks at each
+# level. It takes hours, so it runs outside CI; each part runs even when an
+# earlier one fails, and a level whose layout stage fails is not signed off.
+.PHONY: signoff-a0 signoff-eco2 signoff-b0
+signoff:
+	@failed=0; \
+	for level in a0 eco2 b0; do \
+		$(MAKE) --no-print-directory signoff-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-a0: build/final/$(DESIGN).gds
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed=1; \
 	for check in check-layout check-clocks scan-sim xcheck; do \
 		$(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed=1; \
 	done; \
 	exit $$failed
+
+# An ECO level's own checks are the scan shift of its netlist and chains and
+# the four-state check of its patched RTL.
+define level_signoff
+signoff-$(1): build/$(1)/final/$(DESIGN).gds
+	@failed=0; \
+	signoff run signoff/$(DESIGN)_$(1).toml $$(SIGNOFF_ARGS) || failed=1; \
+	$$(MAKE) --no-print-directory scan-sim THREADS=$$(THREADS) SCAN_SIM_DB=build/$(1)/final/$(DESIGN).odb \
+		SCAN_SIM_CHAINS=build/$(1)/final/chains.txt SCAN_SIM_DIR=build/$(1)/scan_sim || failed=1; \
+	$$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$$$(echo build/$(1)/src/rtl/*.v)" \
+		XCHECK_TB=build/$(1)/src/tb/argus_pdc_xcheck_tb.sv XCHECK_DIR=build/$(1)/xcheck || failed=1; \
+	exit $$$$failed
+endef
 
 clean:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/global_place build/place build/chains build/cts build/global_route build/route build/repair build/balance build/final build/views build/clocks build/faults build/scan_sim build/xcheck
@@ -366,7 +391,7 @@ b0: build/b0/final/$(DESIGN).gds
 build/eco2/synth/$(DESIGN).v: build/eco2/src/.patched
 build/b0/synth/$(DESIGN).v: build/b0/src/.patched
 build/eco2/final/$(DESIGN).odb: build/final/$(DESIGN).odb build/chains/$(DESIGN).odb
-build/b0/final/$(DESIGN).odb: build/eco2/final/$(DESIGN).odb
+build/b0/final/$(DESIGN).odb: build/eco2/final/$(DESIGN).odb eco/b0.renames
 
 $(eco_synth): build/%/synth/$(DESIGN).v: flow/synth.tcl build/settings/synth.tcl
 	@rm -rf build/$*/synth_run
@@ -391,3 +416,7 @@ $(eco_final): build/%/final/$(DESIGN).odb: build/%/synth/$(DESIGN).v flow/eco.tc
 # configuration includes.
 $(eco_gds): build/%/final/$(DESIGN).gds: build/%/final/$(DESIGN).odb flow/gds.tcl
 	GDS_DEF=build/$*/final/$(DESIGN).def GDS_OUT=build/$*/final tclsh flow/gds.tcl > build/$*/final/gds.log 2>&1 || { tail -n 20 build/$*/final/gds.log; exit 1; }
+
+
+$(eval $(call level_signoff,eco2))
+$(eval $(call level_signoff,b0))

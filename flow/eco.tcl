@@ -452,6 +452,46 @@ foreach inst [$block getInsts] {
         dict set db_registers [$inst getName] $inst
     }
 }
+
+# Renamed registers
+# A patch that gives a register a new name lists it in eco/LEVEL.renames, one
+# line each: the register's name in the patched RTL and its name in the start
+# database, both as bases without the bit and the _reg suffix. The new
+# netlist's flip-flops of that base take the database's names, so that their
+# logic is compared and kept rather than copied. A listed base that matches
+# no flip-flop on either side stops the stage.
+set renames_file eco/$level.renames
+if {[file exists $renames_file]} {
+    set channel [open $renames_file]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 2} {
+            error "$renames_file: cannot read the line '$line'"
+        }
+        lassign $line from to
+        set count 0
+        foreach name $new_registers {
+            if {[string first "$from\\\[" $name] != 0 && $name ne "${from}_reg"} {
+                continue
+            }
+            set target $to[string range $name [string length $from] end]
+            if {![dict exists $db_registers $target]} {
+                error "$renames_file: $name has no flip-flop $target in the start database"
+            }
+            rename_new_cell $name $target
+            puts "renamed flip-flop $name of the new netlist is $target"
+            incr count
+        }
+        if {$count == 0} {
+            error "$renames_file: no flip-flop of the new netlist is named $from"
+        }
+    }
+    close $channel
+}
+
 set new_register_set {}
 foreach name $new_registers {
     dict set new_register_set $name 1
