@@ -2164,7 +2164,9 @@ dict for {name filler} $removed_fillers {
 puts "$restored fill cells put back, [dict size $removed_fillers] gave way to new cells"
 set added_cells $new_cells
 
-# Cells added and moved stay within the specification's 400.
+# Cells added and moved stay within the specification's 400. A patch over it
+# is still laid out, so that the level's other checks can be judged; the
+# count goes to the report, and sign-off's goal on cells_added fails it.
 set cell_limit 400
 set moved {}
 set resized {}
@@ -2187,7 +2189,7 @@ if {[llength $added_cells] + [llength $moved] > $cell_limit} {
         dict incr families [cell_family [[$inst getMaster] getName]]
     }
     puts "cells added by kind: $families"
-    error "[llength $added_cells] cells added and [llength $moved] moved, over $cell_limit"
+    puts "OVER THE LIMIT: [llength $added_cells] cells added and [llength $moved] moved, over $cell_limit"
 }
 
 # Routing

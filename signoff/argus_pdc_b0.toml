@@ -7,6 +7,17 @@ related_clocks = [["clk_core", "clk_fabric"]]
 # 70,000 cells flat: the tools get four times their usual time
 patience = 4
 
+# The specification allows each ECO at most 400 cells added or moved. The
+# [frozen] table keeps every start cell in its place, so no cell may move,
+# and the added cells alone carry the 400.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [files]
 synth = "build/b0/synth/argus_pdc.v"
 odb = "build/b0/final/argus_pdc.odb"
