@@ -351,4 +351,14 @@ Run 08 and the first sign-off of run 09 showed the faults below.
      - A balance stage swaps fabric tree buffers to another flavor on the
        routed database until the two means are within 8 ps at SS.
      - make check-clocks, run 09
+   * - L13
+     - A port register that the tree hangs on a buffer above the leaves of
+       its clock gate saw the clock 57.9 ps before the core tree's mean at
+       SS, against 55.5 (run 09b).
+     - minor
+     - The balance stage also gives a slower flavor to the buffers above
+       any register more than 50 ps before the mean, where no register
+       then passes the mean by more than 50 ps and no clock pin below
+       passes 69 ps of slew at SS.
+     - clocks, run 09d: 50.8 ps
 

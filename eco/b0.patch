@@ -138,30 +138,8 @@ index 39f5098..a8a3174 100644
      .dc_valid(dc_valid),
      .dc_ready(dc_ready),
      .dc_bytes(dc_bytes),
-diff --git a/rtl/pdc_merge.v b/rtl/pdc_merge.v
-index a5b2344..170e953 100644
---- a/rtl/pdc_merge.v
-+++ b/rtl/pdc_merge.v
-@@ -263,9 +263,16 @@ module pdc_merge (
-   wire        continues = next_present & next_seq;
-   wire        ends_stream = (next_present & ~next_seq) | (~next_present & lk_end_seen);
-   wire        hold_now = crossing & ~next_present & ~lk_end_seen;
-+
-+  // A crossing out of the last line of a page may wait long for its
-+  // translation, so a window that would be held there leaves at once without
-+  // the crossing start, and the output stage sends the start alone later.
-+  wire        page_end = &addr[11:6];
-+  wire        early_now = hold_now & page_end;
-+
-   wire        exit_known = use_stored ? hit_exit_valid[slot] : result_lookahead;
-   wire        pending_now = crossing & (hold_now | (continues & ~exit_known));
--  wire [31:0] cross_clear = {31'd0, crossing & ends_stream} << cross_window;
-+  wire [31:0] cross_clear = {31'd0, (crossing & ends_stream) | early_now} << cross_window;
- 
-   // merge
-   wire fire = output_ready & ~hold & present & resolved & carry_known & (use_stored | result_current);
 diff --git a/rtl/pdc_output.v b/rtl/pdc_output.v
-index af20605..d032b4a 100644
+index af20605..c2b2bdf 100644
 --- a/rtl/pdc_output.v
 +++ b/rtl/pdc_output.v
 @@ -17,12 +17,13 @@ module pdc_output (
@@ -193,30 +171,55 @@ index af20605..d032b4a 100644
    reg [255:0] skid_bytes;
    reg [31:0]  skid_start;
    reg [31:0]  skid_end;
-@@ -41,9 +45,20 @@ module pdc_output (
+@@ -41,9 +45,44 @@ module pdc_output (
    reg [1:0]   skid_mode;
    reg [4:0]   skid_cross;
  
 -  wire take = ~out_valid | (~out_held & dc_ready);
+-  wire skid_next = ~take & (skid_valid | merge_valid);
+-  wire release_apply = out_valid & out_held & release_valid;
 +  // early release
 +  // A held window at a page end is sent at once with out_held clear, and then
 +  // waits with it set. At the release it is sent again with the crossing
 +  // start alone, or dropped after a redirect or a stream end. A release that
 +  // is due when the first send is taken follows it without a gap.
-+  wire release_ready = out_held | (out_early & dc_ready);
-+  wire release_apply = out_valid & release_ready & release_valid;
-+  wire resend = release_apply & out_early & ~release_clear;
-+  wire take = ~out_valid | (~out_held & ~out_early & dc_ready) | (release_apply & out_early & release_clear);
-   wire skid_next = ~take & (skid_valid | merge_valid);
--  wire release_apply = out_valid & out_held & release_valid;
++  //
++  // Nets marked keep are written for the ECO, not for the function: the
++  // release and the take of the level below, and the inputs that the early
++  // send reads, stay nets of their own through synthesis, so that the ECO
++  // finds them among the level below's gates and adds the early send beside
++  // them instead of copying their logic. out_early is set only with
++  // out_valid, so take_held stands for the take whenever out_early is clear.
++  (* keep *)
++  wire release_held = out_valid & out_held & release_valid;
++  (* keep *)
++  wire take_held = ~out_valid | (~out_held & dc_ready);
 +
-+  wire [11:6] load_page = skid_valid ? skid_addr[11:6] : merge_addr[11:6];
-+  wire        load_held = skid_valid ? skid_held : merge_held;
++  (* keep *)
++  wire release_valid_kept = release_valid;
++  (* keep *)
++  wire release_clear_kept = release_clear;
++  (* keep *)
++  wire merge_valid_kept = merge_valid;
++  wire load_valid = skid_valid | merge_valid_kept;
++
++  wire release_apply = release_held | (out_valid & out_early & dc_ready & release_valid_kept);
++  wire take = out_early ? release_apply & release_clear_kept : take_held;
++  wire skid_next = ~take & load_valid;
++
++  // the held flag and the page of the window being loaded
++  (* keep *)
++  wire        merge_held_kept = merge_held;
++  (* keep *)
++  wire [11:6] merge_page_kept = merge_addr[11:6];
++
++  wire [11:6] load_page = skid_valid ? skid_addr[11:6] : merge_page_kept;
++  wire        load_held = skid_valid ? skid_held : merge_held_kept;
 +  wire        load_early = load_held & (&load_page);
  
    // The logic behind the port leaves reset one edge after the pin, so the
    // valid is closed by a register of the pin's own reset.
-@@ -59,21 +74,31 @@ module pdc_output (
+@@ -59,21 +98,31 @@ module pdc_output (
    assign output_ready = ~skid_valid;
    assign output_released = release_apply;
    assign output_empty = ~out_valid & ~skid_valid;
@@ -233,10 +236,11 @@ index af20605..d032b4a 100644
      end
      else begin
        if (take) begin
-         out_valid <= skid_valid | merge_valid;
+-        out_valid <= skid_valid | merge_valid;
 -        out_held <= skid_valid ? skid_held : merge_held;
++        out_valid <= load_valid;
 +        out_held <= load_held & ~load_early;
-+        out_early <= (skid_valid | merge_valid) & load_early;
++        out_early <= load_valid & load_early;
 +        out_second <= 1'b0;
        end
 -      else if (release_apply)
@@ -250,7 +254,7 @@ index af20605..d032b4a 100644
  
        skid_valid <= skid_next;
  
-@@ -143,20 +168,30 @@ module pdc_output (
+@@ -143,20 +192,38 @@ module pdc_output (
    always @(posedge out_clock) begin
      dc_bytes[127:0] <= skid_select[0] ? skid_bytes[127:0] : merge_bytes[127:0];
      dc_bytes[255:128] <= skid_select[1] ? skid_bytes[255:128] : merge_bytes[255:128];
@@ -265,19 +269,29 @@ index af20605..d032b4a 100644
 -  wire [31:0] cross_mask = {31'd0, release_clear} << out_cross;
 +  // mark select: all marks, all but the crossing start of a held window, or
 +  // the crossing start alone for the second send
-+  // out_early is set only with out_valid. A write of the start register while
-+  // it is set is the second send, or the drop, whose value is not used.
 +  wire [31:0] cross_start = 32'd1 << out_cross;
 +  wire [31:0] cross_mask = cross_start & {32{release_clear}};
  
++  // A window loaded for an early send leaves without its crossing start. The
++  // start register's value of the level below is kept as a net of its own
++  // (release as there, since out_early is clear here), so that the ECO keeps
++  // its gates and only masks it.
++  wire [4:0]  load_cross = skid_valid ? skid_cross : merge_cross;
++  wire [31:0] load_clear = {31'd0, load_early & ~release_held} << load_cross;
++
++  (* keep *)
++  wire [31:0] start_kept = release_held ? dc_start & ~cross_mask : skid_select[2] ? skid_start : merge_start;
++
++  // out_early is set only with out_valid. A write of the start register while
++  // it is set is the second send, or the drop, whose value is not used.
    always @(posedge start_clock) begin
 -    if (release_apply)
+-      dc_start <= dc_start & ~cross_mask;
 +    if (out_early)
 +      dc_start <= cross_start;
-+    else if (release_apply)
-       dc_start <= dc_start & ~cross_mask;
      else
-       dc_start <= skid_select[2] ? skid_start : merge_start;
+-      dc_start <= skid_select[2] ? skid_start : merge_start;
++      dc_start <= start_kept & ~load_clear;
    end
  
 +  // The second send has no end mark. Its end marks are masked at the port, so
@@ -819,68 +833,59 @@ index ec07bcd..883aad8 100644
  ======================== ============ =================================================================================
 diff --git a/tests/cases/bench/page_end_always_twice.patch b/tests/cases/bench/page_end_always_twice.patch
 new file mode 100644
-index 0000000..26f1e94
+index 0000000..e966035
 --- /dev/null
 +++ b/tests/cases/bench/page_end_always_twice.patch
-@@ -0,0 +1,30 @@
+@@ -0,0 +1,21 @@
 +a window at a page end is sent twice even when its next line is already queued
 +--- a/rtl/pdc_merge.v
 ++++ b/rtl/pdc_merge.v
-+@@ -268,7 +268,7 @@
-+   // translation, so a window that would be held there leaves at once without
-+   // the crossing start, and the output stage sends the start alone later.
-+   wire        page_end = &addr[11:6];
-+-  wire        early_now = hold_now & page_end;
-++  wire        early_now = crossing & page_end & ~ends_stream;
-+ 
-+   wire        exit_known = use_stored ? hit_exit_valid[slot] : result_lookahead;
-+   wire        pending_now = crossing & (hold_now | (continues & ~exit_known));
-+@@ -283,7 +283,7 @@
++@@ -276,7 +276,7 @@
 +   assign merge_end = use_stored ? stored_end : decoded_end;
 +   assign merge_addr = {addr, head_window, 5'd0};
 +   assign merge_mode = mode;
 +-  assign merge_held = hold_now;
-++  assign merge_held = hold_now | early_now;
+++  assign merge_held = hold_now | (crossing & (&addr[11:6]) & ~ends_stream);
 +   assign merge_cross = cross_window;
 + 
 +   assign result_pop = result_stale | (fire & result_current);
-+@@ -325,7 +325,7 @@
++@@ -318,7 +318,7 @@
 + 
 +       if (fire & head_window) begin
 +         pending <= pending_now;
 +-        hold <= hold_now;
-++        hold <= hold_now | early_now;
+++        hold <= hold_now | (crossing & (&addr[11:6]) & ~ends_stream);
 +       end
 +       else if (fire & first & pending)
 +         pending <= 1'b0;
 diff --git a/tests/cases/bench/page_end_held.patch b/tests/cases/bench/page_end_held.patch
 new file mode 100644
-index 0000000..e5a5b90
+index 0000000..0e8fbc0
 --- /dev/null
 +++ b/tests/cases/bench/page_end_held.patch
 @@ -0,0 +1,12 @@
 +a crossing start in the last line of a page is held as within a page
-+--- a/rtl/pdc_merge.v
-++++ b/rtl/pdc_merge.v
-+@@ -267,7 +267,7 @@
-+   // A crossing out of the last line of a page may wait long for its
-+   // translation, so a window that would be held there leaves at once without
-+   // the crossing start, and the output stage sends the start alone later.
-+-  wire        page_end = &addr[11:6];
-++  wire        page_end = 1'b0;
-+   wire        early_now = hold_now & page_end;
++--- a/rtl/pdc_output.v
+++++ b/rtl/pdc_output.v
++@@ -82,7 +82,7 @@
 + 
-+   wire        exit_known = use_stored ? hit_exit_valid[slot] : result_lookahead;
++   wire [11:6] load_page = skid_valid ? skid_addr[11:6] : merge_page_kept;
++   wire        load_held = skid_valid ? skid_held : merge_held_kept;
++-  wire        load_early = load_held & (&load_page);
+++  wire        load_early = 1'b0;
++ 
++   // The logic behind the port leaves reset one edge after the pin, so the
++   // valid is closed by a register of the pin's own reset.
 diff --git a/tests/cases/bench/second_send_ends.patch b/tests/cases/bench/second_send_ends.patch
 new file mode 100644
-index 0000000..98a5c98
+index 0000000..61a7ae7
 --- /dev/null
 +++ b/tests/cases/bench/second_send_ends.patch
 @@ -0,0 +1,11 @@
 +the second send of a window repeats the end marks of the first
 +--- a/rtl/pdc_output.v
 ++++ b/rtl/pdc_output.v
-+@@ -192,6 +192,6 @@
++@@ -224,6 +224,6 @@
 + 
 +   // The second send has no end mark. Its end marks are masked at the port, so
 +   // that the end register keeps its clock gate.
