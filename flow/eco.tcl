@@ -2319,8 +2319,12 @@ foreach point [$block getAccessPoints] {
 # Detailed routing can stop on a pin without an access point (DRT-1231).
 # The nets at the pins that it names lose their wires too, and the router
 # runs again.
+# The changed nets converge in a few iterations; markers that the router
+# cannot clear among the held nets in 16 are cleared by taking out the wires
+# that they name (below), not by more iterations.
+set eco_route_iterations 16
 proc route_design {} {
-    detailed_route -output_drc $::out/drc.rpt -droute_end_iter $::route_iterations -verbose 1
+    detailed_route -output_drc $::out/drc.rpt -droute_end_iter $::eco_route_iterations -verbose 1
 }
 
 proc peak_memory {} {
@@ -2330,17 +2334,40 @@ proc peak_memory {} {
     format "%.1f GB" [expr {$kilobytes / 1048576.0}]
 }
 
+# Markers that the router leaves after its last iteration also take the
+# wires of the nets that they name, held ones too, out for another run.
+proc marker_lines {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set channel [open $file]
+    set lines [lsearch -all -inline [split [read $channel] "\n"] "*srcs:*"]
+    close $channel
+    return $lines
+}
+
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
+    file delete $out/drc.rpt
     if {![catch {tee -file $out/route_$attempt.log route_design} message]} {
-        break
+        set message ""
+        set lines [marker_lines $out/drc.rpt]
+        if {![llength $lines]} {
+            break
+        }
+        if {$attempt == 3} {
+            puts "detailed routing left [llength $lines] markers after $attempt runs"
+            break
+        }
+        puts "detailed routing left [llength $lines] markers"
+    } else {
+        if {$message ne "DRT-1231" || $attempt == 3} {
+            error "detailed routing stopped: $message"
+        }
+        set channel [open $out/route_$attempt.log]
+        set lines [lsearch -all -inline [split [read $channel] "\n"] "*DRT-1231*"]
+        close $channel
     }
-    if {$message ne "DRT-1231" || $attempt == 3} {
-        error "detailed routing stopped: $message"
-    }
-    set channel [open $out/route_$attempt.log]
-    set lines [lsearch -all -inline [split [read $channel] "\n"] "*DRT-1231*"]
-    close $channel
     set nets {}
     foreach word [regexp -all -inline {[^\s()]+} [join $lines " "]] {
         set word [string trimright $word ".,:"]
@@ -2361,7 +2388,11 @@ for {set attempt 1} {1} {incr attempt} {
     set names [lsort -unique [lmap net $nets {$net getName}]]
     set released [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
     if {![llength $released]} {
-        error "DRT-1231 names no routed net that could be taken out: $names"
+        if {$message eq "DRT-1231"} {
+            error "DRT-1231 names no routed net that could be taken out: $names"
+        }
+        puts "no held net to take out among: $names"
+        break
     }
     foreach name $released {
         release_net $name
@@ -2369,9 +2400,10 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [$net getWire]
         lappend unrouted $name
     }
-    puts "DRT-1231: wires of [llength $released] more nets taken out"
+    puts "run $attempt: wires of [llength $released] more nets taken out"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
+set route_markers [llength [marker_lines $out/drc.rpt]]
 foreach name [dict keys $held] {
     release_net $name
 }
@@ -2429,6 +2461,7 @@ lappend lines "cells added by repair: [llength $repair_added] $repair_added"
 lappend lines "wires taken out: [llength $unrouted]"
 lappend lines "nets rerouted: $rerouted"
 lappend lines "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
+lappend lines "router markers left: $route_markers"
 lappend lines {*}$joined
 set channel [open $out/eco.rpt w]
 puts $channel [join $lines "\n"]
