@@ -23,8 +23,9 @@ for setup and for hold. Inside the block the fabric tree is built to the
 core tree's insertion delay, within 30 ps at the registers that cross between
 the domains: after routing, a balance stage swaps fabric tree buffers to
 another flavor until the two means at those registers are within 8 ps at
-SS. In run 09 they stood +5.2 ps apart at SS and -18.4 ps at FF, with
-insertion delays of 349.2 ps (core) and 359.1 ps (fabric) at SS.
+SS. In run 10, the signed-off A0 database, they stood +5.2 ps apart at SS
+and -18.4 ps at FF, with insertion delays of 349.8 ps (core) and 359.1 ps
+(fabric) at SS; sign-off's port skew was 50.8 ps at SS against 55.5.
 
 In the scan shift mode both clock pins carry the 100 MHz tester clock.
 
@@ -156,7 +157,7 @@ The static IR-drop limit of 3% per rail belongs to this block alone, because
 it is flat and has no lower level to share it with. It is measured from the
 M9 straps down, at the workload's power with 5 mW for each 256x128 SRAM and
 2 mW for each 256x34 SRAM, so the chip's own drop to the straps comes on top
-of it. Run 09 measured 0.81% on VDD and 1.16% on VSS at 80.9 mW, at TT;
+of it. Run 10 measured 0.81% on VDD and 1.16% on VSS at 80.9 mW, at TT;
 sign-off measures power at TT only, so no figure by corner is given. The
 power figure rests on the SRAMs' typical-only views and on the fixed SRAM
 powers above, so it is an estimate for the SRAMs' share.
@@ -221,12 +222,37 @@ run, see runs/.
 Steppings
 ---------
 
-A0 is the base; it is not yet signed off (see the README). B0 is A0 with two ECOs in the same outline, with
-the same pins, SRAMs and clock tree. In B0, CTRL bit 2 blocks mark-cache
-fills of page-stitched blocks, an errata workaround. B0 also releases a
-window whose crossing start lies in the last line of a page early, when the
-next line is not yet queued, and sends it again with only the crossing start
-once the next line arrives. Decode steering must accept that second
-send, which awaits the decode owner's approval. Argus-PDC interface, section
-Stepping B0, gives both changes as seen at the ports. The cells added and
-moved by each ECO are recorded in runs/.
+A0 is the base. B0 is A0 with two ECOs in the same outline, with the same
+pins, SRAMs and clock tree; the ECO 2 level between them carries the first
+change alone. Argus-PDC interface, section Stepping B0, gives both changes
+as seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Level
+     - At the ports
+     - Registers
+   * - ECO 2
+     - CTRL bit 2 (reset 0) blocks mark-cache fills of page-stitched
+       blocks, an errata workaround. No port changes.
+     - One flip-flop added (``fill_block_reg``, on the fabric clock tree
+       and in the fabric scan chain).
+   * - B0
+     - A window whose crossing start lies in the last line of a page is
+       sent at once without the crossing start when the next line is not
+       yet queued, and sent again with the crossing start alone, and no end
+       mark, once the next line arrives; ``dc_end`` is masked during that
+       second send. Decode steering must accept the second send, which
+       awaits the decode owner's approval.
+     - Two flip-flops added (``u_output.out_early_reg`` and
+       ``u_output.out_second_reg``, on core clock leaves and in core scan
+       chains). The end mark register keeps its A0 cell and name
+       (``dc_end[i]_reg``), although the patched RTL calls it
+       ``u_output.out_end``.
+
+Scan chains keep their ports and order of A0; a new flip-flop enters its
+chain beside its nearest neighbour of the same clock, so chain lengths grow
+by one where one was added. The cells added and moved by each ECO, and
+whether each level is signed off, are in the README and runs/.

@@ -15,3 +15,5 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09a,2026-12-21,e93143e,sign-off,,,,0,0,,"run 09 final at 2179ce5: stopped after ir; all passed to there, slack and electrical failing only on stale pending rows; make check-clocks failed the crossing registers at -31.6 ps against 30"
 09b,2026-12-21,e93143e,sign-off,+8.1,0,+3.5,0,0,11241,"make signoff from the balance stage at fd7c1c0: SIGNOFF FAIL, 26 passed, clocks failed on port skew 57.9 ps against 55.5 at one register; clock slew 58.3 ps; IR 0.81/1.16%; 80.9 mW"
 09c,2026-12-21,e93143e,sign-off (clocks),,,,,,,"balance and final stages of 5f5d3b4 with the swap reader fix on the run 09 routed database: make check-clocks passes; the sign-off clocks check was stopped by its 30-minute time-out before a verdict"
+09d,2026-12-21,e93143e,sign-off,+3.9,0,+5.6,0,0,11241,"balance, final and GDS stages of 97c1065 on the run 09 routed database, make signoff: every check passed on its items, clocks failing only on the stale port skew pending row (port skew 50.8 ps against 55.5); own checks pass"
+10,2026-12-22,e93143e,sign-off,+3.9,0,+5.6,0,0,11241,"make signoff in a clean clone of 97c1065 (pending and Makefile at 8ec2055 before the sign-off step): SIGNOFF PASS, 28 passed; own checks pass; final DEF identical to 09d; 17,104 s in all, detailed route 7,341 s on 12 threads"

@@ -6,10 +6,10 @@ argus_pdc,core_area_um2,49990
 argus_pdc,die_area_um2,50980.5
 argus_pdc,excepted_endpoints,0
 argus_pdc,exceptions,2
-argus_pdc,hold_slack_ns,0.003517
+argus_pdc,hold_slack_ns,0.005598
 argus_pdc,period_ns,1.111
-argus_pdc,power_mw,80.9048
-argus_pdc,setup_slack_ns,0.008109
+argus_pdc,power_mw,80.904
+argus_pdc,setup_slack_ns,0.003948
 argus_pdc,synth_cells,70490
 argus_pdc,timed_endpoints,47712
 argus_pdc,wire_length_um,638444
