@@ -2370,7 +2370,8 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set nets {}
     foreach word [regexp -all -inline {[^\s()]+} [join $lines " "]] {
-        set word [string trimright $word ".,:"]
+        # the router's marker report names its sources as net:NAME or inst:NAME
+        regsub {^(net|inst|iterm|bterm):} [string trimright $word ".,:"] {} word
         if {[set net [$block findNet $word]] ne "NULL"} {
             lappend nets $net
         }
