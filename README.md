@@ -12,7 +12,7 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 09 (after its balance stage) without the M1, M2, M8 and
+The picture is the routed A0 database of run 10 without the M1, M2, M8 and
 M9 grid: the SRAM row in the north of the west leg, with signal routing over
 it on M5 to M7, the logic along the lower leg, the sparser region kept for
 the late changes at the east end, and the ITLB quarter in the northeast left
@@ -20,55 +20,54 @@ empty.
 
 ## Status
 
-The design is **not signed off**. Run 09 (runs/09_a0_signoff.rst) is the first
-`make signoff` of A0 from an empty build folder, in a fresh clone; it was
-run again from a new balance stage after its first sign-off. The second
-sign-off (09b, commit fd7c1c0) gave SIGNOFF FAIL with 26 checks passed and
-one failed: port skew at SS, where one port register that the tree hangs
-above the leaves sees the clock 57.9 ps before the mean, against 55.5.
-Setup (+8.1 ps), hold (+3.5 ps), clock slew (58.3 ps against 60), DRC, LVS,
-routing, IR (0.81% and 1.16%) and every other check passed, and
-`make check-layout`, `make check-clocks`, `make scan-sim` and `make xcheck`
-passed on that database. The balance stage now also delays registers more
-than 50 ps before the mean (50.2 ps for that register in the flow's own
-timing, run 09c), but the sign-off run of that database's clocks was
-stopped by its time-out before a verdict. `signoff/pending` lists that port skew miss, the ECO levels and the
-hit-to-miss bubble; the rows of run 08 for slack and electrical were
-removed when run 09 passed them.
+**A0 is signed off.** Run 10 (runs/10_a0_clean_signoff.rst) is `make signoff`
+in a clean clone of commit 97c1065 with an empty build folder: `signoff run`
+gave **SIGNOFF PASS** for `argus_pdc` (28 checks passed; frozen, antenna,
+rebuilt, levels and faults not applicable), and `make check-layout`,
+`make check-clocks`, `make scan-sim` and `make xcheck` passed on the same
+database. The clone's pending list and Makefile were brought to 8ec2055
+before its sign-off step (the port skew row removed after run 09d passed
+it); the A0 flow reads neither. The whole run took 4 h 45 min.
 
 The two late changes, ECO 2 (a fill block bit) and ECO 1 (early release at
-page-end crossings, stepping B0), are specified, reviewed and verified on
-their RTL (`make eco2-source`, `make b0-source`: bench, coverage and mutants
-pass on both). The ECO layout stage (`make eco2`) now sizes the copied logic
-and routes only the changed nets; on run 09's global-route database ECO 2
-came to 399 added cells of at most 400, and its frozen and equiv checks
-passed there. No ECO level has a routed, signed-off database: the B0 copy
-needs 1,599 cells, and release 1.0 is not made.
+page-end crossings, stepping B0), are specified and verified on their RTL
+(`make eco2-source`, `make b0-source`: bench, coverage and mutants pass on
+both). **Neither ECO level is signed off, and release 1.0 is not made.**
+Run 11 (runs/11_eco_levels.rst) laid ECO 2 onto the A0 database with 399
+added cells, 304 removed and none moved, within the specification's 400;
+its routing left two M2 shorts between new and held nets, whose cause in the
+ECO stage is fixed (027c13b) but not yet run, and no whole sign-off run of
+the level was made. The B0 copy needs 452 cells in trials, against 400,
+after the register rename list and a patch written for the ECO brought it
+down from 1,599; the B0 layout is not built, so the table gives no B0
+layout figure and `make views-b0` has nothing to read. `make views-a0`
+built the A0 views from run 09d's database, which is run 10's. `signoff/pending` lists both ECO levels and
+the hit-to-miss bubble (design review R11).
 
-| Target | Specification | Measured (A0) | Run, commit |
+| Target | Specification | A0 (run 10, 97c1065; SIGNOFF PASS) | ECO 2 and B0 (run 11) |
 |---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +8.1 ps after the repair stage (-42.7 ps in the flow before it) | run 09b sign-off, fd7c1c0 |
-| Hold | 8 ps uncertainty, both corners, both modes | +3.5 ps | run 09b sign-off, fd7c1c0 |
-| Port skew | within 55.5 ps of the mean | 57.9 ps at SS on 1 of 3,080 port registers (run 09b, fd7c1c0); the balance stage now delays that register to 50.2 ps before the mean in the flow's own timing (run 09c), not yet judged by sign-off | run 09b, 09c sign-off |
-| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | run 09b sign-off, fd7c1c0 |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.2 ps (291.3 to 375.1), fabric 359.1 ps at SS; +5.2 ps at SS and -18.4 ps at FF at the crossing registers | run 09b, `make check-clocks` |
-| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained and exceptions pass | run 08 sign-off |
-| Window rate | 100 windows per 100 cycles | 100.00 (A0, ECO 2 and B0 sources) | bench `test=workload` |
-| Hit latency | 5 cycles | first window 4, second 5 | bench `test=latency` |
-| Miss latency | 6 cycles | first window 6, second 7 | bench `test=latency` |
-| Coverage | 90% of lines and branches | 100% of lines and branches | run 07 sign-off; ECO 2 and B0 sources |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 07 sign-off; ECO 2 and B0 sources |
-| Gate simulation, equivalence, RTL comparison, crossings | pass | pass on the run 09 netlist | run 09b sign-off |
-| Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells in the final database, 6,305 of them hold cells | run 09b sign-off |
-| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | run 09b sign-off |
-| SLVT | at most 25% of cells | 0.1% (86 of 78,068) | run 09, `make check-layout` |
-| Starting utilization | 46% | 46.43% | run 09, `make check-layout` |
-| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 | run 09, `make check-layout`; shifted through in simulation in run 08 (`make scan-sim`) |
-| Routing | M1-M7 for signals, no fault | 0 overflow at global route, 0 router markers, no short; detailed route 6,947 s on 12 threads | run 09b sign-off |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | run 09b sign-off |
-| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | run 09b sign-off |
-| Static IR drop | 3% per rail | 0.81% VDD, 1.16% VSS | run 09b sign-off |
-| ECO cells | at most 400 added or moved per ECO | ECO 2: 399 added, 304 removed, 0 moved, on the A0 global-route database; B0: 1,599 in a trial copy | ECO layout stage, 9efb848 |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | ECO 2: +12.4 ps through the new cells in the ECO stage's own timing; not signed off. B0: not built |
+| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | ECO 2: +16.2 ps through the new cells in the stage; not signed off |
+| Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | clock tree frozen from A0 |
+| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | clock tree frozen from A0 |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.8 ps at SS (spread 76.1 ps), fabric 359.1 ps; +5.2 ps at SS and -18.4 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 |
+| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | not judged |
+| Window rate | 100 windows per 100 cycles | 100.00 | 100.00 on the ECO 2 and B0 sources (bench) |
+| Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 |
+| Miss latency | 6 cycles | first window 6, second 7 (bench `test=latency`) | as A0 |
+| Coverage | 90% of lines and branches | 100% and 100% | ECO 2: pass (run 11 function checks) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | ECO 2: pass (run 11 function checks) |
+| Gate simulation, equivalence, RTL comparison, crossings | pass | pass | ECO 2: gate simulation of the resynthesized netlist passes; the layout netlist not judged |
+| Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells placed, 6,305 of them hold cells | ECO 2: 70,329 in synthesis |
+| ECO cells | at most 400 added or moved per ECO | - | ECO 2: 399 added (371 copied, 28 by repair), 304 removed, 0 moved. B0: 452 added in a trial copy, over the limit |
+| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | outline frozen |
+| SLVT | at most 25% of cells | 0.1% (85 of 78,068) (`make check-layout`) | not judged |
+| Starting utilization | 46% | 46.43% (`make check-layout`) | - |
+| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39, shifted through (`make check-layout`, `make scan-sim`) | pins frozen |
+| Routing | M1-M7 for signals, no fault | 0 router markers, no short; detailed route 7,341 s on 12 threads | ECO 2: two M2 shorts left (stage fixed, not yet run) |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | not judged |
+| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | not judged |
+| Static IR drop | 3% per rail | 0.81% VDD, 1.16% VSS | not judged |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 no lower level whose views could disagree with the block's own timing.
