@@ -62,8 +62,18 @@ the two markers stayed::
 
 Each is a new net against a held one. The stage now takes the prefix off
 (027c13b), so that both held nets are rerouted in a second run; that has not
-been run yet. With the shorts in it, the ECO 2 database was not taken to a
-whole sign-off run.
+been run yet.
+
+The stage's last step, fill where the new cells left gaps, was still running
+more than 20 minutes after routing when this record was written, inside
+OpenROAD's ``filler_placement`` (dbInst::create, name lookups). A0's final
+database holds about 626,000 fill cells, and ``filler_placement`` takes the
+block's existing fill out and places it again (the ODB-0372 stop of the
+previous try came from it disconnecting an existing fill cell), so the step
+redoes the whole block's fill. Filling only the gaps that the new cells
+leave, from the stage's own record of the fill it moved, would avoid that;
+it is not written yet. So the ECO 2 database was not written in this run,
+and the level had no whole sign-off run.
 
 Sign-off's function group on the ECO 2 sources and the resynthesized
 netlist (``--only function``, before the layout existed)::

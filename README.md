@@ -36,7 +36,8 @@ both). **Neither ECO level is signed off, and release 1.0 is not made.**
 Run 11 (runs/11_eco_levels.rst) laid ECO 2 onto the A0 database with 399
 added cells, 304 removed and none moved, within the specification's 400;
 its routing left two M2 shorts between new and held nets, whose cause in the
-ECO stage is fixed (027c13b) but not yet run, and no whole sign-off run of
+ECO stage is fixed (027c13b) but not yet run, and the stage's last step,
+which refills the whole block, had not ended, so no whole sign-off run of
 the level was made. The B0 copy needs 452 cells in trials, against 400,
 after the register rename list and a patch written for the ECO brought it
 down from 1,599; the B0 layout is not built, so the table gives no B0
