@@ -18,6 +18,6 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09d,2026-12-21,e93143e,sign-off,+3.9,0,+5.6,0,0,11241,"balance, final and GDS stages of 97c1065 on the run 09 routed database, make signoff: every check passed on its items, clocks failing only on the stale port skew pending row (port skew 50.8 ps against 55.5); own checks pass"
 10,2026-12-22,e93143e,sign-off,+3.9,0,+5.6,0,0,11241,"make signoff in a clean clone of 97c1065 (pending and Makefile at 8ec2055 before the sign-off step): SIGNOFF PASS, 28 passed; own checks pass; final DEF identical to 09d; 17,104 s in all, detailed route 7,341 s on 12 threads"
 11-1,2026-12-22,e93143e + eco/eco2.patch,ECO 2 layout,,,,,,,"first try on run 09d's database: detailed routing of the changed nets kept 2 to 4 markers from the 5th iteration and was stopped at the 19th of 64; the stage now stops at 16 and reroutes the nets at markers"
-11,2026-12-22,e93143e + eco/eco2.patch,ECO 2 layout,+12.4,,+16.2,,2 shorts,,"make eco2 at 4547bf7 on run 09d's database: 399 cells added (371 copied, 28 by repair), 304 removed, 0 moved; slack through the new cells on the stage's global-route parasitics; 78,462 nets held, route 2,253 s on 6 threads, 15.8 GB; two M2 shorts left, the marker parser fixed in 027c13b"
+11,2026-12-22,e93143e + eco/eco2.patch,ECO 2 layout,+12.4,,+16.2,,2 shorts,,"make eco2 at 4547bf7 on run 09d's database: 399 cells added (371 copied, 28 by repair), 304 removed, 0 moved; slack through the new cells on the stage's global-route parasitics; 78,462 nets held, route 2,253 s on 6 threads, 15.8 GB; two M2 shorts left, the marker parser fixed in 027c13b; the final fill step, which refills the whole block, had not ended when the session closed, so no database was written"
 11a,2026-12-22,e93143e + eco/eco2.patch,sign-off (function),,,,,,,"ECO 2 sources and resynthesized netlist, --only function: bench 16 of 16, coverage, mutants pass; gatesim's layout item could not run before the layout existed"
 11b,2026-12-22,e93143e + both patches,ECO 1 copy trials,,,,,,,"B0 logic copy on a test database of the ECO 2 level: 1,599, 787 (register renames), 554 (crossing start cleared at the load), 503 and 452 (kept nets) cells added, against 400; B0 bench 16 of 16 on each patch"
