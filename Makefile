@@ -314,13 +314,30 @@ check-clocks-faults: | $(CLOCKS_DATABASE)
 
 # The whole sign-off: every stage to the GDS of A0, then ECO 2 on it and ECO 1
 # on that, with the sign-off command and the project's own checks at each
-# level. It takes hours, so it runs outside CI; each part runs even when an
-# earlier one fails, and a level whose layout stage fails is not signed off.
+# level. It takes hours, so it runs outside CI. Each level's sign-off runs
+# beside the next level's ECO stage, which needs only the layout below it:
+# one sign-off and one layout run at a time, which fits the machine's memory
+# (a sign-off run peaks near 15 GB, an ECO stage near 16 GB). Each sign-off's
+# output goes to build/logs/signoff-LEVEL.log; a level whose layout fails is
+# not signed off, nor is any level above it.
 .PHONY: signoff-a0 signoff-eco2 signoff-b0
 signoff:
-	@failed=0; \
+	@mkdir -p build/logs; rm -f build/logs/signoff-*.rc; \
+	level_signoff() { $(MAKE) --no-print-directory signoff-$$1 > build/logs/signoff-$$1.log 2>&1; echo $$? > build/logs/signoff-$$1.rc; }; \
+	below=ok; \
 	for level in a0 eco2 b0; do \
-		$(MAKE) --no-print-directory signoff-$$level || failed=1; \
+		if [ $$below = ok ]; then \
+			$(MAKE) --no-print-directory $$(if [ $$level = a0 ]; then echo build/final/$(DESIGN).gds; else echo build/$$level/final/$(DESIGN).gds; fi) || below=failed; \
+		fi; \
+		wait; \
+		if [ $$below = ok ]; then level_signoff $$level & else echo "$$level: no layout, not signed off" > build/logs/signoff-$$level.log; echo 1 > build/logs/signoff-$$level.rc; fi; \
+	done; \
+	wait; \
+	failed=0; \
+	for level in a0 eco2 b0; do \
+		echo "== signoff-$$level (build/logs/signoff-$$level.log)"; \
+		grep -E '^SIGNOFF |PASS$$|FAIL|no layout' build/logs/signoff-$$level.log | tail -n 8; \
+		[ "$$(cat build/logs/signoff-$$level.rc)" = 0 ] || failed=1; \
 	done; \
 	exit $$failed
 

@@ -8,7 +8,11 @@ set level $::env(ECO_LEVEL)
 set start $::env(ECO_START)
 set start_chains $::env(ECO_START_CHAINS)
 set netlist build/$level/synth/$design.v
-set out build/$level/final
+# A trial (ECO_TRIAL=1) writes to ECO_OUT and stops once the new logic is
+# copied, clocked and chained, before sizing and routing: it counts a patch's
+# cells on any database of the flow from the tree on, in minutes.
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "build/$level/final"}]
 file mkdir $out
 
 read_db $start
@@ -1702,6 +1706,7 @@ foreach inst [$block getInsts] {
 # no new cell took their place.
 set removed_fillers {}
 set destroyed_fillers {}
+set fill_windows {}
 proc clear_fill {box} {
     foreach key [bucket_keys $box] {
         if {![dict exists $::fillers $key]} {
@@ -1715,6 +1720,7 @@ proc clear_fill {box} {
             }
             if {[overlaps [box $filler] $box]} {
                 dict set ::removed_fillers [$filler getName] [list [[$filler getMaster] getName] [$filler getLocation] [$filler getOrient]]
+                lappend ::fill_windows [box $filler]
                 dict set ::destroyed_fillers $filler 1
                 odb::dbInst_destroy $filler
             } else {
@@ -1861,6 +1867,11 @@ foreach chain [lsort -integer [dict keys $chains]] {
     }
 }
 close $channel
+if {$trial} {
+    puts "trial: [llength $added_cells] cells added, [llength $removed_cells] removed"
+    write_db $out/$design.odb
+    exit
+}
 
 # Sizing
 # The new cells come at the netlist's sizes and drive wires that synthesis
@@ -2412,8 +2423,122 @@ puts "detailed routing: $route_seconds s in $attempt runs, peak resident memory 
 
 check_antennas -report_file $out/antenna.rpt
 
-# fill, where the new cells left gaps
-filler_placement -prefix ${level}_FILLER_ $filler_cells
+# Fill, where the changes left gaps
+# Only the sites that a start cell or a fill cell held before the ECO can be
+# empty now: those of fill cells that gave way, and of start cells that were
+# removed, resized or moved. Each such box is filled again in its rows, the
+# widest fill cell first, in the row's orientation. (filler_placement would
+# take up the whole block again, about 626,000 fill cells, and had not ended
+# after 20 minutes on run 11's database.)
+dict for {name start_cell} $start_cells {
+    lassign $start_cell location orient master
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] eq $location && [[$inst getMaster] getName] eq $master} {
+        continue
+    }
+    set master [$db findMaster $master]
+    lassign $location x y
+    lappend fill_windows [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+}
+set row_at {}
+set row_y0 {}
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    dict lappend row_at [$row_box yMin] $row
+    set row_y0 [expr {$row_y0 eq "" ? [$row_box yMin] : min($row_y0, [$row_box yMin])}]
+}
+# the first row that a box overlaps
+proc first_row {y0} {
+    expr {$::row_y0 + ($y0 - $::row_y0) / $::row_height * $::row_height}
+}
+# the windows of each row, merged
+set row_windows {}
+foreach window $fill_windows {
+    lassign $window x0 y0 x1 y1
+    for {set y [first_row $y0]} {$y < $y1} {incr y $row_height} {
+        dict lappend row_windows $y [list $x0 $x1]
+    }
+}
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        continue
+    }
+    lassign [box $inst] x0 y0 x1 y1
+    for {set y [first_row $y0]} {$y < $y1} {incr y $row_height} {
+        if {[dict exists $row_windows $y]} {
+            dict lappend occupied $y [list $x0 $x1]
+        }
+    }
+}
+proc merge_intervals {intervals} {
+    set merged {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval x0 x1
+        if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+        } else {
+            lappend merged [list $x0 $x1]
+        }
+    }
+    return $merged
+}
+set fill_masters [lsort -integer -decreasing -index 0 [lmap name [lrange $filler_cells 0 1] {
+    list [[$db findMaster $name] getWidth] [$db findMaster $name]
+}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set filled 0
+set fill_sites 0
+dict for {y windows} $row_windows {
+    set taken [expr {[dict exists $occupied $y] ? [merge_intervals [dict get $occupied $y]] : {}}]
+    foreach window [merge_intervals $windows] {
+        lassign $window w0 w1
+        # the free intervals of the window
+        set free {}
+        set cursor $w0
+        foreach interval $taken {
+            lassign $interval t0 t1
+            if {$t1 <= $cursor || $t0 >= $w1} {
+                continue
+            }
+            if {$t0 > $cursor} {
+                lappend free [list $cursor $t0]
+            }
+            set cursor [expr {max($cursor, $t1)}]
+        }
+        if {$cursor < $w1} {
+            lappend free [list $cursor $w1]
+        }
+        foreach interval $free {
+            lassign $interval x0 x1
+            set row NULL
+            if {[dict exists $row_at $y]} {
+                foreach candidate [dict get $row_at $y] {
+                    set row_box [$candidate getBBox]
+                    if {[$row_box xMin] <= $x0 && $x1 <= [$row_box xMax]} {
+                        set row $candidate
+                    }
+                }
+            }
+            if {$row eq "NULL" || ($x0 - [[$row getBBox] xMin]) % $site_width || ($x1 - $x0) % $site_width} {
+                error "a gap at [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um, y [expr {$y / double($dbu)}] um, lies on no row's sites"
+            }
+            set x $x0
+            foreach entry $fill_masters {
+                lassign $entry width master
+                while {$x + $width <= $x1} {
+                    set inst [odb::dbInst_create $block $master ${level}_FILLER_[incr filled]]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                    incr x $width
+                }
+            }
+            incr fill_sites [expr {($x1 - $x0) / $site_width}]
+        }
+    }
+}
+puts "fill: $filled fill cells on $fill_sites sites in [dict size $row_windows] rows"
 check_placement -verbose
 global_connect
 check_supplies -grid
