@@ -243,14 +243,17 @@ as seen at the ports.
      - A window whose crossing start lies in the last line of a page is
        sent at once without the crossing start when the next line is not
        yet queued, and sent again with the crossing start alone, and no end
-       mark, once the next line arrives; ``dc_end`` is masked during that
-       second send. Decode steering must accept the second send, which
-       awaits the decode owner's approval.
-     - Two flip-flops added (``u_output.out_early_reg`` and
-       ``u_output.out_second_reg``, on core clock leaves and in core scan
-       chains). The end mark register keeps its A0 cell and name
-       (``dc_end[i]_reg``), although the patched RTL calls it
-       ``u_output.out_end``.
+       mark, once the next line arrives. ``dc_start`` and ``dc_end`` are
+       masked between their registers and the ports in both sends, so in B0
+       they leave through one or two gates after the register rather than
+       straight from it; their budget (section Port budgets) is unchanged
+       (the level's sign-off times them). Decode steering must accept the
+       second send, which awaits the decode owner's approval.
+     - Two flip-flops added (``u_output.out_sent_reg`` and
+       ``u_output.out_cleared_reg``, on core clock leaves and in core scan
+       chains). The start and end mark registers keep their A0 cells and
+       names (``dc_start[i]_reg``, ``dc_end[i]_reg``), although the patched
+       RTL calls them ``u_output.out_start`` and ``u_output.out_end``.
 
 Scan chains keep their ports and order of A0; a new flip-flop enters its
 chain beside its nearest neighbour of the same clock, so chain lengths grow

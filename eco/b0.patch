@@ -139,7 +139,7 @@ index 39f5098..a8a3174 100644
      .dc_ready(dc_ready),
      .dc_bytes(dc_bytes),
 diff --git a/rtl/pdc_output.v b/rtl/pdc_output.v
-index af20605..c2b2bdf 100644
+index af20605..29d439d 100644
 --- a/rtl/pdc_output.v
 +++ b/rtl/pdc_output.v
 @@ -17,12 +17,13 @@ module pdc_output (
@@ -151,110 +151,113 @@ index af20605..c2b2bdf 100644
    output             dc_valid,
    input              dc_ready,
    output reg [255:0] dc_bytes,
-   output reg [31:0]  dc_start,
+-  output reg [31:0]  dc_start,
 -  output reg [31:0]  dc_end,
++  output     [31:0]  dc_start,
 +  output     [31:0]  dc_end,
    output reg [37:0]  dc_addr,
    output reg [1:0]   dc_mode,
    output             event_window
-@@ -30,10 +31,13 @@ module pdc_output (
+@@ -30,10 +31,14 @@ module pdc_output (
  
    reg out_valid;
    reg out_held;
-+  reg out_early;
-+  reg out_second;
++  reg out_sent;
++  reg out_cleared;
    reg skid_valid;
    reg skid_held;
  
    reg [4:0]   out_cross;
++  reg [31:0]  out_start;
 +  reg [31:0]  out_end;
    reg [255:0] skid_bytes;
    reg [31:0]  skid_start;
    reg [31:0]  skid_end;
-@@ -41,9 +45,44 @@ module pdc_output (
+@@ -41,10 +46,6 @@ module pdc_output (
    reg [1:0]   skid_mode;
    reg [4:0]   skid_cross;
  
 -  wire take = ~out_valid | (~out_held & dc_ready);
 -  wire skid_next = ~take & (skid_valid | merge_valid);
 -  wire release_apply = out_valid & out_held & release_valid;
-+  // early release
-+  // A held window at a page end is sent at once with out_held clear, and then
-+  // waits with it set. At the release it is sent again with the crossing
-+  // start alone, or dropped after a redirect or a stream end. A release that
-+  // is due when the first send is taken follows it without a gap.
-+  //
-+  // Nets marked keep are written for the ECO, not for the function: the
-+  // release and the take of the level below, and the inputs that the early
-+  // send reads, stay nets of their own through synthesis, so that the ECO
-+  // finds them among the level below's gates and adds the early send beside
-+  // them instead of copying their logic. out_early is set only with
-+  // out_valid, so take_held stands for the take whenever out_early is clear.
-+  (* keep *)
-+  wire release_held = out_valid & out_held & release_valid;
-+  (* keep *)
-+  wire take_held = ~out_valid | (~out_held & dc_ready);
-+
-+  (* keep *)
-+  wire release_valid_kept = release_valid;
-+  (* keep *)
-+  wire release_clear_kept = release_clear;
-+  (* keep *)
-+  wire merge_valid_kept = merge_valid;
-+  wire load_valid = skid_valid | merge_valid_kept;
-+
-+  wire release_apply = release_held | (out_valid & out_early & dc_ready & release_valid_kept);
-+  wire take = out_early ? release_apply & release_clear_kept : take_held;
-+  wire skid_next = ~take & load_valid;
-+
-+  // the held flag and the page of the window being loaded
-+  (* keep *)
-+  wire        merge_held_kept = merge_held;
-+  (* keep *)
-+  wire [11:6] merge_page_kept = merge_addr[11:6];
-+
-+  wire [11:6] load_page = skid_valid ? skid_addr[11:6] : merge_page_kept;
-+  wire        load_held = skid_valid ? skid_held : merge_held_kept;
-+  wire        load_early = load_held & (&load_page);
- 
+-
    // The logic behind the port leaves reset one edge after the pin, so the
    // valid is closed by a register of the pin's own reset.
-@@ -59,21 +98,31 @@ module pdc_output (
+   reg port_open;
+@@ -54,16 +55,48 @@ module pdc_output (
+     port_open <= port_rst_n;
+   end
+ 
+-  assign dc_valid = out_valid & ~out_held & port_open;
++  // early release
++  // A held window in the last line of a page is offered at once, its
++  // crossing start masked at the port: the first send. Once it is taken,
++  // out_sent is set and the window stays held until the release, which
++  // clears out_held as in A0. With release_clear low the window is offered
++  // again with the crossing start alone and no end mark: the second send.
++  // With release_clear high (a redirect or a stream end) nothing is left to
++  // send, and the window leaves without being offered (out_cleared). A
++  // release that is due when the first send is taken follows it without a
++  // gap; one that comes while the first send waits at the port waits for it.
++  //
++  // The output registers, the start register's release and the mark select
++  // of the level below are kept as they are, so that the ECO adds the early
++  // release beside them: the marks are masked between the start and end
++  // registers and the port. The start register applies the release of the
++  // level below also while a first send waits; that changes no mark that
++  // the port shows, since the first send masks the crossing start and the
++  // start register keeps it only with release_clear low.
++  wire page_end = &dc_addr[11:6];
++  wire early = out_held & page_end & ~out_sent;
++  wire second = out_sent & ~out_held;
++  wire spent = second & out_cleared;
++  wire port_ready = port_open & dc_ready;
++
++  wire take = ~out_valid | (~out_held & (dc_ready | spent));
++  wire skid_next = ~take & (skid_valid | merge_valid);
++  wire release_apply = out_valid & out_held & release_valid;
++  wire release_taken = release_apply & (~early | port_ready);
++
++  assign dc_valid = out_valid & port_open & (out_held ? early : ~spent);
+   assign event_window = dc_valid & dc_ready;
    assign output_ready = ~skid_valid;
-   assign output_released = release_apply;
+-  assign output_released = release_apply;
++  assign output_released = release_taken;
    assign output_empty = ~out_valid & ~skid_valid;
-+  assign first_send = out_valid & out_early & ~out_held;
++  assign first_send = out_valid & early;
  
    always @(posedge clk) begin
      if (!rst_n) begin
        out_valid <= 1'b0;
        out_held <= 1'b0;
-+      out_early <= 1'b0;
-+      out_second <= 1'b0;
++      out_sent <= 1'b0;
++      out_cleared <= 1'b0;
        skid_valid <= 1'b0;
        skid_held <= 1'b0;
      end
-     else begin
-       if (take) begin
--        out_valid <= skid_valid | merge_valid;
--        out_held <= skid_valid ? skid_held : merge_held;
-+        out_valid <= load_valid;
-+        out_held <= load_held & ~load_early;
-+        out_early <= load_valid & load_early;
-+        out_second <= 1'b0;
+@@ -72,9 +105,20 @@ module pdc_output (
+         out_valid <= skid_valid | merge_valid;
+         out_held <= skid_valid ? skid_held : merge_held;
        end
 -      else if (release_apply)
-+      else if (release_apply) begin
++      else if (release_taken)
          out_held <= 1'b0;
-+        out_early <= 1'b0;
-+        out_second <= out_early;
-+      end
-+      else if (out_early & dc_ready)
-+        out_held <= 1'b1;
  
++      if (take) begin
++        out_sent <= 1'b0;
++        out_cleared <= 1'b0;
++      end
++      else begin
++        if (out_valid & early & port_ready)
++          out_sent <= 1'b1;
++        if (release_taken)
++          out_cleared <= release_clear;
++      end
++
        skid_valid <= skid_next;
  
-@@ -143,20 +192,38 @@ module pdc_output (
+       if (~skid_valid)
+@@ -143,7 +187,7 @@ module pdc_output (
    always @(posedge out_clock) begin
      dc_bytes[127:0] <= skid_select[0] ? skid_bytes[127:0] : merge_bytes[127:0];
      dc_bytes[255:128] <= skid_select[1] ? skid_bytes[255:128] : merge_bytes[255:128];
@@ -263,40 +266,22 @@ index af20605..c2b2bdf 100644
      dc_addr <= skid_select[3] ? skid_addr : merge_addr;
      dc_mode <= skid_select[3] ? skid_mode : merge_mode;
      out_cross <= skid_select[3] ? skid_cross : merge_cross;
-   end
+@@ -154,9 +198,15 @@ module pdc_output (
  
--  // mark select: all marks, or all but the crossing start of a held window
--  wire [31:0] cross_mask = {31'd0, release_clear} << out_cross;
-+  // mark select: all marks, all but the crossing start of a held window, or
-+  // the crossing start alone for the second send
-+  wire [31:0] cross_start = 32'd1 << out_cross;
-+  wire [31:0] cross_mask = cross_start & {32{release_clear}};
- 
-+  // A window loaded for an early send leaves without its crossing start. The
-+  // start register's value of the level below is kept as a net of its own
-+  // (release as there, since out_early is clear here), so that the ECO keeps
-+  // its gates and only masks it.
-+  wire [4:0]  load_cross = skid_valid ? skid_cross : merge_cross;
-+  wire [31:0] load_clear = {31'd0, load_early & ~release_held} << load_cross;
-+
-+  (* keep *)
-+  wire [31:0] start_kept = release_held ? dc_start & ~cross_mask : skid_select[2] ? skid_start : merge_start;
-+
-+  // out_early is set only with out_valid. A write of the start register while
-+  // it is set is the second send, or the drop, whose value is not used.
    always @(posedge start_clock) begin
--    if (release_apply)
+     if (release_apply)
 -      dc_start <= dc_start & ~cross_mask;
-+    if (out_early)
-+      dc_start <= cross_start;
++      out_start <= out_start & ~cross_mask;
      else
 -      dc_start <= skid_select[2] ? skid_start : merge_start;
-+      dc_start <= start_kept & ~load_clear;
++      out_start <= skid_select[2] ? skid_start : merge_start;
    end
  
-+  // The second send has no end mark. Its end marks are masked at the port, so
-+  // that the end register keeps its clock gate.
-+  assign dc_end = out_end & ~{32{out_second}};
++  // port mark select: the first send lacks the crossing start, and the
++  // second has that start alone and no end mark
++  wire [31:0] cross_start = 32'd1 << out_cross;
++  assign dc_start = out_start & ~(cross_start & {32{early}}) & ~(~cross_start & {32{second}});
++  assign dc_end = out_end & ~{32{second}};
 +
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
@@ -860,36 +845,36 @@ index 0000000..e966035
 +         pending <= 1'b0;
 diff --git a/tests/cases/bench/page_end_held.patch b/tests/cases/bench/page_end_held.patch
 new file mode 100644
-index 0000000..0e8fbc0
+index 0000000..da970db
 --- /dev/null
 +++ b/tests/cases/bench/page_end_held.patch
 @@ -0,0 +1,12 @@
 +a crossing start in the last line of a page is held as within a page
 +--- a/rtl/pdc_output.v
 ++++ b/rtl/pdc_output.v
-+@@ -82,7 +82,7 @@
-+ 
-+   wire [11:6] load_page = skid_valid ? skid_addr[11:6] : merge_page_kept;
-+   wire        load_held = skid_valid ? skid_held : merge_held_kept;
-+-  wire        load_early = load_held & (&load_page);
-++  wire        load_early = 1'b0;
-+ 
-+   // The logic behind the port leaves reset one edge after the pin, so the
-+   // valid is closed by a register of the pin's own reset.
++@@ -74,7 +74,7 @@
++   // the port shows, since the first send masks the crossing start and the
++   // start register keeps it only with release_clear low.
++   wire page_end = &dc_addr[11:6];
++-  wire early = out_held & page_end & ~out_sent;
+++  wire early = 1'b0;
++   wire second = out_sent & ~out_held;
++   wire spent = second & out_cleared;
++   wire port_ready = port_open & dc_ready;
 diff --git a/tests/cases/bench/second_send_ends.patch b/tests/cases/bench/second_send_ends.patch
 new file mode 100644
-index 0000000..61a7ae7
+index 0000000..a04db70
 --- /dev/null
 +++ b/tests/cases/bench/second_send_ends.patch
 @@ -0,0 +1,11 @@
-+the second send of a window repeats the end marks of the first
++the second send of a window at a page end repeats the end marks of the first
 +--- a/rtl/pdc_output.v
 ++++ b/rtl/pdc_output.v
-+@@ -224,6 +224,6 @@
-+ 
-+   // The second send has no end mark. Its end marks are masked at the port, so
-+   // that the end register keeps its clock gate.
-+-  assign dc_end = out_end & ~{32{out_second}};
++@@ -207,6 +207,6 @@
++   // second has that start alone and no end mark
++   wire [31:0] cross_start = 32'd1 << out_cross;
++   assign dc_start = out_start & ~(cross_start & {32{early}}) & ~(~cross_start & {32{second}});
++-  assign dc_end = out_end & ~{32{second}};
 ++  assign dc_end = out_end;
 + 
 + endmodule
