@@ -2345,8 +2345,37 @@ proc peak_memory {} {
     format "%.1f GB" [expr {$kilobytes / 1048576.0}]
 }
 
-# Markers that the router leaves after its last iteration also take the
-# wires of the nets that they name, held ones too, out for another run.
+# Markers that the router leaves after its last iteration free the held nets
+# that they name for another run. Such a net becomes a regular net again with
+# its wire in place, and gets route guides over its own shapes (hold_net took
+# its global-route guides away), so that the router can rip it up where the
+# marker is and leaves the rest as it was. (Run 12's first try took those
+# wires out instead: with no guides the router left the nets unrouted, a
+# clock leaf among them.)
+proc guide_from_wire {net} {
+    $::path_iterator begin [$net getWire]
+    while {[$::path_iterator getNextPath $::wire_path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                set rect [odb::Rect $x $y [expr {$x + 1}] [expr {$y + 1}]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+                set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            foreach layer $layers {
+                odb::dbGuide_create $net $layer $layer $rect 0
+            }
+        }
+    }
+}
+
 proc marker_lines {file} {
     if {![file exists $file]} {
         return {}
@@ -2408,11 +2437,10 @@ for {set attempt 1} {1} {incr attempt} {
     }
     foreach name $released {
         release_net $name
-        set net [$block findNet $name]
-        odb::dbWire_destroy [$net getWire]
+        guide_from_wire [$block findNet $name]
         lappend unrouted $name
     }
-    puts "run $attempt: wires of [llength $released] more nets taken out"
+    puts "run $attempt: [llength $released] held nets freed at the markers: $released"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
 set route_markers [llength [marker_lines $out/drc.rpt]]
@@ -2420,6 +2448,15 @@ foreach name [dict keys $held] {
     release_net $name
 }
 puts "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
+# A net with pins on two or more cells and no wire is open.
+set open_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open_nets [$net getName]
+    }
+}
+puts "nets without a wire after routing: [llength $open_nets] $open_nets"
 
 check_antennas -report_file $out/antenna.rpt
 
@@ -2588,6 +2625,7 @@ lappend lines "wires taken out: [llength $unrouted]"
 lappend lines "nets rerouted: $rerouted"
 lappend lines "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
 lappend lines "router markers left: $route_markers"
+lappend lines "nets without a wire after routing: [llength $open_nets] $open_nets"
 lappend lines {*}$joined
 set channel [open $out/eco.rpt w]
 puts $channel [join $lines "\n"]
