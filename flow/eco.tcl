@@ -2364,10 +2364,10 @@ proc guide_from_wire {net} {
                     set via [$shape getVia]
                 }
                 set layers [list [$via getBottomLayer] [$via getTopLayer]]
-                set rect [odb::Rect $x $y [expr {$x + 1}] [expr {$y + 1}]]
+                set rect [odb::new_Rect $x $y [expr {$x + 1}] [expr {$y + 1}]]
             } else {
                 set layers [list [$shape getTechLayer]]
-                set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                set rect [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
             foreach layer $layers {
                 odb::dbGuide_create $net $layer $layer $rect 0
