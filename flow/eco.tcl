@@ -2281,17 +2281,28 @@ proc hold_net {net} {
             odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 STRIPE $direction
         }
     }
+    # The net's global-route guides are kept aside and come back with its
+    # wire, so that a net freed for another run can be routed again.
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
     $wire detach
     $net clearGuides
     $net setSpecial
-    dict set ::held [$net getName] [list $net $wire $swire]
+    dict set ::held [$net getName] [list $net $wire $swire $guides]
 }
 
 proc release_net {name} {
-    lassign [dict get $::held $name] net wire swire
+    lassign [dict get $::held $name] net wire swire guides
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
     dict unset ::held $name
 }
 
@@ -2347,35 +2358,11 @@ proc peak_memory {} {
 
 # Markers that the router leaves after its last iteration free the held nets
 # that they name for another run. Such a net becomes a regular net again with
-# its wire in place, and gets route guides over its own shapes (hold_net took
-# its global-route guides away), so that the router can rip it up where the
-# marker is and leaves the rest as it was. (Run 12's first try took those
-# wires out instead: with no guides the router left the nets unrouted, a
-# clock leaf among them.)
-proc guide_from_wire {net} {
-    $::path_iterator begin [$net getWire]
-    while {[$::path_iterator getNextPath $::wire_path]} {
-        while {[$::path_iterator getNextShape $::path_shape]} {
-            set shape [$::path_shape cget -shape]
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layers [list [$via getBottomLayer] [$via getTopLayer]]
-                set rect [odb::new_Rect $x $y [expr {$x + 1}] [expr {$y + 1}]]
-            } else {
-                set layers [list [$shape getTechLayer]]
-                set rect [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-            foreach layer $layers {
-                odb::dbGuide_create $net $layer $layer $rect 0
-            }
-        }
-    }
-}
-
+# its wire in place and its global-route guides back, so that the router can
+# rip it up where the marker is and leaves the rest as it was. (Run 12's first
+# tries took those wires out, and then gave the nets guides over their own
+# shapes: with no guides the router left the nets unrouted, a clock leaf among
+# them, and with those guides it stopped on DRT-0218.)
 proc marker_lines {file} {
     if {![file exists $file]} {
         return {}
@@ -2437,7 +2424,6 @@ for {set attempt 1} {1} {incr attempt} {
     }
     foreach name $released {
         release_net $name
-        guide_from_wire [$block findNet $name]
         lappend unrouted $name
     }
     puts "run $attempt: [llength $released] held nets freed at the markers: $released"
