@@ -2356,13 +2356,12 @@ proc peak_memory {} {
     format "%.1f GB" [expr {$kilobytes / 1048576.0}]
 }
 
-# Markers that the router leaves after its last iteration free the held nets
-# that they name for another run. Such a net becomes a regular net again with
-# its wire in place and its global-route guides back, so that the router can
-# rip it up where the marker is and leaves the rest as it was. (Run 12's first
-# tries took those wires out, and then gave the nets guides over their own
-# shapes: with no guides the router left the nets unrouted, a clock leaf among
-# them, and with those guides it stopped on DRT-0218.)
+# Markers that the router leaves after its last iteration are reported and
+# stay. Freeing the held nets that they name for another run did not work in
+# run 12: with their wires taken out and no guides the router left them
+# unrouted (a clock leaf among them), and freed with their wires and either
+# their global-route guides or guides over their own shapes it stopped on
+# DRT-0218. Only a pin without an access point (DRT-1231) frees nets.
 proc marker_lines {file} {
     if {![file exists $file]} {
         return {}
@@ -2382,11 +2381,12 @@ for {set attempt 1} {1} {incr attempt} {
         if {![llength $lines]} {
             break
         }
-        if {$attempt == 3} {
-            puts "detailed routing left [llength $lines] markers after $attempt runs"
-            break
-        }
-        puts "detailed routing left [llength $lines] markers"
+        # A held net freed for another run stops the router on DRT-0218
+        # (guide not connected to the design), with its global-route guides
+        # and with guides over its own shapes alike (run 12), so markers
+        # among held nets are reported and stay.
+        puts "detailed routing left [llength $lines] markers; held nets are not freed for them"
+        break
     } else {
         if {$message ne "DRT-1231" || $attempt == 3} {
             error "detailed routing stopped: $message"
