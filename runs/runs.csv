@@ -21,3 +21,7 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,2026-12-22,e93143e + eco/eco2.patch,ECO 2 layout,+12.4,,+16.2,,2 shorts,,"make eco2 at 4547bf7 on run 09d's database: 399 cells added (371 copied, 28 by repair), 304 removed, 0 moved; slack through the new cells on the stage's global-route parasitics; 78,462 nets held, route 2,253 s on 6 threads, 15.8 GB; two M2 shorts left, the marker parser fixed in 027c13b; the final fill step, which refills the whole block, had not ended when the session closed, so no database was written"
 11a,2026-12-22,e93143e + eco/eco2.patch,sign-off (function),,,,,,,"ECO 2 sources and resynthesized netlist, --only function: bench 16 of 16, coverage, mutants pass; gatesim's layout item could not run before the layout existed"
 11b,2026-12-22,e93143e + both patches,ECO 1 copy trials,,,,,,,"B0 logic copy on a test database of the ECO 2 level: 1,599, 787 (register renames), 554 (crossing start cleared at the load), 503 and 452 (kept nets) cells added, against 400; B0 bench 16 of 16 on each patch"
+12,2026-12-22,e93143e,sign-off,+3.9,0,+5.6,0,0,11241,"make signoff in a clean clone of e25ece0 on the new machine: A0 SIGNOFF PASS (28 passed), own checks pass, final DEF identical to the working build; route 2,979 s on 12 threads; signoff --release on A0: SIGNOFF PASS (29 passed)"
+12a,2026-12-22,e93143e + both patches,ECO 1 copy trials,,,,,,,"trial mode on a test database of the ECO 2 level: 490 (run 11's patch), 345 and 218 cells (patch rewritten: registers kept, marks masked at the port; committed in e25ece0)"
+12b,2026-12-22,e93143e + eco/eco2.patch,ECO 2 layout and sign-off,-98.2,,-9.7,,2 shorts,11249,"make eco2 at 1bd44d3: 399 added, 304 removed, 0 moved; route 572 s; 2 router shorts kept; SIGNOFF FAIL: routing, drc (12 M4.S.2), lvs (4 shorts), slack, electrical (ahb_hwdata[2] unbuffered)"
+12c,2026-12-22,e93143e + both patches,B0 layout,,,,,,,"make b0 on run 12b's database: 218 cells copied, 205 removed; the stage stopped at the scan chain insertion of its new flip-flops (invalid command name NULL); no database"

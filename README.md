@@ -12,7 +12,7 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 10 without the M1, M2, M8 and
+The picture is the routed A0 database of run 10 (identical to run 12's) without the M1, M2, M8 and
 M9 grid: the SRAM row in the north of the west leg, with signal routing over
 it on M5 to M7, the logic along the lower leg, the sparser region kept for
 the late changes at the east end, and the ITLB quarter in the northeast left
@@ -20,35 +20,33 @@ empty.
 
 ## Status
 
-**A0 is signed off.** Run 10 (runs/10_a0_clean_signoff.rst) is `make signoff`
-in a clean clone of commit 97c1065 with an empty build folder: `signoff run`
-gave **SIGNOFF PASS** for `argus_pdc` (28 checks passed; frozen, antenna,
-rebuilt, levels and faults not applicable), and `make check-layout`,
-`make check-clocks`, `make scan-sim` and `make xcheck` passed on the same
-database. The clone's pending list and Makefile were brought to 8ec2055
-before its sign-off step (the port skew row removed after run 09d passed
-it); the A0 flow reads neither. The whole run took 4 h 45 min.
+**A0 is signed off; the ECO levels are not, and release 1.0 is not made.**
 
-The two late changes, ECO 2 (a fill block bit) and ECO 1 (early release at
-page-end crossings, stepping B0), are specified and verified on their RTL
-(`make eco2-source`, `make b0-source`: bench, coverage and mutants pass on
-both). **Neither ECO level is signed off, and release 1.0 is not made.**
-Run 11 (runs/11_eco_levels.rst) laid ECO 2 onto the A0 database with 399
-added cells, 304 removed and none moved, within the specification's 400;
-its routing left two M2 shorts between new and held nets, whose cause in the
-ECO stage is fixed (027c13b) but not yet run, and the stage's last step,
-which refills the whole block, had not ended, so no whole sign-off run of
-the level was made. The B0 copy needs 452 cells in trials, against 400,
-after the register rename list and a patch written for the ECO brought it
-down from 1,599; the B0 layout is not built, so the table gives no B0
-layout figure and `make views-b0` has nothing to read. `make views-a0`
-built the A0 views from run 09d's database, which is run 10's. `signoff/pending` lists both ECO levels and
-the hit-to-miss bubble (design review R11).
+Run 12 (runs/12_release.rst) is `make signoff` in a clean clone of commit
+e25ece0 with an empty build folder: A0 gave **SIGNOFF PASS** for `argus_pdc`
+(28 checks passed), `make check-layout`, `make check-clocks`, `make
+scan-sim` and `make xcheck` passed, and `signoff run --release` on the same
+database gave SIGNOFF PASS (29 passed). Its final DEF is identical to runs 09d
+and 10. The A0 part took 131 minutes on this machine. `make views-a0` built
+the A0 views.
 
-| Target | Specification | A0 (run 10, 97c1065; SIGNOFF PASS) | ECO 2 and B0 (run 11) |
+The make's ECO 2 stage stopped on a bug of its marker retry; after fixes up
+to 1bd44d3 (the retry is now off) the ECO levels were made in the same clone
+by their own targets. **ECO 2** (399 cells added, 304 removed, none moved,
+within the specification's 400) gives **SIGNOFF FAIL**: routing, DRC, LVS
+(four shorts, two of them router markers at new cells' pin access), slack
+(setup -98.2 ps, hold -9.7 ps through the fill logic) and electrical (one
+port input without its buffer); signoff/pending lists each. **B0**: the
+ECO 1 patch was rewritten for the ECO and its copy fell from 490 to 218
+cells (within 400; bench, coverage and mutants pass on its sources), but
+the ECO stage stopped at the scan chain insertion of its new flip-flops, so
+B0 has no layout, sign-off or views. signoff/pending also lists the
+hit-to-miss bubble (design review R11).
+
+| Target | Specification | A0 (run 12, e25ece0; SIGNOFF PASS, as run 10) | ECO 2 (run 12, 1bd44d3; SIGNOFF FAIL) and B0 (no layout) |
 |---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | ECO 2: +12.4 ps through the new cells in the ECO stage's own timing; not signed off. B0: not built |
-| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | ECO 2: +16.2 ps through the new cells in the stage; not signed off |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | ECO 2: -98.2 ps (16 endpoints, fill logic). B0: not built |
+| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | ECO 2: -9.7 ps (23 endpoints) |
 | Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | clock tree frozen from A0 |
 | Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | clock tree frozen from A0 |
 | Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.8 ps at SS (spread 76.1 ps), fabric 359.1 ps; +5.2 ps at SS and -18.4 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 |
@@ -56,18 +54,18 @@ the hit-to-miss bubble (design review R11).
 | Window rate | 100 windows per 100 cycles | 100.00 | 100.00 on the ECO 2 and B0 sources (bench) |
 | Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 |
 | Miss latency | 6 cycles | first window 6, second 7 (bench `test=latency`) | as A0 |
-| Coverage | 90% of lines and branches | 100% and 100% | ECO 2: pass (run 11 function checks) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | ECO 2: pass (run 11 function checks) |
+| Coverage | 90% of lines and branches | 100% and 100% | ECO 2: pass (run 12 sign-off); B0 sources: pass (run 12 function checks) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | ECO 2: pass (run 12 sign-off); B0 sources: pass (run 12 function checks) |
 | Gate simulation, equivalence, RTL comparison, crossings | pass | pass | ECO 2: gate simulation of the resynthesized netlist passes; the layout netlist not judged |
 | Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells placed, 6,305 of them hold cells | ECO 2: 70,329 in synthesis |
-| ECO cells | at most 400 added or moved per ECO | - | ECO 2: 399 added (371 copied, 28 by repair), 304 removed, 0 moved. B0: 452 added in a trial copy, over the limit |
+| ECO cells | at most 400 added or moved per ECO | - | ECO 2: 399 added (371 copied, 28 by repair), 304 removed, 0 moved. B0: 218 copied, 205 removed (stage stopped before repair) |
 | Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | outline frozen |
 | SLVT | at most 25% of cells | 0.1% (85 of 78,068) (`make check-layout`) | not judged |
 | Starting utilization | 46% | 46.43% (`make check-layout`) | - |
 | ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39, shifted through (`make check-layout`, `make scan-sim`) | pins frozen |
-| Routing | M1-M7 for signals, no fault | 0 router markers, no short; detailed route 7,341 s on 12 threads | ECO 2: two M2 shorts left (stage fixed, not yet run) |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | not judged |
-| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | not judged |
+| Routing | M1-M7 for signals, no fault | 0 router markers, no short; detailed route 2,979 s on 12 threads | ECO 2: two router shorts; 572 s of routing for the changed nets |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | ECO 2: 12 M4.S.2 errors; 4 shorts |
+| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | ECO 2: 81.0 mW |
 | Static IR drop | 3% per rail | 0.81% VDD, 1.16% VSS | not judged |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
@@ -98,7 +96,7 @@ read_slang, OpenROAD, KLayout, Icarus Verilog, Verilator, Python 3 and, for
 | `make final gds` | Scan chains, clock trees, global and detailed routing, the repair by flavor swaps, fill and the GDS |
 | `make eco2-source`, `make b0-source` | The ECO 2 and B0 sources: copies of the RTL, testbench and model with the patches in `eco/` |
 | `make eco2`, `make b0` | The ECO layout stage on the level below's final database: copy of the changed logic (with the register renames of `eco/LEVEL.renames`), sizing, placement, routing of the changed nets, GDS and the level's [frozen] table |
-| `make signoff` | Every level in turn (`make signoff-a0`, `signoff-eco2`, `signoff-b0`): the flow or the ECO stage to the GDS, `signoff run` on the level, and the project's own checks on its database (check-layout, check-clocks, scan-sim and xcheck on A0; scan-sim and xcheck on each ECO level); hours, outside CI |
+| `make signoff` | Every level: the flow to A0's GDS, then each ECO stage on the level below, with `signoff run` and the project's own checks on each level (check-layout, check-clocks, scan-sim and xcheck on A0; scan-sim and xcheck on each ECO level); each level's sign-off runs beside the next level's ECO stage, its output in `build/logs/signoff-LEVEL.log`; outside CI |
 | `make views` | Hand-off views of A0 and B0 (`make views-a0`, `make views-b0`): LEF, Liberty and SPEF at three corners, netlists, SDC of both modes, pin order and GDS |
 | `make check-floorplan`, `make check-layout` | Floorplan, scan and Vt targets on the placed or the final database |
 | `make check-clocks` | Insertion delay of both trees and their difference at the registers that cross between the clocks |
