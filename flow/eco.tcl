@@ -1602,6 +1602,39 @@ foreach name $removed_registers {
 }
 puts "[llength $added_cells] cells added, [llength $removed_cells] removed"
 
+# Input ports
+# The flow buffers every input port that drives logic (buffer_ports in the
+# placement stage). A port that drove nothing in the start database, such as
+# an unused bit of a register's write data, gets the same buffer here when
+# the new logic reads it; in run 12 ECO 2's new logic met ahb_hwdata[2] with
+# no buffer between, and sign-off's port_buffers failed.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers_added {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set loads [db_loads $net]
+    if {![llength $loads]} {
+        continue
+    }
+    set logic [lmap iterm $loads {expr {[is_buffer [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+    if {![llength $logic]} {
+        continue
+    }
+    set base [string map {[ _ ] _} [$bterm getName]]
+    set buffer [create_cell $port_buffer_cell [unique_name inst ${level}_input_$base]]
+    set buffered [create_net input_$base]
+    foreach iterm $loads {
+        connect $iterm $buffered
+    }
+    connect [$buffer findITerm A] $net
+    connect [$buffer findITerm Y] $buffered
+    puts "input port [$bterm getName]: [llength $loads] loads behind the new buffer [$buffer getName]"
+    lappend port_buffers_added [$bterm getName]
+}
+
 # Placement
 # Each new cell starts at the middle of the cells that it connects to, new
 # ones included, over a few rounds. Nets of many pins (scan enable, clocks)
@@ -1835,6 +1868,9 @@ foreach name $added_registers {
             lassign $member member_name clock
             if {$clock eq $domain} {
                 set other [$block findInst $member_name]
+                if {$other eq "NULL"} {
+                    error "chain $chain lists $member_name, which is not in the database"
+                }
                 set length [distance $location [cell_centre $other]]
                 if {$next eq "" || $length < $next_length} {
                     set next [list $chain $position $other]
@@ -1951,26 +1987,62 @@ unset_dont_use [get_lib_cells $hold_cells]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
 set hold_cell [lindex [get_lib_cells $hold_fix_cell] 0]
+# The pin of a hold path that takes the delay cell: the endpoint, or, where
+# the endpoint's net is held (an unchanged net, such as a port buffer's net
+# into an SRAM input), the last input pin along the path whose net may
+# change. In run 12 ECO 2's new gates drove unchanged buffers into SRAM data
+# inputs, and the endpoints' held nets left hold at -9.7 ps.
+proc hold_pin {path} {
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && [is_register [[$inst getMaster] getName]]
+            && [get_full_name $pin] ne [get_full_name [get_property $path endpoint]]} {
+            return ""
+        }
+        set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+            return $pin
+        }
+    }
+    return ""
+}
+# Cells added so far: every cell that is neither a start cell nor a fill
+# cell. A delay cell goes in only while the ECO stays within its limit.
+set cell_limit 400
+proc new_cell_count {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+            incr count
+        }
+    }
+    return $count
+}
 set hold_cell_count 0
 for {set round 1} {$round <= 3} {incr round} {
     set endpoints [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
-        set pin [get_property $path endpoint]
-        dict set endpoints [get_full_name $pin] $pin
+        set pin [hold_pin $path]
+        if {$pin ne ""} {
+            dict set endpoints [get_full_name $pin] $pin
+        }
     }
     set inserted 0
+    set budget [expr {$cell_limit - [new_cell_count]}]
     dict for {name pin} $endpoints {
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-        if {$net eq "NULL" || [$net isDoNotTouch]} {
-            continue
-        }
         set setup [get_property $pin slack_max]
         if {$setup ne "INF" && $setup < $hold_fix_setup_room} {
             continue
         }
+        if {$budget <= 0} {
+            puts "hold: no delay cell for [get_full_name $pin], the ECO is at its limit of $cell_limit cells"
+            continue
+        }
+        incr budget -1
         while {[$block findInst ${level}_hold_[incr hold_cell_count]] ne "NULL"} {}
         insert_buffer -load_pins $pin -buffer_cell $hold_cell \
             -buffer_name ${level}_hold_$hold_cell_count -net_name ${level}_hold_net_$hold_cell_count
@@ -1980,6 +2052,77 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$inserted} {
         break
     }
+}
+
+# A hold path still short of the margin takes its delay from a buffer on it,
+# which becomes a delay cell with the same pins: a resized cell, not an added
+# one. The delay cell is the smallest that meets the hold margin, or the
+# largest that keeps the setup margin at the buffer's output. Such a start
+# cell keeps its new size only where it fits in place (below).
+set delay_masters [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {$db findMaster ${name}_ASAP7_75t_R}]
+set buffers_delayed {}
+# Paths are read before any change: a path object does not outlive an edit
+# of the netlist (run 13's first try stopped on one).
+proc path_outputs {path} {
+    set names {}
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            lappend names [get_full_name $pin]
+        }
+    }
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+        return {}
+    }
+    return [list [get_full_name $endpoint] $names]
+}
+set hold_paths [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
+    path_outputs $path
+}]
+foreach hold_path $hold_paths {
+    if {![llength $hold_path]} {
+        continue
+    }
+    lassign $hold_path endpoint_name output_names
+    set endpoint [get_pins $endpoint_name]
+    set hold [get_property $endpoint slack_min]
+    if {$hold eq "INF" || $hold >= $hold_margin} {
+        continue
+    }
+    foreach pin_name $output_names {
+        set pin [get_pins $pin_name]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$inst eq "NULL" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+            || [cell_family [[$inst getMaster] getName]] ne "BUF"} {
+            continue
+        }
+        set master [$inst getMaster]
+        set best ""
+        foreach delay_master $delay_masters {
+            $inst swapMaster $delay_master
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup < $setup_margin} {
+                break
+            }
+            set best $delay_master
+            if {[get_property $endpoint slack_min] >= $hold_margin} {
+                break
+            }
+        }
+        if {$best eq ""} {
+            $inst swapMaster $master
+        } else {
+            $inst swapMaster $best
+            lappend buffers_delayed "[$inst getName] [$master getName] to [$best getName]"
+        }
+        break
+    }
+}
+puts "hold: [llength $buffers_delayed] buffers became delay cells"
+foreach line $buffers_delayed {
+    puts "  $line"
 }
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $hold_cells]
@@ -2178,7 +2321,6 @@ set added_cells $new_cells
 # Cells added and moved stay within the specification's 400. A patch over it
 # is still laid out, so that the level's other checks can be judged; the
 # count goes to the report, and sign-off's goal on cells_added fails it.
-set cell_limit 400
 set moved {}
 set resized {}
 dict for {name start_cell} $start_cells {
@@ -2306,12 +2448,78 @@ proc release_net {name} {
     dict unset ::held $name
 }
 
+# Routed nets near the changes stay regular, so that the router sees their
+# wires by every rule and may move them. Held as special nets, their stripes
+# met the new wires in run 12 ECO 2 with end-of-line spacing errors on M4 and
+# with shorts on M2 where a stripe crossed a new cell's pin. A net is near
+# the changes where a shape of its wire overlaps, on the same layer or one
+# next to it, a global-route guide of a net that is to be routed.
+set region_grid [expr {5 * $dbu}]
+proc region_keys {box} {
+    lassign $box x0 y0 x1 y1
+    set keys {}
+    for {set column [expr {$x0 / $::region_grid}]} {$column * $::region_grid <= $x1} {incr column} {
+        for {set row [expr {$y0 / $::region_grid}]} {$row * $::region_grid <= $y1} {incr row} {
+            lappend keys $column,$row
+        }
+    }
+    return $keys
+}
+set region {}
+set to_route 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    incr to_route
+    foreach guide [$net getGuides] {
+        set rect [$guide getBox]
+        set guide_box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        set guide_level [[$guide getLayer] getRoutingLevel]
+        foreach key [region_keys $guide_box] {
+            foreach near_level [list [expr {$guide_level - 1}] $guide_level [expr {$guide_level + 1}]] {
+                dict lappend region $near_level,$key $guide_box
+            }
+        }
+    }
+}
+proc near_changes {net} {
+    $::path_iterator begin [$net getWire]
+    while {[$::path_iterator getNextPath $::wire_path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set level [[$shape getTechLayer] getRoutingLevel]
+            foreach key [region_keys $shape_box] {
+                if {![dict exists $::region $level,$key]} {
+                    continue
+                }
+                foreach guide_box [dict get $::region $level,$key] {
+                    if {[overlaps $shape_box $guide_box]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+set near 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        if {[near_changes $net]} {
+            incr near
+            continue
+        }
         hold_net $net
     }
 }
-puts "[dict size $held] routed nets held as special nets for detailed routing"
+puts "$to_route nets to route; [dict size $held] routed nets held as special nets for detailed routing,\
+    $near routed nets near them left regular"
 
 # The start database keeps the pin access points of its own routing, and the
 # new cells have none. With that mix the router crashes when it writes its
@@ -2566,6 +2774,12 @@ check_placement -verbose
 global_connect
 check_supplies -grid
 
+# Timing on extracted parasitics is reported below, and no cell changes
+# after routing. In run 13, repair_timing with the vt_swap move alone on the
+# routed database inserted five buffers despite -skip_buffering and then
+# stopped in its parasitic update (DRT-0297 on a fill cell of this stage), so
+# flavor swaps after routing are not made.
+
 write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog $out/$design.v
@@ -2607,6 +2821,12 @@ lappend lines "cells added and moved: [expr {[llength $added_cells] + [llength $
 lappend lines "fill cells removed: [dict size $removed_fillers], added: $new_fillers"
 lappend lines "new cells resized by repair: [llength $repair_resized] $repair_resized"
 lappend lines "cells added by repair: [llength $repair_added] $repair_added"
+lappend lines "input ports given a buffer: [llength $port_buffers_added] $port_buffers_added"
+lappend lines "buffers that became delay cells for hold: [llength $buffers_delayed]"
+foreach line $buffers_delayed {
+    lappend lines "  $line"
+}
+lappend lines "routed nets near the changes left regular for detailed routing: $near"
 lappend lines "wires taken out: [llength $unrouted]"
 lappend lines "nets rerouted: $rerouted"
 lappend lines "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"

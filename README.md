@@ -43,6 +43,16 @@ the ECO stage stopped at the scan chain insertion of its new flip-flops, so
 B0 has no layout, sign-off or views. signoff/pending also lists the
 hit-to-miss bubble (design review R11).
 
+Run 13 (runs/13_eco2_closure.rst) tried the ECO 2 misses on run 12's A0
+database with the ECO stage by hand. The port buffer went in, and the
+router left no marker once the routed nets near the changes stayed regular.
+Setup on extracted parasitics was worse, at -207.8 ps, and hold was
+-11.5 ps. A flavor swap after routing then stopped the stage, so it wrote
+no database, and the swap has been taken out. The B0 stage stopped because
+a flip-flop of the ECO 2 database vanished while the changed endpoints were
+being connected. The stage now names that flip-flop and stops; the cause is
+still open.
+
 | Target | Specification | A0 (run 12, e25ece0; SIGNOFF PASS, as run 10) | ECO 2 (run 12, 1bd44d3; SIGNOFF FAIL) and B0 (no layout) |
 |---|---|---|---|
 | Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | ECO 2: -98.2 ps (16 endpoints, fill logic). B0: not built |
