@@ -1841,9 +1841,19 @@ proc distance {from to} {
 # Scan
 # A new flip-flop goes into the chain just ahead of the nearest flip-flop of
 # its clock, and takes that one's scan enable.
+# Instances are looked up by a scan of the block, not by findInst: in run 13's
+# B0 trial findInst stopped finding a flip-flop of the chains once the new
+# logic was being copied, while the flip-flop was still in the block and a
+# scan found it.
+set inst_by_name {}
+foreach inst [$block getInsts] {
+    if {[is_register [[$inst getMaster] getName]]} {
+        dict set inst_by_name [$inst getName] $inst
+    }
+}
 set joined {}
 foreach name $added_registers {
-    set inst [$block findInst $name]
+    set inst [dict get $inst_by_name $name]
     set location [cell_centre $inst]
     set class [new_clock_class [new_pin_net $name CLK]]
     if {![dict exists $leaves $class]} {
@@ -1867,10 +1877,10 @@ foreach name $added_registers {
         foreach member $members {
             lassign $member member_name clock
             if {$clock eq $domain} {
-                set other [$block findInst $member_name]
-                if {$other eq "NULL"} {
+                if {![dict exists $inst_by_name $member_name]} {
                     error "chain $chain lists $member_name, which is not in the database"
                 }
+                set other [dict get $inst_by_name $member_name]
                 set length [distance $location [cell_centre $other]]
                 if {$next eq "" || $length < $next_length} {
                     set next [list $chain $position $other]

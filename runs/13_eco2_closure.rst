@@ -43,12 +43,16 @@ Changes tried, each from a cause found in run 12
 B0 chain insertion
 ------------------
 
-A trial of the B0 stage with checkpoints showed that the flip-flop
-``u_lru.g_set[92].left_bit_reg`` of the ECO 2 database is in the database
-before the changed endpoints are connected to the new logic and is gone
-after that step and its sweep, although neither the sweep nor the removal
-of flip-flops destroys it. The chain insertion then met the missing chain
-member (the ``NULL`` of run 12c). A database written after that step could
-not be read back (an assertion on a master's terminal index), which points
-to a stale object handle in that step. The stage now stops with the name of
-a chain member that is not in the database. The cause is open.
+Trials of the B0 stage (run 13a) with checkpoints on run 12b's database
+found the cause of run 12c's ``NULL``. From the first copy of new logic on
+(realizing the port ``dc_start[8]``), ``findInst`` no longer finds the
+flip-flop ``u_lru.g_set[92].left_bit_reg``, a chain member, although the
+flip-flop is still in the block: its handle from the start of the stage
+still reads its name and master, and a scan of the block's instances finds
+it once. The database's name lookup, not the copy, loses it. The chain
+insertion now looks instances up by a scan of the block. With that, the
+B0 trial (run 13b) chained both new flip-flops and counted 219 cells added
+(218 copied and one input buffer) and 205 removed. Other steps of the stage
+still use ``findInst`` (the start-cell census before fill, the report and
+the [frozen] table), and the same loss there would miscount a start cell as
+removed; that is open, and B0 has still not been laid out.

@@ -26,4 +26,5 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12b,2026-12-22,e93143e + eco/eco2.patch,ECO 2 layout and sign-off,-98.2,,-9.7,,2 shorts,11249,"make eco2 at 1bd44d3: 399 added, 304 removed, 0 moved; route 572 s; 2 router shorts kept; SIGNOFF FAIL: routing, drc (12 M4.S.2), lvs (4 shorts), slack, electrical (ahb_hwdata[2] unbuffered)"
 12c,2026-12-22,e93143e + both patches,B0 layout,,,,,,,"make b0 on run 12b's database: 218 cells copied, 205 removed; the stage stopped at the scan chain insertion of its new flip-flops (invalid command name NULL); no database"
 13,2026-12-22,e93143e + eco/eco2.patch,ECO 2 layout,-207.8,,-11.5,,0 markers,,"ECO 2 stage by hand on run 12's A0 database: port buffer for ahb_hwdata[2]; 65 buffers made delay cells for hold; 18,932 routed nets near the changes left regular, route 1,119 s, 35.3 GB, 0 router markers; slack on extracted parasitics; the post-route flavor swap stopped the stage (DRT-0297), so no database; the swap is taken out"
-13a,2026-12-22,e93143e + both patches,B0 trial,,,,,,,"B0 trial with checkpoints on run 12b's database: flip-flop u_lru.g_set[92].left_bit_reg vanishes while the changed endpoints are connected; cause open, the stage now stops naming it"
+13a,2026-12-22,e93143e + both patches,B0 trial,,,,,,,"B0 trials with checkpoints on run 12b's database: findInst stops finding chain flip-flop u_lru.g_set[92].left_bit_reg once new logic is copied, while a scan of the block still finds it"
+13b,2026-12-22,e93143e + both patches,B0 trial,,,,,,,"B0 trial on run 12b's database with chain members looked up by a scan: both new flip-flops chained; 219 cells added, 205 removed"

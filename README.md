@@ -48,10 +48,11 @@ database with the ECO stage by hand. The port buffer went in, and the
 router left no marker once the routed nets near the changes stayed regular.
 Setup on extracted parasitics was worse, at -207.8 ps, and hold was
 -11.5 ps. A flavor swap after routing then stopped the stage, so it wrote
-no database, and the swap has been taken out. The B0 stage stopped because
-a flip-flop of the ECO 2 database vanished while the changed endpoints were
-being connected. The stage now names that flip-flop and stops; the cause is
-still open.
+no database, and the swap has been taken out. The B0 stage had stopped in run 12
+because the database's name lookup lost a chain flip-flop that was still in
+the block. The chain insertion now finds its flip-flops by a scan of the
+block, and a B0 trial then chained both new flip-flops (219 cells added).
+B0 has still not been laid out.
 
 | Target | Specification | A0 (run 12, e25ece0; SIGNOFF PASS, as run 10) | ECO 2 (run 12, 1bd44d3; SIGNOFF FAIL) and B0 (no layout) |
 |---|---|---|---|
