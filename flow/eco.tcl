@@ -2440,6 +2440,18 @@ set delay_masters [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {$db findMaster $
 set buffers_delayed {}
 set buffers_kept {}
 set delay_cell_max_load [expr {0.9 * 23.04e-15}]
+set delay_cell_max_slew 320
+# worst slew (ps) at an output pin and at the loads of its net
+proc worst_load_slew {pin} {
+    set worst [get_property $pin slew_max]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "INF" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
 # Paths are read before any change: a path object does not outlive an edit
 # of the netlist (run 13's first try stopped on one).
 proc path_outputs {path} {
@@ -2496,6 +2508,15 @@ foreach hold_path $hold_paths {
             $inst swapMaster $delay_master
             set setup [get_property $pin slack_max]
             if {$setup ne "INF" && $setup < $hold_fix_setup_room} {
+                break
+            }
+            # The delay cell's output edge stays under the kit's slew limit
+            # of 320 ps: in run 20 the SRAM data-input buffer place6852,
+            # made a delay cell with its load under the load limit, drove
+            # its net at 336 ps at SS. On a net that the ECO leaves alone,
+            # read here on its extracted parasitics, the margin is 3%, and a
+            # tenth on a changed net, read on global-route estimates.
+            if {[worst_load_slew $pin] > ([dict exists $unchanged_nets [$net getName]] ? 0.97 : 0.9) * $delay_cell_max_slew} {
                 break
             }
             set best $delay_master
@@ -2606,6 +2627,10 @@ proc fits_in_place {inst} {
 set kept_size 0
 set fast_returns {}
 set grown {}
+set returned {}
+set splits {}
+set split_count 0
+set split_buffer_cell BUFx4_ASAP7_75t_R
 foreach inst [$block getInsts] {
     if {![dict exists $held_before inst:[$inst getName]]} {
         $inst setDoNotTouch 0
@@ -2625,7 +2650,32 @@ foreach inst [$block getInsts] {
         # through the timer, which keeps its graph in step: after five such
         # swaps by odb in run 17a, the re-sizing below stopped the program in
         # the timer (signal 11)
+        lappend returned "$name [[$inst getMaster] getName] to $master"
         replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        # The new loads on its nets go behind a buffer of their own, while
+        # the ECO stays within its limit, so that the start cell drives its
+        # start load and one buffer input. In run 21 (B0) the crossing
+        # register u_output.out_cross[3]_reg, back at SDFHx1, drove its 17
+        # start loads and 23 new ones at 417 ps, and setup through the new
+        # cells fell from +10.9 to -249.0 ps in this step.
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set loads_to_split {}
+            foreach load [db_loads [$iterm getNet]] {
+                if {![dict exists $start_cells [[$load getInst] getName]]} {
+                    lappend loads_to_split [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                }
+            }
+            if {![llength $loads_to_split] || [new_cell_count] >= $cell_limit} {
+                continue
+            }
+            while {[$block findInst ${level}_split_[incr split_count]] ne "NULL"} {}
+            insert_buffer -load_pins $loads_to_split -buffer_cell [lindex [get_lib_cells $split_buffer_cell] 0] \
+                -buffer_name ${level}_split_$split_count -net_name ${level}_split_net_$split_count
+            lappend splits "$name/[[$iterm getMTerm] getName] ([llength $loads_to_split] new loads)"
+        }
         # Where its loads then see more than nine tenths of the kit's slew
         # limit of 320 ps, the old size comes in the fastest flavor, which
         # has the same layout: in run 18 the port buffer input10620, sized
@@ -2654,6 +2704,10 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $grown] start cells that the repair sized up keep their new size in place,\
     $kept_size take their old size again, [llength $fast_returns] of them in the fastest flavor: $fast_returns"
+foreach line $returned {
+    puts "  old size again: $line"
+}
+puts "[llength $splits] nets of start cells at their old size have their new loads behind a buffer: $splits"
 
 # The paths through the cells that took their old size again are sized
 # again, new cells only.
@@ -2856,6 +2910,7 @@ if {$stop_before_route} {
     report_worst_slack -min -digits 1
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -group_path_count 3 -digits 1
+    report_check_types -max_slew -max_capacitance -violators -digits 1
     clear_access
     write_db $out/$design.global_route.odb
     exit
@@ -2944,12 +2999,13 @@ proc release_net {name} {
 # four more markers stood between held signal nets and new wires just
 # outside their guides. With a margin of 1 um, run 18 still had 9 markers at
 # three places, each between a regular net that the router had rerouted and
-# a held net (a clock root among them), so the margin is 3 um. In run
-# 14 the router did reroute a regular clock leaf near the changes
-# (clknet_1_1__leaf_u_line_queue.g_slot[1].slot_clock), and its clock pin
-# slew at TT rose to 60.09 ps against the limit of 60; sign-off's clock
-# checks judge that.
-set near_margin [expr {3 * $dbu}]
+# a held net (a clock root among them). Run 20 took the margin to 3 um: it
+# left the same 9 markers at the same three places, and the router
+# rerouted the regular clock leaf of u_line_queue.g_slot[1].page_cross_reg,
+# whose clock pin slew at TT rose to 60.5 ps against the limit of 60 (as in
+# run 14, 60.09 ps), where run 18, with a margin of 1 um, passed sign-off's
+# clock checks. So the margin is 1 um again.
+set near_margin [expr {1 * $dbu}]
 set region_grid [expr {5 * $dbu}]
 proc region_keys {box} {
     lassign $box x0 y0 x1 y1
