@@ -42,3 +42,8 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20f,2026-12-23,e93143e + eco/eco2.patch,ECO 2 finish and sign-off,+5.5,,+1.6,,9 markers,11251,"flow/eco_finish.tcl at bc68404 on run 20: 3 more setup swaps; signoff --record: SIGNOFF FAIL, 25 passed, slack passes; clocks failed (60.5 ps clock pin at TT, no pending row when the run began); routing 9, drc 5, electrical 2 slew pins open; scan-sim and xcheck pass"
 21a,2026-12-23,e93143e + both patches,B0 layout,,,,,,,"make b0 at bc68404 beside run 20f's sign-off: killed by the kernel for memory in detailed routing"
 21,2026-12-23,e93143e + both patches,B0 layout and sign-off,-144.9,,+0.2,,14 markers,11273,"make b0 at bc68404 on run 20f: 266 added, 33 removed, 0 moved; route 1,405 s, 37.0 GB; -269.2 ps extracted before 81 flavor swaps; signoff --record: SIGNOFF FAIL, 24 passed; slack open (dc_start ports); electrical (43 slew pins), drc (4), routing (14), clocks (61.1 ps at TT) failed; scan-sim, xcheck and views-b0 pass"
+22t1,2026-12-23,e93143e + eco/eco2.patch,ECO 2 try to global route,+12.6,,,0 overflow,,,"ECO_STOP=route with flow/eco.tcl of 509cc3e on run 14's A0: 3 buffers made delay cells (place6850 and place6852 keep BUFx2 for their slew), no slew or capacitance violator"
+22t2,2026-12-23,e93143e + both patches,B0 try to global route,+13.0,,,0 overflow,,,"ECO_STOP=route on run 20f's ECO 2: four start cells returned to their old size put their new loads behind buffers; setup through the new cells -91.3 ps after that step (run 21: -249.0) and +25.6 ps at global route"
+22,2026-12-23,e93143e,A0 from a clean checkout and sign-off,+3.9,,+5.6,,0 markers,11241,"make signoff in a clean clone of f542498: final DEF identical to run 12 (7269b3a1...); signoff --record SIGNOFF PASS (27 passed), --release SIGNOFF PASS (28 passed); check-layout, check-clocks, scan-sim, xcheck pass"
+22e,2026-12-23,e93143e + eco/eco2.patch,ECO 2 layout and sign-off,+5.6,,-2.4,,9 markers,11251,"ECO 2 stage of run 22 at 509cc3e: 400 added, 275 removed, 0 moved; route 1,611 s; --record SIGNOFF OPEN (25 passed; routing, drc, slack open), --release SIGNOFF FAIL (26 passed); electrical and clocks pass; scan-sim, xcheck pass"
+22b,2026-12-23,e93143e + both patches,B0 layout and sign-off,-7.3,,-2.7,,16 markers,11273,"B0 stage of run 22 at 509cc3e on run 22's ECO 2: 272 added, 33 removed, 0 moved; route 1,135 s; --record SIGNOFF FAIL (24 passed; clocks 60.3 ps failed; routing, drc, slack open), --release SIGNOFF FAIL (25 passed); electrical passes; scan-sim, xcheck, views pass"

@@ -15,18 +15,18 @@ argus_pdc,timed_endpoints,47712
 argus_pdc,wire_length_um,638444
 argus_pdc_b0,bench_cycles,6433
 argus_pdc_b0,bench_window_rate_pct,100
-argus_pdc_b0,cell_area_um2,11272.6
+argus_pdc_b0,cell_area_um2,11273.4
 argus_pdc_b0,core_area_um2,49990
 argus_pdc_b0,die_area_um2,50980.5
 argus_pdc_b0,excepted_endpoints,0
 argus_pdc_b0,exceptions,2
-argus_pdc_b0,hold_slack_ns,0.000174
+argus_pdc_b0,hold_slack_ns,-0.002665
 argus_pdc_b0,period_ns,1.111
-argus_pdc_b0,power_mw,81.06
-argus_pdc_b0,setup_slack_ns,-0.144859
+argus_pdc_b0,power_mw,81.0444
+argus_pdc_b0,setup_slack_ns,-0.007314
 argus_pdc_b0,synth_cells,70422
 argus_pdc_b0,timed_endpoints,47724
-argus_pdc_b0,wire_length_um,647485
+argus_pdc_b0,wire_length_um,647570
 argus_pdc_eco2,bench_cycles,6433
 argus_pdc_eco2,bench_window_rate_pct,100
 argus_pdc_eco2,cell_area_um2,11251
@@ -34,10 +34,10 @@ argus_pdc_eco2,core_area_um2,49990
 argus_pdc_eco2,die_area_um2,50980.5
 argus_pdc_eco2,excepted_endpoints,0
 argus_pdc_eco2,exceptions,2
-argus_pdc_eco2,hold_slack_ns,0.00157
+argus_pdc_eco2,hold_slack_ns,-0.002393
 argus_pdc_eco2,period_ns,1.111
-argus_pdc_eco2,power_mw,80.9711
-argus_pdc_eco2,setup_slack_ns,0.005546
+argus_pdc_eco2,power_mw,80.9726
+argus_pdc_eco2,setup_slack_ns,0.005587
 argus_pdc_eco2,synth_cells,70321
 argus_pdc_eco2,timed_endpoints,47716
-argus_pdc_eco2,wire_length_um,645279
+argus_pdc_eco2,wire_length_um,645355

@@ -16,63 +16,53 @@ The picture is the routed A0 database of run 10 (identical to run 12's) without 
 M9 grid: the SRAM row in the north of the west leg, with signal routing over
 it on M5 to M7, the logic along the lower leg, the sparser region kept for
 the late changes at the east end, and the ITLB quarter in the northeast left
-empty. doc/layout_eco2.png is the routed ECO 2 database of run 20f, drawn
-the same way by scripts/layout_image.tcl (`IMAGE_STAGE=eco2/final`), and doc/layout_b0.png the routed B0 database of run 21 (`IMAGE_STAGE=b0/final`).
+empty. doc/layout_eco2.png is the routed ECO 2 database of run 22, drawn
+the same way by scripts/layout_image.tcl (`IMAGE_STAGE=eco2/final`), and doc/layout_b0.png the routed B0 database of run 22 (`IMAGE_STAGE=b0/final`).
 
 ## Status
 
-**A0 is signed off; ECO 2 and B0 are not, and release 1.0 is not made.**
+**Release 1.0 is run 22 (runs/16_release.rst): A0 is signed off; ECO 2 and
+B0 are not.** Run 22 is `make signoff` in a clean clone of f542498 with an
+empty build folder, with the ECO stage of 509cc3e pulled in before the ECO 2
+stage began (no A0 step reads it) and the pending list of ded53a4. Release
+1.0 is the flow of ded53a4 and the commit that records run 22. Each level's
+sign-off ran as `signoff run --record` and then `signoff run --release` on
+the make's databases, since `signoff run` refuses both options in one run;
+to make a release, run `make signoff`, then `signoff run
+signoff/LEVEL.toml --release` on each level.
 
-Run 12 (runs/12_release.rst) is `make signoff` in a clean clone of commit
-e25ece0 with an empty build folder: A0 gave **SIGNOFF PASS** for `argus_pdc`
-(28 checks passed), `make check-layout`, `make check-clocks`, `make
-scan-sim` and `make xcheck` passed, and `signoff run --release` on the same
-database gave SIGNOFF PASS (29 passed). Its final DEF is identical to runs
-09d, 10 and 14 (MD5 7269b3a1696ac849f29f6cdb4336fac4). `make views-a0`
-built the A0 views again in this build folder from that database.
+- **A0**: final DEF identical to runs 10, 12 and 14 (MD5
+  7269b3a1696ac849f29f6cdb4336fac4). SIGNOFF PASS (27 passed) and, with
+  `--release`, SIGNOFF PASS (28 passed). check-layout, check-clocks,
+  scan-sim and xcheck pass.
+- **ECO 2**: SIGNOFF OPEN, not signed off (25 passed); with `--release`,
+  SIGNOFF FAIL. Setup, electrical, clocks, LVS, equivalence, [frozen], the
+  cell goals (400 added, 0 moved), IR drop and power pass. Open: hold
+  -2.4 ps at four tag-SRAM data-input paths (the two buffers there stay
+  buffers for their slew, and the 400-cell limit left no room for another
+  delay cell), routing (9 markers at three places) and drc (5 markers).
+- **B0**: SIGNOFF FAIL, not signed off (24 passed); with `--release`,
+  SIGNOFF FAIL. Electrical, LVS, equivalence, RTL comparison, gate
+  simulation, bench, [frozen], the cell goals (272 added, 0 moved) and IR
+  drop pass. Open: setup -7.3 ps at `dc_start[16]` (run 21: -144.9 ps),
+  hold -2.7 ps (ECO 2's SRAM paths and one more), routing (16 markers at
+  five places) and drc (6). Failed: clocks, one clock pin at 60.3 ps
+  against 60 at TT.
+- The routing and drc markers at both ECO levels lie between nets that the
+  ECO stage's router reroutes and nets that it holds as special nets, whose
+  end-of-line and corner rules it does not check; three different attempts
+  did not clear them (runs/16_release.rst, Release 1.0).
+- `make scan-sim` and `make xcheck` pass on both ECO netlists; `make views`
+  built the A0 and B0 views in the clone.
+- signoff/pending lists every open item of the ECO levels with its figure
+  and cause, B0's clock pin, and the hit-to-miss bubble (design review R11).
 
-**ECO 2** (run 20: `make eco2` at 336ce3b on the A0 database; run 20f:
-flow/eco_finish.tcl at bc68404 and `signoff run --record`; runs/15_eco_b0.rst)
-gives **SIGNOFF FAIL, not signed off**: 25 checks pass, setup (+5.5 ps) and
-hold (+1.6 ps), LVS, equivalence, the RTL comparison, the [frozen] table,
-the cell goals (400 added, 275 removed, none moved), IR drop and power among
-them. Failed: clocks, one clock pin at 60.5 ps against 60 at TT on a clock
-leaf that the router rerouted (clock nets near the changes stay regular
-since run 18, for the spacing markers that held clock nets met in run 17).
-Open, each in signoff/pending: routing (9 markers at three places) and drc
-(5 markers), each between a rerouted regular net and a held one, and
-electrical (2 pins at 336 ps against the 320 ps slew limit at SS). `make
-scan-sim` and `make xcheck` pass on its netlist.
-
-**B0** (run 21: `make b0` at bc68404 on run 20f's ECO 2 database, then
-`signoff run --record`; runs/15_eco_b0.rst) is laid out in the frozen
-outline with 266 cells added, 33 removed and none moved, and its stage
-router left 0 markers, but it gives **SIGNOFF FAIL, not signed off**: 24
-checks pass, among them hold, LVS, equivalence, the RTL comparison, gate
-simulation, the bench on the B0 sources, coverage, mutants, [frozen], the
-cell goals and IR drop. Open: slack, setup -144.9 ps at 11 of the masked
-mark ports (`dc_start[16]` worst), whose masks pass the crossing decode and
-two to four gates ahead of A0's buffer chains, after a step of the stage
-in which four start cells returned to their old size took setup from +10.9
-to -249.0 ps. Failed: electrical (43 pins over the slew limit at SS, worst
-418 ps), drc (2 M4.S.2 markers inherited from ECO 2 and 2 M5.S.2), clocks
-(the same clock pin as ECO 2 at 61.1 ps at TT) and routing (14 markers at six places, one of them as in ECO 2, each between a rerouted regular net and a held one). `make
-scan-sim` and `make xcheck` pass on its netlist and sources, and `make
-views-b0` built its views (GDS, LEF, Liberty and SPEF at three corners,
-netlists, SDC of both modes, pin order) in `build/b0/views`.
-
-Release 1.0 needs one `make signoff` of all three levels from a clean
-checkout (about four hours here); it has not been run on the present flow,
-so release 1.0 is not made and no level other than A0 has `signoff run
---release`. signoff/pending lists the hit-to-miss bubble (design review
-R11), ECO 2's routing, drc, electrical and clocks items, and B0's setup.
-
-| Target | Specification | A0 (run 12, e25ece0; SIGNOFF PASS) | ECO 2 (run 20f, bc68404; SIGNOFF FAIL) | B0 (run 21, bc68404; SIGNOFF FAIL) |
+| Target | Specification | A0 (run 22, ded53a4; SIGNOFF PASS) | ECO 2 (run 22, ded53a4; not signed off) | B0 (run 22, ded53a4; not signed off) |
 |---|---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | +5.5 ps | -144.9 ps at `dc_start[16]`, 11 of 408 port endpoints (open) |
-| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | +1.6 ps | +0.2 ps |
-| Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | clock tree frozen from A0 (clocks: 14 of 16 items) | clock tree frozen from A0 |
-| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | 60.5 ps at one pin (fail) | 61.1 ps at the same pin as ECO 2 (fail) |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | +5.6 ps | -7.3 ps at `dc_start[16]`, 1 of 408 port endpoints (open) |
+| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | -2.4 ps at 4 SRAM data-input endpoints (open) | -2.7 ps at 5 endpoints (open) |
+| Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | 50.2 ps at SS, 0 of 3,080 over (clocks pass) | clock tree frozen from A0 |
+| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | 59.7 ps at most | 60.3 ps at one pin (fail) |
 | Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.8 ps at SS (spread 76.1 ps), fabric 359.1 ps; +5.2 ps at SS and -18.4 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
 | Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
 | Window rate | 100 windows per 100 cycles | 100.00 | 100.00 (bench) | 100.00 on the B0 sources (bench) |
@@ -81,16 +71,16 @@ R11), ECO 2's routing, drc, electrical and clocks items, and B0's setup.
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | pass (coverage) |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 100%, 95% in control | pass (mutants) |
 | Gate simulation, equivalence, RTL comparison, crossings | pass | pass | pass on the layout netlist | gatesim, equiv, crossings pass, rtl pass |
-| Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells placed, 6,305 of them hold cells | 70,321 in synthesis; 11,251.0 um² | 11,272.6 um² |
-| ECO cells | at most 400 added or moved per ECO | - | 400 added (372 copied with one port buffer, 28 by repair), 275 removed, 0 moved, 72 resized, 1,799 nets rerouted (sign-off's counts) | 266 added (261 copied, with 42 inverters into A0 port chains; 5 by repair), 33 removed, 0 moved, 110 resized, 1,089 nets rerouted (sign-off's counts) |
+| Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells placed, 6,305 of them hold cells | 70,321 in synthesis; 11,251.0 um² | 70,422 in synthesis; 11,273.4 um² |
+| ECO cells | at most 400 added or moved per ECO | - | 400 added (372 copied with one port buffer, 28 by repair), 275 removed, 0 moved, 70 resized, 1,743 nets rerouted (sign-off's counts) | 272 added (261 copied, with 42 inverters into A0 port chains; 4 load-split buffers; repair), 33 removed, 0 moved, 85 resized, 1,085 nets rerouted (sign-off's counts) |
 | Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline ([frozen]) | same outline ([frozen]) |
 | SLVT | at most 25% of cells | 0.1% (85 of 78,068) (`make check-layout`) | not judged | not judged |
 | Starting utilization | 46% | 46.43% (`make check-layout`) | - | - |
 | ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39, shifted through (`make check-layout`, `make scan-sim`) | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
-| Routing | M1-M7 for signals, no fault | 0 router markers, no short | stage router 0 markers; sign-off 9 markers at three places (open) | stage router 0 markers; sign-off 14 markers at six places (fail) |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 5 markers (open), LVS pass | DRC 4 markers (2 M4.S.2 as in ECO 2, 2 M5.S.2; fail), LVS pass |
-| Slew, capacitance | the cells' Liberty limits | pass (electrical) | 2 pins at 336 ps against 320 at SS (open) | 43 pins over the slew limit at SS, worst 418 ps (fail) |
-| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | 80.97 mW | 81.06 mW |
+| Routing | M1-M7 for signals, no fault | 0 router markers, no short | stage router 0 markers; sign-off 9 markers at three places (open) | stage router 0 markers; sign-off 16 markers at five places (open) |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 5 markers (open), LVS pass | DRC 6 markers (open), LVS pass |
+| Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (worst 314.5 ps at SS) | pass (worst 314.6 ps at SS) |
+| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | 80.97 mW | 81.04 mW |
 | Static IR drop | 3% per rail | 0.81% VDD, 1.16% VSS | 1.16% (worst rail) | 1.16% (worst rail) |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
