@@ -25,7 +25,7 @@ the same way by scripts/layout_image.tcl (`IMAGE_STAGE=eco2/final`), and doc/lay
 B0 are not.** Run 22 is `make signoff` in a clean clone of f542498 with an
 empty build folder, with the ECO stage of 509cc3e pulled in before the ECO 2
 stage began (no A0 step reads it) and the pending list of ded53a4. Release
-1.0 is the flow of ded53a4 and the commit that records run 22. Each level's
+1.0 is commit a7751a3 (git tag `release-1.0`), which records run 22 on the flow of ded53a4. Each level's
 sign-off ran as `signoff run --record` and then `signoff run --release` on
 the make's databases, since `signoff run` refuses both options in one run;
 to make a release, run `make signoff`, then `signoff run
