@@ -27,6 +27,7 @@ read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/eco_hold.tcl
 
 # The start database's wires, extracted as sign-off extracts them by
 # flow/eco_extract.tcl in a session of its own, give the parasitics of every
@@ -36,27 +37,6 @@ if {!$trial && ![file exists $start_spef]} {
     error "no extracted parasitics of the start database (ECO_START_SPEF '$start_spef')"
 }
 
-proc clear_access {} {
-    set access_slots 0
-    set masters {}
-    foreach inst [$::block getInsts] {
-        set access_slots [expr {max($access_slots, [$inst getPinAccessIdx] + 1)}]
-        $inst setPinAccessIdx -1
-        dict set masters [$inst getMaster] 1
-    }
-    foreach master [dict keys $masters] {
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                for {set slot 0} {$slot < $access_slots} {incr slot} {
-                    $mpin clearPinAccess $slot
-                }
-            }
-        }
-    }
-    foreach point [$::block getAccessPoints] {
-        odb::dbAccessPoint_destroy $point
-    }
-}
 
 # The database's table of instance names loses entries during the stage
 # (see Name lookup below). An instance renamed and named back is entered
@@ -1128,14 +1108,6 @@ proc compare_endpoints {endpoints} {
 }
 
 # start state, for the report
-proc wire_print {wire} {
-    set count [$wire count]
-    set print $count
-    foreach index [list 0 [expr {$count / 3}] [expr {2 * $count / 3}] [expr {$count - 1}]] {
-        lappend print [$wire getData $index]
-    }
-    return $print
-}
 
 # Instance lookup
 # In run 13's B0 trial the database's name lookup (findInst) stopped finding
@@ -2044,11 +2016,6 @@ proc bucket_keys {box} {
     return $keys
 }
 
-proc overlaps {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
-}
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fillers {}
@@ -2541,8 +2508,10 @@ foreach line $buffers_kept {
 # The endpoints still short of the margin take a delay cell at the pin,
 # while the ECO stays within its limit.
 set hold_cell_count 0
+set hold_sized {}
 for {set round 1} {$round <= 3} {incr round} {
     set endpoints [dict create]
+    set path_ends [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $new_path_hold_margin] {
         if {![through_new_cell $path]} {
             continue
@@ -2550,6 +2519,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set pin [hold_pin $path]
         if {$pin ne ""} {
             dict set endpoints [get_full_name $pin] $pin
+            dict lappend path_ends [get_full_name $pin] [get_property $path endpoint]
         }
     }
     set inserted 0
@@ -2568,6 +2538,41 @@ for {set round 1} {$round <= 3} {incr round} {
         insert_buffer -load_pins $pin -buffer_cell $hold_cell \
             -buffer_name ${level}_hold_$hold_cell_count -net_name ${level}_hold_net_$hold_cell_count
         incr inserted
+        # The delay cell is the smallest that brings the pin's hold paths to
+        # the margin, within the setup room at the pin and the slew limit at
+        # its output, so that a path takes one cell where it would take two:
+        # in run 22 ECO 2 was at its 400 cells with 31 pins still wanting a
+        # delay cell, and four SRAM data-input paths ended at -2.4 ps.
+        # the resizer adds a number to the name, so the cell is found as the
+        # driver of the pin's new net
+        set delay_output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set delay_inst [sta::sta_to_db_inst [get_cells -of_objects $delay_output]]
+        if {[$delay_inst getMaster] ne [lindex $delay_masters 0]} {
+            error "the driver of [get_full_name $pin] is [$delay_inst getName], not the new delay cell"
+        }
+        foreach delay_master [lrange $delay_masters 1 end] {
+            set short 0
+            foreach end_pin [dict get $path_ends $name] {
+                set hold [get_property $end_pin slack_min]
+                if {$hold ne "INF" && $hold < $new_path_hold_margin} {
+                    set short 1
+                }
+            }
+            if {!$short} {
+                break
+            }
+            set smaller [$delay_inst getMaster]
+            $delay_inst swapMaster $delay_master
+            set setup [get_property $pin slack_max]
+            if {($setup ne "INF" && $setup < $hold_fix_setup_room)
+                || [worst_load_slew $delay_output] > 0.9 * $delay_cell_max_slew} {
+                $delay_inst swapMaster $smaller
+                break
+            }
+        }
+        if {[$delay_inst getMaster] ne [lindex $delay_masters 0]} {
+            lappend hold_sized "[$delay_inst getName] [[$delay_inst getMaster] getName] at [get_full_name $pin]"
+        }
     }
     puts "hold cell round $round: $inserted delay cells"
     if {!$inserted} {
@@ -2576,6 +2581,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 foreach line $buffers_delayed {
+    puts "  $line"
+}
+puts "delay cells at pins larger than the smallest: [llength $hold_sized]"
+foreach line $hold_sized {
     puts "  $line"
 }
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
@@ -2647,6 +2656,19 @@ foreach inst [$block getInsts] {
         clear_fill [box $inst]
         lappend grown $inst
     } else {
+        # A register takes its old size in the flavor that the repair gave
+        # it, which has the old size's layout: no later step changes a
+        # register's flavor (the flavor swaps keep the clock tree's sinks as
+        # they are). In run 22 B0's crossing register u_output.out_cross[3],
+        # sized up to SDFHx3 SL by the repair, came back as SDFHx1 R, and
+        # setup at dc_start[16] ended at -7.3 ps on its path.
+        if {[is_register $master]
+            && [regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> repair_flavor]} {
+            set flavored [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_$repair_flavor]
+            if {[$db findMaster $flavored] ne "NULL"} {
+                set master $flavored
+            }
+        }
         # through the timer, which keeps its graph in step: after five such
         # swaps by odb in run 17a, the re-sizing below stopped the program in
         # the timer (signal 11)
@@ -2916,179 +2938,16 @@ if {$stop_before_route} {
     exit
 }
 
-# The detailed router's first pass visits every region of the die that holds
-# a regular net, routed or not, which on this block was projected at over an
-# hour and 27 GB. So each routed net is made a special net for the run, with
-# its wire's shapes as special wires and its own wire set aside, and the
-# router then works only where a net lost its wire. Afterwards every such net
-# gets its wire back.
-set held {}
-set path_iterator [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+hold_for_routing {}
 
-proc hold_net {net} {
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    $::path_iterator begin $wire
-    while {[$::path_iterator getNextPath $::wire_path]} {
-        while {[$::path_iterator getNextShape $::path_shape]} {
-            set shape [$::path_shape cget -shape]
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $swire $via $x $y STRIPE
-                continue
-            }
-            set x0 [$shape xMin]
-            set y0 [$shape yMin]
-            set x1 [$shape xMax]
-            set y1 [$shape yMax]
-            # Stripes end where their box ends; the router would extend a
-            # plain shape by half its width. It takes a stripe's width from
-            # the box and its centre line from half of that, so an odd width
-            # (a patch) grows by one unit.
-            if {$x1 - $x0 >= $y1 - $y0} {
-                set direction $::odb::dbSBox_HORIZONTAL
-                set y1 [expr {$y1 + ($y1 - $y0) % 2}]
-            } else {
-                set direction $::odb::dbSBox_VERTICAL
-                set x1 [expr {$x1 + ($x1 - $x0) % 2}]
-            }
-            odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 STRIPE $direction
-        }
-    }
-    # The net's global-route guides are kept aside and come back with its
-    # wire, so that a net freed for another run can be routed again.
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    dict set ::held [$net getName] [list $net $wire $swire $guides]
-}
-
-proc release_net {name} {
-    lassign [dict get $::held $name] net wire swire guides
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
-    dict unset ::held $name
-}
-
-# Routed nets near the changes stay regular, so that the router sees their
-# wires by every rule and may move them. Held as special nets, their stripes
-# met the new wires in run 12 ECO 2 with end-of-line spacing errors on M4 and
-# with shorts on M2 where a stripe crossed a new cell's pin. A net is near
-# the changes where a shape of its wire overlaps, on the same layer or one
-# next to it, a global-route guide of a net that is to be routed, grown by
-# near_margin on each side, since the router leaves its guides and reroutes
-# regular nets near them. Clock nets near the changes stay regular too:
-# held, they met run 17's new wires with 23 spacing markers that the router
-# did not see (end-of-line rules on M4 and M5 against their stripes), and
-# four more markers stood between held signal nets and new wires just
-# outside their guides. With a margin of 1 um, run 18 still had 9 markers at
-# three places, each between a regular net that the router had rerouted and
-# a held net (a clock root among them). Run 20 took the margin to 3 um: it
-# left the same 9 markers at the same three places, and the router
-# rerouted the regular clock leaf of u_line_queue.g_slot[1].page_cross_reg,
-# whose clock pin slew at TT rose to 60.5 ps against the limit of 60 (as in
-# run 14, 60.09 ps), where run 18, with a margin of 1 um, passed sign-off's
-# clock checks. So the margin is 1 um again.
-set near_margin [expr {1 * $dbu}]
-set region_grid [expr {5 * $dbu}]
-proc region_keys {box} {
-    lassign $box x0 y0 x1 y1
-    set keys {}
-    for {set column [expr {$x0 / $::region_grid}]} {$column * $::region_grid <= $x1} {incr column} {
-        for {set row [expr {$y0 / $::region_grid}]} {$row * $::region_grid <= $y1} {incr row} {
-            lappend keys $column,$row
-        }
-    }
-    return $keys
-}
-set region {}
-set to_route 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    incr to_route
-    foreach guide [$net getGuides] {
-        set rect [$guide getBox]
-        set guide_box [list [expr {[$rect xMin] - $near_margin}] [expr {[$rect yMin] - $near_margin}] \
-            [expr {[$rect xMax] + $near_margin}] [expr {[$rect yMax] + $near_margin}]]
-        set guide_level [[$guide getLayer] getRoutingLevel]
-        foreach key [region_keys $guide_box] {
-            foreach near_level [list [expr {$guide_level - 1}] $guide_level [expr {$guide_level + 1}]] {
-                dict lappend region $near_level,$key $guide_box
-            }
-        }
-    }
-}
-proc near_changes {net} {
-    $::path_iterator begin [$net getWire]
-    while {[$::path_iterator getNextPath $::wire_path]} {
-        while {[$::path_iterator getNextShape $::path_shape]} {
-            set shape [$::path_shape cget -shape]
-            if {[$shape isVia]} {
-                continue
-            }
-            set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            set level [[$shape getTechLayer] getRoutingLevel]
-            foreach key [region_keys $shape_box] {
-                if {![dict exists $::region $level,$key]} {
-                    continue
-                }
-                foreach guide_box [dict get $::region $level,$key] {
-                    if {[overlaps $shape_box $guide_box]} {
-                        return 1
-                    }
-                }
-            }
-        }
-    }
-    return 0
-}
-set near 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        if {[near_changes $net]} {
-            incr near
-            continue
-        }
-        hold_net $net
-    }
-}
-puts "$to_route nets to route; [dict size $held] routed nets held as special nets for detailed routing,\
-    $near routed nets near them left regular"
-
-# The start database keeps the pin access points of its own routing, and the
-# new cells have none. With that mix the router crashes when it writes its
-# access points back (in dbITerm::setAccessPoint), so the whole catalog is
-# emptied first, and the router finds access afresh for the cells of the nets
-# that it routes. No shape changes. A database written with the mix cannot
-# be read again (an assertion on a pin's index in odb), so a trial empties
-# the catalog too before it writes.
+# The pin access catalog is emptied (clear_access, flow/eco_hold.tcl); a
+# trial empties it too before it writes.
 clear_access
 
 # Detailed routing can stop on a pin without an access point (DRT-1231).
 # The nets at the pins that it names lose their wires too, and the router
 # runs again.
-# The changed nets converge in a few iterations; markers that the router
-# cannot clear among the held nets in 16 are cleared by taking out the wires
-# that they name (below), not by more iterations.
+# The changed nets converge in a few iterations.
 set eco_route_iterations 16
 proc route_design {} {
     detailed_route -output_drc $::out/drc.rpt -droute_end_iter $::eco_route_iterations -verbose 1
@@ -3102,20 +2961,14 @@ proc peak_memory {} {
 }
 
 # Markers that the router leaves after its last iteration are reported and
-# stay. Freeing the held nets that they name for another run did not work in
-# run 12: with their wires taken out and no guides the router left them
-# unrouted (a clock leaf among them), and freed with their wires and either
-# their global-route guides or guides over their own shapes it stopped on
-# DRT-0218. Only a pin without an access point (DRT-1231) frees nets.
-proc marker_lines {file} {
-    if {![file exists $file]} {
-        return {}
-    }
-    set channel [open $file]
-    set lines [lsearch -all -inline [split [read $channel] "\n"] "*srcs:*"]
-    close $channel
-    return $lines
-}
+# stay. Freeing the held nets that they name for another run in this session
+# did not work in run 12: with their wires taken out and no guides the
+# router left them unrouted (a clock leaf among them), and freed with their
+# wires and either their global-route guides or guides over their own shapes
+# it stopped on DRT-0218. The router keeps its design from its first run in
+# a session, so markers are mended by flow/eco_fix.tcl in sessions of their
+# own, on the written database. Only a pin without an access point
+# (DRT-1231) frees nets here.
 
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
@@ -3340,14 +3193,20 @@ write_db $out/unextracted.odb
 # own.)
 # Nets rerouted, counted before the extraction, which rewrites every wire.
 set rerouted 0
+set rerouted_names {}
 foreach net [$block getNets] {
     set wire [$net getWire]
     set print [expr {$wire eq "NULL" ? "" : [wire_print $wire]}]
     set before [expr {[dict exists $start_wires [$net getName]] ? [dict get $start_wires [$net getName]] : ""}]
     if {$print ne $before} {
         incr rerouted
+        lappend rerouted_names [$net getName]
     }
 }
+# the nets whose wires changed, for flow/eco_fix.tcl
+set channel [open $out/rerouted.txt w]
+puts -nonewline $channel [join [lmap name $rerouted_names {string cat $name "\n"}] ""]
+close $channel
 source flow/flavors.tcl
 read_routed_parasitics $out/$design.spef
 puts "on extracted parasitics before flavor swaps:"
