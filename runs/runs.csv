@@ -47,3 +47,8 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22,2026-12-23,e93143e,A0 from a clean checkout and sign-off,+3.9,,+5.6,,0 markers,11241,"make signoff in a clean clone of f542498: final DEF identical to run 12 (7269b3a1...); signoff --record SIGNOFF PASS (27 passed), --release SIGNOFF PASS (28 passed); check-layout, check-clocks, scan-sim, xcheck pass"
 22e,2026-12-23,e93143e + eco/eco2.patch,ECO 2 layout and sign-off,+5.6,,-2.4,,9 markers,11251,"ECO 2 stage of run 22 at 509cc3e: 400 added, 275 removed, 0 moved; route 1,611 s; --record SIGNOFF OPEN (25 passed; routing, drc, slack open), --release SIGNOFF FAIL (26 passed); electrical and clocks pass; scan-sim, xcheck pass"
 22b,2026-12-23,e93143e + both patches,B0 layout and sign-off,-7.3,,-2.7,,16 markers,11273,"B0 stage of run 22 at 509cc3e on run 22's ECO 2: 272 added, 33 removed, 0 moved; route 1,135 s; --record SIGNOFF FAIL (24 passed; clocks 60.3 ps failed; routing, drc, slack open), --release SIGNOFF FAIL (25 passed); electrical passes; scan-sim, xcheck, views pass"
+23t1,2026-12-23,e93143e + eco/eco2.patch,ECO 2 try to global route,+12.6,,-36.3,0 overflow,,,"ECO_STOP=route with the ECO stage of f5c6e4d on run 14's A0: 10 of 11 hold delay cells sized to the shortfall (HB4xp67 at place6850/A and place6852/A), 400 cells"
+23t2,2026-12-23,e93143e + both patches,B0 try to global route,+10.3,,-17.0,0 overflow,,,"ECO_STOP=route with the ECO stage of f5c6e4d on run 22's ECO 2: the crossing registers out_cross[0], [3] and [4] take their old size in the repair's SL flavor; setup through the new cells +40.7 ps at global route (run 22's try: +25.6)"
+23f,2026-12-23,e93143e + eco/eco2.patch,marker repair try on run 22's ECO 2,,,,,4 markers (own check),,"flow/eco_fix.sh of f5c6e4d on run 22's routed ECO 2: check 1 found sign-off's 9 markers at three places and 2 more; two repairs (5 and 3 nets ripped, 181 and 136 nets rerouted, 0 router markers) cleared those places; 4 corner-spacing and keep-out markers left by the own check"
+23,2026-12-23,e93143e,A0 from a clean checkout and sign-off,+3.9,,+5.6,,0 markers,11241,"make build/final/argus_pdc.gds in a clean clone of a9d1591: final DEF identical to runs 12 and 22 (7269b3a1...); make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF PASS (27 passed), check-layout, check-clocks, scan-sim, xcheck pass"
+23e,2026-12-23,e93143e + eco/eco2.patch,ECO 2 layout and sign-off,+5.7,,+1.4,,2 markers,11251,"ECO 2 stage and marker repair of f5c6e4d in run 23's clone: 400 added, 275 removed, 0 moved; route 1,120 s, repair 1,564 s; make signoff-eco2 --record: SIGNOFF FAIL (25 passed; slack and drc failed only on stale pending rows, now removed; routing open, 2 M4 corner-spacing markers)"

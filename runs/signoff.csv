@@ -29,15 +29,15 @@ argus_pdc_b0,timed_endpoints,47724
 argus_pdc_b0,wire_length_um,647570
 argus_pdc_eco2,bench_cycles,6433
 argus_pdc_eco2,bench_window_rate_pct,100
-argus_pdc_eco2,cell_area_um2,11251
+argus_pdc_eco2,cell_area_um2,11251.4
 argus_pdc_eco2,core_area_um2,49990
 argus_pdc_eco2,die_area_um2,50980.5
 argus_pdc_eco2,excepted_endpoints,0
 argus_pdc_eco2,exceptions,2
-argus_pdc_eco2,hold_slack_ns,-0.002393
+argus_pdc_eco2,hold_slack_ns,0.001379
 argus_pdc_eco2,period_ns,1.111
-argus_pdc_eco2,power_mw,80.9726
-argus_pdc_eco2,setup_slack_ns,0.005587
+argus_pdc_eco2,power_mw,80.9719
+argus_pdc_eco2,setup_slack_ns,0.005736
 argus_pdc_eco2,synth_cells,70321
 argus_pdc_eco2,timed_endpoints,47716
-argus_pdc_eco2,wire_length_um,645355
+argus_pdc_eco2,wire_length_um,645430
