@@ -159,6 +159,8 @@ marker repair 1,564 s, then the finish step and the GDS.
     ``net8402`` at (182.49, 62.44) um and between ``net7511`` and
     ``net8415`` at (184.63, 59.22) um: two of the four that the repair's
     third check left (sign-off did not count the two M3 ones).
+  - The make's own checks on the same netlist passed: ``make scan-sim``
+    (SCAN PASS) and ``make xcheck`` (XCHECK PASS).
   - Both stale rows were removed and the routing row rewritten after this
     run; no sign-off of ECO 2 has been made with the pending list as it
     now stands, which would read SIGNOFF OPEN on these figures.
@@ -179,3 +181,5 @@ Open
   than 1 um around a marker, was not tried.
 - B0: no layout of run 23; release 1.0's B0 (run 22) stays the best B0.
 - No ``--release`` run of any level of run 23.
+
+CI: ``.ci/run`` in a clean clone of 6f32550 passed, 8 of 8 steps, in 638 s.

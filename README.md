@@ -70,7 +70,7 @@ finished in the session.
   routes them again in sessions of their own (flow/eco_fix.sh); the router
   keeps its design from the first command of a session, which is why the
   earlier repair inside the stage failed.
-- `make scan-sim` and `make xcheck` pass on both ECO netlists of run 22;
+- `make scan-sim` and `make xcheck` pass on both ECO netlists of run 22 and on run 23's ECO 2;
   `make views` built the A0 and B0 views of run 22.
 - signoff/pending lists every open item of the ECO levels with its figure
   and cause, B0's clock pin, and the hit-to-miss bubble (design review R11).
