@@ -1,7 +1,10 @@
 #!/bin/bash
 # Marker repair of an ECO level (flow/eco_fix.tcl): DIR holds the stage's
 # unextracted.odb and rerouted.txt; writes DIR/routed.odb and DIR/fix.rpt.
-# Up to two repairs, each followed by a check of the nets that it rerouted.
+# Up to four repairs, each followed by a check of the nets that it rerouted.
+# A repair can leave new markers where a rerouted net meets a held one (run
+# 23's ECO 2: two corner-spacing markers on M4 after the second repair, each
+# 3 to 13 um from the marker that it repaired); the next round takes those up.
 # A repair that stops leaves the database of the round before it, and says
 # so in fix.rpt; sign-off's routing and drc checks judge the result.
 dir=$1
@@ -10,7 +13,7 @@ report=$dir/fix.rpt
 rm -f "$dir"/fix_* "$dir"/fixed_* "$dir/routed.odb" "$report"
 db=$dir/unextracted.odb
 cp "$dir/rerouted.txt" "$dir/fix_nets_1.txt"
-for round in 1 2 3; do
+for round in 1 2 3 4 5; do
     if ! ECO_FIX_MODE=check ECO_FIX_DB=$db ECO_FIX_NETS=$dir/fix_nets_$round.txt ECO_FIX_REPORT=$dir/fix_$round.markers \
         THREADS=$threads openroad -no_init -exit flow/eco_fix.tcl > "$dir/fix_check_$round.log" 2>&1 \
         || ! grep -q '^rule check:' "$dir/fix_check_$round.log"; then
@@ -21,11 +24,16 @@ for round in 1 2 3; do
     if [ ! -s "$dir/fix_$round.markers" ]; then
         break
     fi
-    if [ $round = 3 ]; then
-        echo "markers left after two repairs" >> "$report"
+    if [ $round = 5 ]; then
+        echo "markers left after four repairs" >> "$report"
         break
     fi
-    if ! ECO_FIX_MODE=route ECO_FIX_DB=$db ECO_FIX_MARKERS=$dir/fix_$round.markers ECO_FIX_NETS=$dir/fix_nets_$round.txt \
+    # the markers of the earlier rounds
+    : > "$dir/fix_seen_$round.txt"
+    for earlier in $(seq 1 $((round - 1))); do
+        cat "$dir/fix_$earlier.markers" >> "$dir/fix_seen_$round.txt"
+    done
+    if ! ECO_FIX_MODE=route ECO_FIX_DB=$db ECO_FIX_MARKERS=$dir/fix_$round.markers ECO_FIX_NETS=$dir/fix_nets_$round.txt ECO_FIX_SEEN=$dir/fix_seen_$round.txt \
         ECO_FIX_OUT=$dir/fixed_$round.odb THREADS=$threads openroad -no_init -exit flow/eco_fix.tcl > "$dir/fix_route_$round.log" 2>&1 \
         || [ ! -f "$dir/fixed_$round.odb" ]; then
         echo "repair $round stopped (fix_route_$round.log); the database of the round before it stays" >> "$report"

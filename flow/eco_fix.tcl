@@ -18,9 +18,11 @@
 #   ECO_FIX_MODE=route  ECO_FIX_DB ECO_FIX_MARKERS ECO_FIX_NETS ECO_FIX_OUT
 #       For each marker of ECO_FIX_MARKERS, one of its nets loses its wire
 #       (the named one, or the other where the named one is a clock net),
+#       and both do where the same two nets met at a marker of ECO_FIX_SEEN
+#       (the markers of the earlier rounds; a clock net keeps its wire);
 #       both nets are regular nets in detailed routing, and so is every
-#       routed net within 1 um of a marker; every other net is held. Writes ECO_FIX_OUT, and the nets whose wires changed to
-#       ECO_FIX_OUT.nets.
+#       routed net within 1 um of a marker; every other net is held. Writes
+#       ECO_FIX_OUT, and the nets whose wires changed to ECO_FIX_OUT.nets.
 source flow/session.tcl
 set mode $::env(ECO_FIX_MODE)
 read_db $::env(ECO_FIX_DB)
@@ -197,6 +199,13 @@ set rerouted {}
 foreach name [read_lines $::env(ECO_FIX_NETS)] {
     dict set rerouted $name 1
 }
+# pairs of nets that met at a marker in an earlier round (ECO_FIX_SEEN)
+set seen {}
+if {[info exists ::env(ECO_FIX_SEEN)]} {
+    foreach marker [read_lines $::env(ECO_FIX_SEEN)] {
+        dict set seen [marker_net_names $marker] 1
+    }
+}
 set regular {}
 set ripped {}
 set near_markers {}
@@ -223,6 +232,12 @@ foreach marker [read_lines $::env(ECO_FIX_MARKERS)] {
         dict set regular $name 1
     }
     dict set ripped $rip 1
+    # A pair that an earlier repair left meeting (run 23's ECO 2: _029440_
+    # and net8464 on M3 through both repairs, net8464 rerouted each time)
+    # loses both wires, a clock net's excepted.
+    if {[dict exists $seen $nets] && [[find_net $other] getSigType] ne "CLOCK"} {
+        dict set ripped $other 1
+    }
     lassign [split $marker "|"] type layer_name box
     set level [[[ord::get_db_tech] findLayer [string trim $layer_name]] getRoutingLevel]
     lappend near_markers [list $level {*}[lmap coordinate $box {expr {round($coordinate * $dbu)}}]]
