@@ -13,6 +13,8 @@ report=$dir/fix.rpt
 rm -f "$dir"/fix_* "$dir"/fixed_* "$dir/routed.odb" "$report"
 db=$dir/unextracted.odb
 cp "$dir/rerouted.txt" "$dir/fix_nets_1.txt"
+best=
+best_db=
 for round in 1 2 3 4 5; do
     if ! ECO_FIX_MODE=check ECO_FIX_DB=$db ECO_FIX_NETS=$dir/fix_nets_$round.txt ECO_FIX_REPORT=$dir/fix_$round.markers \
         THREADS=$threads openroad -no_init -exit flow/eco_fix.tcl > "$dir/fix_check_$round.log" 2>&1 \
@@ -21,6 +23,11 @@ for round in 1 2 3 4 5; do
         break
     fi
     grep -A 1000 '^rule check:' "$dir/fix_check_$round.log" >> "$report"
+    count=$(wc -l < "$dir/fix_$round.markers")
+    if [ -z "$best" ] || [ "$count" -lt "$best" ]; then
+        best=$count
+        best_db=$db
+    fi
     if [ ! -s "$dir/fix_$round.markers" ]; then
         break
     fi
@@ -44,6 +51,9 @@ for round in 1 2 3 4 5; do
     db=$dir/fixed_$round.odb
     cp "$dir/fixed_$round.odb.nets" "$dir/fix_nets_$((round + 1)).txt"
 done
-cp "$db" "$dir/routed.odb"
-echo "routed database: $db" >> "$report"
+# A repair can leave more markers than it mended (run 24's ECO 2: 2 after
+# the third repair, 6 after the fourth), so the round with the fewest stays.
+[ -n "$best_db" ] || best_db=$db
+cp "$best_db" "$dir/routed.odb"
+echo "routed database: $best_db (${best:-unknown} markers to mend by its check)" >> "$report"
 cat "$report"
