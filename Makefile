@@ -252,10 +252,10 @@ bench-faults:
 	exit $$failed
 
 # hand-off views of A0 (build/views) and B0 (build/b0/views), each from its
-# level's final database, with each mode's SDC and each corner's Liberty in a
-# session of its own
+# level's final database, with each mode's SDC and each corner's Liberty and
+# power report in a session of its own
 view_files = $(addprefix $(1)/$(DESIGN),.gds .lef .v .lvs.v .pin_order.txt _slow.spef _typical.spef _fast.spef \
-	.func.sdc .shift.sdc _slow.lib _typical.lib _fast.lib)
+	.func.sdc .shift.sdc _slow.lib _typical.lib _fast.lib _slow.power.rpt _typical.power.rpt _fast.power.rpt)
 
 # $(1) is the views folder, $(2) the level's final folder
 define views_rules
@@ -275,6 +275,10 @@ $(1)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(1)/$(DESIGN)_slow.spef flow/
 $(1)/$(DESIGN)_%.lib: $(1)/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_liberty.tcl
 	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) CORNER=$$* THREADS=$$(THREADS) \
 		openroad -no_init -exit flow/views_liberty.tcl > $(1)/liberty_$$*.log 2>&1 || { tail -n 30 $(1)/liberty_$$*.log; exit 1; }
+
+$(1)/$(DESIGN)_%.power.rpt: $(1)/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_power.tcl
+	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) CORNER=$$* THREADS=$$(THREADS) \
+		openroad -no_init -exit flow/views_power.tcl > $(1)/power_$$*.log 2>&1 || { tail -n 30 $(1)/power_$$*.log; exit 1; }
 endef
 
 $(eval $(call views_rules,build/views,build/final))
