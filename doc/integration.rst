@@ -157,10 +157,43 @@ The static IR-drop limit of 3% per rail belongs to this block alone, because
 it is flat and has no lower level to share it with. It is measured from the
 M9 straps down, at the workload's power with 5 mW for each 256x128 SRAM and
 2 mW for each 256x34 SRAM, so the chip's own drop to the straps comes on top
-of it. Run 10 measured 0.81% on VDD and 1.16% on VSS at 80.9 mW, at TT;
-sign-off measures power at TT only, so no figure by corner is given. The
-power figure rests on the SRAMs' typical-only views and on the fixed SRAM
-powers above, so it is an estimate for the SRAMs' share.
+of it. Run 10 measured 0.81% on VDD and 1.16% on VSS at 80.9 mW, at TT.
+That figure is sign-off's, on the sustained workload's activity, and it
+rests on the SRAMs' typical-only views and on the fixed SRAM powers above,
+so it is an estimate for the SRAMs' share.
+
+Sign-off measures power at TT only. The views add a report at each corner
+(``build/views/argus_pdc_CORNER.power.rpt``), with the timer's default
+activity of 0.1 at the inputs in place of the workload and the SRAMs on
+their typical view at every corner. Run 24 made them on run 23's A0
+database, which is the database of runs 10 to 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Total
+     - Cells
+     - SRAMs
+     - Leakage of the cells
+   * - SS, 0.63 V, 100 C
+     - 88.7 mW
+     - 68.2 mW
+     - 20.5 mW
+     - 0.51 mW
+   * - TT
+     - 104.0 mW
+     - 83.5 mW
+     - 20.5 mW
+     - 0.05 mW
+   * - FF
+     - 130.0 mW
+     - 109.5 mW
+     - 20.5 mW
+     - 0.03 mW
+
+Scaled by the same ratios, the workload's 80.9 mW at TT would be about
+69 mW at SS and 101 mW at FF. These are estimates.
 
 
 Scan
