@@ -272,11 +272,11 @@ $(1)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(1)/$(DESIGN)_slow.spef flow/
 	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) MODE=$$* THREADS=$$(THREADS) \
 		openroad -no_init -exit flow/views_sdc.tcl > $(1)/sdc_$$*.log 2>&1 || { tail -n 30 $(1)/sdc_$$*.log; exit 1; }
 
-$(1)/$(DESIGN)_%.lib: $(1)/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_liberty.tcl
+$(1)/$(DESIGN)_%.lib: $(1)/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_liberty.tcl flow/views_corner.tcl
 	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) CORNER=$$* THREADS=$$(THREADS) \
 		openroad -no_init -exit flow/views_liberty.tcl > $(1)/liberty_$$*.log 2>&1 || { tail -n 30 $(1)/liberty_$$*.log; exit 1; }
 
-$(1)/$(DESIGN)_%.power.rpt: $(1)/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_power.tcl
+$(1)/$(DESIGN)_%.power.rpt: $(1)/$(DESIGN)_%.spef constraints/$(DESIGN).func.sdc flow/views_power.tcl flow/views_corner.tcl
 	VIEWS_DATABASE=$(2)/$(DESIGN).odb VIEWS_OUT=$(1) CORNER=$$* THREADS=$$(THREADS) \
 		openroad -no_init -exit flow/views_power.tcl > $(1)/power_$$*.log 2>&1 || { tail -n 30 $(1)/power_$$*.log; exit 1; }
 endef

@@ -1,14 +1,4 @@
-source flow/session.tcl
-set corner $::env(CORNER)
-set out $::env(VIEWS_OUT)
-read_db $::env(VIEWS_DATABASE)
-
-# this corner alone
-define_corners $corner
-foreach file [concat [cell_libs $corner_lib($corner) $vts] $macro_libs] {
-    read_liberty -corner $corner $file
-}
-read_spef -corner $corner $out/${design}_$corner.spef
+source flow/views_corner.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
