@@ -281,7 +281,7 @@ as seen at the ports.
        they leave through the crossing decode and two to four gates after
        the register, ahead of the same buffer chain to the port as in A0,
        rather than straight from the register; their budget (section Port
-       budgets) is unchanged (the level's sign-off times them: in run 22 it read -7.3 ps at `dc_start[16]`, the one miss). Decode steering must accept the
+       budgets) is unchanged (the level's sign-off times them, and in run 24 every path met setup, the level's worst slack being +5.0 ps). Decode steering must accept the
        second send, which awaits the decode owner's approval.
      - Two flip-flops added (``u_output.out_sent_reg`` and
        ``u_output.out_cleared_reg``, on core clock leaves and in core scan

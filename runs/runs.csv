@@ -52,3 +52,6 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23f,2026-12-23,e93143e + eco/eco2.patch,marker repair try on run 22's ECO 2,,,,,4 markers (own check),,"flow/eco_fix.sh of f5c6e4d on run 22's routed ECO 2: check 1 found sign-off's 9 markers at three places and 2 more; two repairs (5 and 3 nets ripped, 181 and 136 nets rerouted, 0 router markers) cleared those places; 4 corner-spacing and keep-out markers left by the own check"
 23,2026-12-23,e93143e,A0 from a clean checkout and sign-off,+3.9,,+5.6,,0 markers,11241,"make build/final/argus_pdc.gds in a clean clone of a9d1591: final DEF identical to runs 12 and 22 (7269b3a1...); make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF PASS (27 passed), check-layout, check-clocks, scan-sim, xcheck pass"
 23e,2026-12-23,e93143e + eco/eco2.patch,ECO 2 layout and sign-off,+5.7,,+1.4,,2 markers,11251,"ECO 2 stage and marker repair of f5c6e4d in run 23's clone: 400 added, 275 removed, 0 moved; route 1,120 s, repair 1,564 s; make signoff-eco2 --record: SIGNOFF FAIL (25 passed; slack and drc failed only on stale pending rows, now removed; routing open, 2 M4 corner-spacing markers)"
+24e,2026-12-23,e93143e + eco/eco2.patch,ECO 2 marker repair and sign-off,+5.7,,+1.4,,1 marker,11251,"run 23's ECO 2 stage with the marker repair of a94fe02 (up to four repairs, the round with the fewest markers kept): 12, 6, 4, 2 and 6 markers to mend, repair 3 kept; repair 2,803 s; make signoff-eco2 --record: SIGNOFF OPEN (27 passed; routing open, 1 M4 corner-spacing marker); --release: SIGNOFF FAIL (28 passed); scan-sim, xcheck pass"
+24a,2026-12-23,e93143e,A0 release sign-off,+3.9,,+5.6,,0 markers,11241,"signoff run --release on run 23's A0 database: SIGNOFF PASS (28 passed)"
+24b,2026-12-23,e93143e + both patches,B0 layout and sign-off,+5.0,,-0.4,,3 markers,11273,"B0 stage of a94fe02 on run 24's ECO 2: 272 added, 33 removed, 0 moved; route 1,132 s, repair 1,985 s (17, 15, 7, 2 and 3 markers to mend, repair 3 kept); make signoff-b0 --record: SIGNOFF FAIL (24 passed; clocks failed only on its stale pending row, now removed; slack open, hold -0.4 ps at one endpoint on a clock leaf that took the new flip-flops; routing 3 and drc 1 open); scan-sim, xcheck, views pass"

@@ -16,8 +16,9 @@ The picture is the routed A0 database of run 10 (identical to run 12's) without 
 M9 grid: the SRAM row in the north of the west leg, with signal routing over
 it on M5 to M7, the logic along the lower leg, the sparser region kept for
 the late changes at the east end, and the ITLB quarter in the northeast left
-empty. doc/layout_eco2.png is the routed ECO 2 database of run 23, drawn
-the same way by scripts/layout_image.tcl (`IMAGE_STAGE=eco2/final`), and doc/layout_b0.png the routed B0 database of run 22 (`IMAGE_STAGE=b0/final`).
+empty. doc/layout_eco2.png and doc/layout_b0.png are the routed ECO 2 and
+B0 databases of run 24, drawn the same way by scripts/layout_image.tcl
+(`IMAGE_STAGE=eco2/final` and `IMAGE_STAGE=b0/final`).
 
 ## Status
 
@@ -29,58 +30,58 @@ stage began (no A0 step reads it) and the pending list of ded53a4. Release
 flow of ded53a4. Each level's sign-off ran as `signoff run --record` and
 then `signoff run --release` on the make's databases, since `signoff run`
 refuses both options in one run; to make a release, run `make signoff`,
-then `signoff run signoff/LEVEL.toml --release` on each level.
+then `signoff run signoff/LEVEL.toml --release` on each level. In release
+1.0, ECO 2 read SIGNOFF OPEN (hold -2.4 ps, 9 routing and 5 DRC markers)
+and B0 SIGNOFF FAIL (setup -7.3 ps at `dc_start[16]`, hold -2.7 ps, 16
+routing and 6 DRC markers, one clock pin at 60.3 ps). Run 24 below
+supersedes those figures, but its databases are not a release.
 
-**Run 23 (runs/17_eco_fix.rst), after release 1.0:** A0 was rebuilt in a
-clean clone of a9d1591 and ECO 2 made there with the ECO stage of f5c6e4d
-(marker repair on the routed database, hold delay cells sized to the
-shortfall, returned registers keeping the repair's flavor). It is not a
-release: its levels were built and signed off step by step (`make
-build/final/argus_pdc.gds`, `make signoff-a0`, `make
-build/eco2/final/argus_pdc.gds`, `make signoff-eco2`, each with
-`SIGNOFF_ARGS=--record`), no `--release` run was made, and B0 was not
-finished in the session.
+**Run 24 (runs/18_repair_rounds.rst), after release 1.0:** run 23's
+clean clone of a9d1591, in which A0 and ECO 2's stage had been made, was
+brought to the present flow (up to four marker repairs, the round with the
+fewest markers kept), and make rebuilt ECO 2 from its marker repair on and
+then B0. A0 was not rebuilt, since none of its inputs changed. Each level
+was signed off with `--record` and then with `--release` on the same
+databases. It is not a release made by one `make signoff`.
 
 - **A0**: final DEF identical to runs 10, 12, 14, 22 and 23 (MD5
-  7269b3a1696ac849f29f6cdb4336fac4). Run 23: SIGNOFF PASS (27 passed);
-  check-layout, check-clocks, scan-sim and xcheck pass. Release 1.0:
-  SIGNOFF PASS also with `--release` (28 passed).
-- **ECO 2, run 23**: SIGNOFF FAIL, not signed off (25 passed). Slack and
-  drc passed every item and failed only on their pending rows, which run
-  23 showed to be stale and which are now removed; routing is open with 2
-  corner-spacing markers on M4 (run 22: 9 at three places). Setup +5.7 ps
-  and hold +1.4 ps (run 22: -2.4 ps), DRC 0 markers, electrical, clocks,
-  LVS, equivalence, RTL comparison, [frozen] and the cell goals (400 added,
-  0 moved) pass; IR drop 1.16%, 80.97 mW. With the pending list as it now
-  stands the same figures would read SIGNOFF OPEN; that run was not made.
-- **ECO 2, release 1.0 (run 22)**: SIGNOFF OPEN, not signed off (25
-  passed); with `--release`, SIGNOFF FAIL; open: hold -2.4 ps, routing (9
-  markers) and drc (5).
-- **B0, release 1.0 (run 22)**: SIGNOFF FAIL, not signed off (24 passed);
-  with `--release`, SIGNOFF FAIL. Electrical, LVS, equivalence, RTL
-  comparison, gate simulation, bench, [frozen], the cell goals (272 added,
-  0 moved) and IR drop pass. Open: setup -7.3 ps at `dc_start[16]`, hold
-  -2.7 ps (ECO 2's SRAM paths and one more), routing (16 markers at five
-  places) and drc (6). Failed: clocks, one clock pin at 60.3 ps against 60
-  at TT. B0 on run 23's ECO 2 has no sign-off yet.
-- The routing and drc markers of run 22 lie between nets that the ECO
-  stage's router reroutes and nets that it holds as special nets, whose
-  end-of-line and corner rules it does not check. Since f5c6e4d the ECO
-  flow finds them with the router's rule check on the routed database and
-  routes them again in sessions of their own (flow/eco_fix.sh); the router
-  keeps its design from the first command of a session, which is why the
-  earlier repair inside the stage failed.
-- `make scan-sim` and `make xcheck` pass on both ECO netlists of run 22 and on run 23's ECO 2;
-  `make views` built the A0 and B0 views of run 22.
+  7269b3a1696ac849f29f6cdb4336fac4). Run 23 `--record`: SIGNOFF PASS (27
+  passed); run 24 `--release`: SIGNOFF PASS (28 passed). check-layout,
+  check-clocks, scan-sim and xcheck pass.
+- **ECO 2, run 24**: SIGNOFF OPEN, not signed off (27 passed; `--release`:
+  SIGNOFF FAIL, 28 passed). Open: routing, 1 corner-spacing marker on M4
+  (run 23: 2; run 22: 9 at three places). Setup +5.7 ps, hold +1.4 ps, DRC
+  0 markers; electrical, clocks, LVS, equivalence, RTL comparison,
+  [frozen] and the cell goals (400 added, 0 moved) pass; IR drop 1.16%,
+  80.97 mW; scan-sim and xcheck pass.
+- **B0, run 24**: SIGNOFF FAIL, not signed off (24 passed). Open: hold -0.4
+  ps at one endpoint (run 22: -2.7 ps at 5), routing 3 corner-spacing
+  markers (run 22: 16 at five places) and drc 1 marker (run 22: 6). Failed:
+  clocks, only on its pending row, under which nothing failed any more, so
+  the row was removed; with the list as it now stands these figures read
+  SIGNOFF OPEN. Setup +5.0 ps (run 22: -7.3 ps), electrical, the clock pins,
+  LVS, equivalence, RTL comparison, gate simulation, bench, [frozen], the
+  cell goals (272 added, 0 moved) and IR drop pass; scan-sim and xcheck
+  pass. The B0 `--release` verdict is in the record.
+- The hold miss comes from the clock: B0's two new flip-flops joined the
+  clock leaf of the missing register, and its load and the register's
+  clock arrival rose (1.7 ps later at FF). The ECO stage repairs hold only
+  on paths through new cells, so it did not see the endpoint.
+- The markers left lie between nets that a marker repair rerouted and nets
+  that it held as special nets, whose end-of-line and corner rules the
+  router does not check. Each repair mends the markers that it is given,
+  but reroutes 110 to 190 nets, and the count settles at two or three.
+- `make views` built the A0 and B0 views of run 24, with a power report at
+  each corner (doc/integration.rst, section Power).
 - signoff/pending lists every open item of the ECO levels with its figure
-  and cause, B0's clock pin, and the hit-to-miss bubble (design review R11).
+  and cause, and the hit-to-miss bubble (design review R11).
 
-| Target | Specification | A0 (runs 22 and 23, ded53a4 and a9d1591; SIGNOFF PASS) | ECO 2 (run 23, f5c6e4d; not signed off) | B0 (run 22, ded53a4; not signed off) |
+| Target | Specification | A0 (runs 22 and 23, ded53a4 and a9d1591; SIGNOFF PASS, with `--release` in runs 22 and 24) | ECO 2 (run 24, a94fe02; not signed off) | B0 (run 24, a94fe02; not signed off) |
 |---|---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | +5.7 ps | -7.3 ps at `dc_start[16]`, 1 of 408 port endpoints (open) |
-| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | +1.4 ps (run 22: -2.4 ps) | -2.7 ps at 5 endpoints (open) |
-| Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | clocks pass | clock tree frozen from A0 |
-| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | clocks pass | 60.3 ps at one pin (fail) |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
+| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | +1.4 ps (run 22: -2.4 ps) | -0.4 ps at 1 of 23,454 endpoints, in both modes (open; run 22: -2.7 ps) |
+| Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | clocks pass | clocks pass |
+| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
 | Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.8 ps at SS (spread 76.1 ps), fabric 359.1 ps; +5.2 ps at SS and -18.4 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
 | Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
 | Window rate | 100 windows per 100 cycles | 100.00 | 100.00 (bench) | 100.00 on the B0 sources (bench) |
@@ -90,14 +91,14 @@ finished in the session.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 100%, 95% in control | pass (mutants) |
 | Gate simulation, equivalence, RTL comparison, crossings | pass | pass | pass on the layout netlist | gatesim, equiv, crossings pass, rtl pass |
 | Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells placed, 6,305 of them hold cells | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
-| ECO cells | at most 400 added or moved per ECO | - | 400 added (28 by repair), 275 removed, 0 moved, 54 resized, 1,443 nets rerouted by the stage's count before the marker repair | 272 added (261 copied, with 42 inverters into A0 port chains; 4 load-split buffers; repair), 33 removed, 0 moved, 85 resized, 1,085 nets rerouted (sign-off's counts) |
+| ECO cells | at most 400 added or moved per ECO | - | 400 added (28 by repair), 275 removed, 0 moved, 73 resized, 1,943 nets rerouted (sign-off's counts) | 272 added (261 copied, with 42 inverters into A0 port chains; 11 by repair), 33 removed, 0 moved, 72 resized, 1,217 nets rerouted (sign-off's counts) |
 | Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline ([frozen]) | same outline ([frozen]) |
 | SLVT | at most 25% of cells | 0.1% (85 of 78,068) (`make check-layout`) | not judged | not judged |
 | Starting utilization | 46% | 46.43% (`make check-layout`) | - | - |
 | ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39, shifted through (`make check-layout`, `make scan-sim`) | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
-| Routing | M1-M7 for signals, no fault | 0 router markers, no short | stage router 0 markers; after the marker repair, sign-off 2 corner-spacing markers on M4 (open; run 22: 9 at three places) | stage router 0 markers; sign-off 16 markers at five places (open) |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 0 markers, LVS pass (run 22: 5 markers) | DRC 6 markers (open), LVS pass |
-| Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (electrical) | pass (worst 314.6 ps at SS) |
+| Routing | M1-M7 for signals, no fault | 0 router markers, no short | stage router 0 markers; after the marker repair, sign-off 1 corner-spacing marker on M4 (open; run 23: 2, run 22: 9 at three places) | stage router 0 markers; after the marker repair, sign-off 3 corner-spacing markers, one of them ECO 2's (open; run 22: 16 at five places) |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 0 markers, LVS pass | DRC 1 marker, M2.S.6 (open; run 22: 6), LVS pass |
+| Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (electrical) | pass (electrical) |
 | Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | 80.97 mW | 81.04 mW |
 | Static IR drop | 3% per rail | 0.81% VDD, 1.16% VSS | 1.16% (worst rail) | 1.16% (worst rail) |
 
