@@ -192,8 +192,9 @@ database, which is the database of runs 10 to 22:
      - 20.5 mW
      - 0.03 mW
 
-Scaled by the same ratios, the workload's 80.9 mW at TT would be about
-69 mW at SS and 101 mW at FF. These are estimates.
+B0 of run 24 reads 89.5, 104.9 and 131.7 mW on the same basis. Scaled by
+the same ratios, the workload's 80.9 mW at TT would be about 69 mW at SS
+and 101 mW at FF. These are estimates.
 
 
 Scan
