@@ -134,6 +134,10 @@ repair 1,985 s, then the finish step and the GDS.
   - ``make scan-sim`` (SCAN PASS, 828 bits, chain 2 of 764 flip-flops) and
     ``make xcheck`` (XCHECK PASS) on the same netlist.
 
+- ``signoff run signoff/argus_pdc_b0.toml --release`` (with the pending list
+  of the run, clocks row included): SIGNOFF FAIL (25 passed; failed:
+  routing, drc, slack, clocks), on the same items.
+
 Cause of B0's hold miss
 ~~~~~~~~~~~~~~~~~~~~~~~
 

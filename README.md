@@ -62,7 +62,7 @@ databases. It is not a release made by one `make signoff`.
   SIGNOFF OPEN. Setup +5.0 ps (run 22: -7.3 ps), electrical, the clock pins,
   LVS, equivalence, RTL comparison, gate simulation, bench, [frozen], the
   cell goals (272 added, 0 moved) and IR drop pass; scan-sim and xcheck
-  pass. The B0 `--release` verdict is in the record.
+  pass. With `--release`: SIGNOFF FAIL (25 passed), on the same items.
 - The hold miss comes from the clock: B0's two new flip-flops joined the
   clock leaf of the missing register, and its load and the register's
   clock arrival rose (1.7 ps later at FF). The ECO stage repairs hold only
