@@ -129,8 +129,10 @@ repair 1,985 s, then the finish step and the GDS.
     goals and IR drop (0.81% on VDD, 1.16% on VSS) pass; power 81.04 mW.
   - Every clock pin passed its slew limit (run 22: 60.3 ps at
     ``u_line_queue.g_slot[1].page_cross_reg/CLK``), so the clocks row was
-    removed after this run. With the list as it now stands these figures
-    read SIGNOFF OPEN.
+    removed after this run. A second ``make signoff-b0
+    SIGNOFF_ARGS=--record`` with the list as it now stands read
+    ``SIGNOFF OPEN argus_pdc_b0 (not signed off): 25 passed; open: routing,
+    drc, slack``, on the same items; scan-sim and xcheck passed again.
   - ``make scan-sim`` (SCAN PASS, 828 bits, chain 2 of 764 flip-flops) and
     ``make xcheck`` (XCHECK PASS) on the same netlist.
 
@@ -263,3 +265,5 @@ Open
 - Two sign-offs side by side ran out of the machine's 47 GB in their first
   checks (B0's first ``--record`` run was stopped by the kernel 98 s in, at
   43 GB with ECO 2's ``--release`` run), so the sign-offs ran one at a time.
+
+CI: ``.ci/run`` in a clean clone of 4f38e2d passed, 8 of 8 steps, in 747 s.

@@ -58,8 +58,8 @@ databases. It is not a release made by one `make signoff`.
   ps at one endpoint (run 22: -2.7 ps at 5), routing 3 corner-spacing
   markers (run 22: 16 at five places) and drc 1 marker (run 22: 6). Failed:
   clocks, only on its pending row, under which nothing failed any more, so
-  the row was removed; with the list as it now stands these figures read
-  SIGNOFF OPEN. Setup +5.0 ps (run 22: -7.3 ps), electrical, the clock pins,
+  the row was removed; a second `--record` run with the list as it now
+  stands read SIGNOFF OPEN (25 passed). Setup +5.0 ps (run 22: -7.3 ps), electrical, the clock pins,
   LVS, equivalence, RTL comparison, gate simulation, bench, [frozen], the
   cell goals (272 added, 0 moved) and IR drop pass; scan-sim and xcheck
   pass. With `--release`: SIGNOFF FAIL (25 passed), on the same items.
