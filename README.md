@@ -22,6 +22,15 @@ B0 databases of run 24, drawn the same way by scripts/layout_image.tcl
 
 ## Status
 
+**Run 25 (runs/19_release.rst)** is `make signoff SIGNOFF_ARGS=--release`
+in a clean clone of 81ba819, with 5a2846d (the ECO finish step's register
+flavor swaps for hold) pulled in before any ECO finish step. A0: SIGNOFF
+PASS (28 passed), final DEF identical to the earlier releases. ECO 2:
+SIGNOFF FAIL (28 passed) on routing alone, the one pending M4
+corner-spacing marker; hold rose from +1.4 to +2.6 ps, setup +5.7 ps.
+B0's part of run 25 is not recorded here yet: the B0 figures below are
+run 24's.
+
 **Release 1.0 is run 22 (runs/16_release.rst): A0 is signed off; ECO 2 and
 B0 are not.** Run 22 is `make signoff` in a clean clone of f542498 with an
 empty build folder, with the ECO stage of 509cc3e pulled in before the ECO 2
