@@ -166,7 +166,8 @@ Sign-off measures power at TT only. The views add a report at each corner
 (``build/views/argus_pdc_CORNER.power.rpt``), with the timer's default
 activity of 0.1 at the inputs in place of the workload and the SRAMs on
 their typical view at every corner. Run 24 made them on run 23's A0
-database, which is the database of runs 10 to 22:
+database, which is the database of runs 10 to 22, and run 25 read the same
+figures on its own A0:
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,7 @@ database, which is the database of runs 10 to 22:
      - 20.5 mW
      - 0.03 mW
 
-B0 of run 24 reads 89.5, 104.9 and 131.7 mW on the same basis. Scaled by
+B0 of runs 24 and 25 reads 89.5, 104.9 and 131.7 mW on the same basis. Scaled by
 the same ratios, the workload's 80.9 mW at TT would be about 69 mW at SS
 and 101 mW at FF. These are estimates.
 
@@ -282,7 +283,7 @@ as seen at the ports.
        they leave through the crossing decode and two to four gates after
        the register, ahead of the same buffer chain to the port as in A0,
        rather than straight from the register; their budget (section Port
-       budgets) is unchanged (the level's sign-off times them, and in run 24 every path met setup, the level's worst slack being +5.0 ps). Decode steering must accept the
+       budgets) is unchanged (the level's sign-off times them, and in runs 24 and 25 every path met setup, the level's worst slack being +5.0 ps). Decode steering must accept the
        second send, which awaits the decode owner's approval.
      - Two flip-flops added (``u_output.out_sent_reg`` and
        ``u_output.out_cleared_reg``, on core clock leaves and in core scan

@@ -102,4 +102,98 @@ on the worst paths.
 B0
 --
 
-The B0 stage of this run began at 06:58 UTC on the ECO 2 database above.
+The B0 stage (2,406 s with its extraction; detailed routing 1,258 s, 37.5
+GB) added 272 cells (11 by repair), removed 33 and moved none, and its
+router left 0 markers. The marker repair (2,181 s) found 17, 15, 7, 2 and 3
+markers to mend, as in run 24, and kept the database of repair 3. The
+finish step swapped one register, ``dc_addr[6]_reg`` (SDFHx2 SL to L):
+hold at ``u_resolver.half[4].length3[1]_reg/SI`` +0.5 to +8.1 ps. The miss
+of run 24 at ``u_lru.g_set[237].right_bit_reg/SI`` was gone already, since
+B0 starts from the ECO 2 database above. The step read setup +5.6 ps and
+hold +2.4 ps (the tag SRAMs' ``wd_in[15]``) on the worst paths.
+
+fd4af7a, which removes B0's slack row from signoff/pending, reached the
+clone by ``git pull`` after the finish step and before B0's sign-off read
+the list.
+
+``signoff run signoff/argus_pdc_b0.toml --release``::
+
+   SIGNOFF FAIL argus_pdc_b0 (not signed off): 27 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults
+
+- Failed, both listed in signoff/pending: routing, 3 corner-spacing
+  markers (M2 between ``_059016_`` and ``net8435`` at (196.12, 61.46) um,
+  M4 between ``net7083`` and ``net9954`` at (193.87, 59.27) um, and ECO 2's
+  M4 marker), and drc, 1 M2.S.6 marker at (196.12, 61.46) um. These are
+  run 24's markers.
+- Passed: slack (setup +5.0 ps at SS, hold +2.4 ps at FF in both modes,
+  from -0.4 ps in run 24), electrical, clocks, LVS, equivalence, RTL
+  comparison, gate simulation, bench, [frozen] (272 added, 33 removed, 72
+  resized, 0 moved, 1,217 nets rerouted by its count), the goals and the
+  record. IR drop 1.16%, 81.04 mW.
+- ``make scan-sim`` (SCAN PASS) and ``make xcheck`` (XCHECK PASS) on the
+  B0 netlist and RTL. ``make views-b0`` built every B0 view; power by
+  corner is 89.5, 104.9 and 131.7 mW at SS, TT and FF, as in run 24.
+
+The make ended at 08:54 UTC, 6 h 11 min after it began, with exit status 1
+since ECO 2 and B0 failed their sign-off.
+
+Layout pictures of run 25's ECO 2 and B0 databases, drawn by
+scripts/layout_image.tcl, are byte for byte doc/layout_eco2.png and
+doc/layout_b0.png of run 24: the flavor swaps change no shape.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 2, run 24
+     - ECO 2, run 25
+     - B0, run 24
+     - B0, run 25
+   * - setup (SS)
+     - +5.7 ps
+     - +5.7 ps
+     - +5.0 ps
+     - +5.0 ps
+   * - hold (FF)
+     - +1.4 ps
+     - +2.6 ps
+     - -0.4 ps
+     - +2.4 ps
+   * - IR drop
+     - 1.16%
+     - 1.16%
+     - 1.16%
+     - 1.16%
+   * - routing markers (sign-off)
+     - 1
+     - 1
+     - 3
+     - 3
+   * - DRC markers
+     - 0
+     - 0
+     - 1
+     - 1
+   * - power (TT, workload)
+     - 80.97 mW
+     - 80.97 mW
+     - 81.04 mW
+     - 81.04 mW
+
+Open
+----
+
+- ECO 2: 1 routing marker. B0: 3 routing markers and 1 DRC marker. They
+  lie where a marker repair's rerouted net meets a held net. Three
+  different repairs have been tried (runs 12 to 25), and the markers stay
+  listed with their cause in signoff/pending.
+- The hit-to-miss bubble (design review R11).
+- No ``--record`` run was made in run 25: the record check passed at every
+  level, so runs/signoff.csv keeps run 24's figures. Its hold figures for
+  ECO 2 and B0 (+1.4 and -0.4 ps) are older than this run's.
+
+CI: ``.ci/run`` in a clean clone of 5a2846d passed 8 of 8 steps in 993 s,
+beside ECO 2's sign-off.

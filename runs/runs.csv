@@ -57,3 +57,4 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 24b,2026-12-23,e93143e + both patches,B0 layout and sign-off,+5.0,,-0.4,,3 markers,11273,"B0 stage of a94fe02 on run 24's ECO 2: 272 added, 33 removed, 0 moved; route 1,132 s, repair 1,985 s (17, 15, 7, 2 and 3 markers to mend, repair 3 kept); make signoff-b0 --record: SIGNOFF FAIL (24 passed; clocks failed only on its stale pending row, now removed; slack open, hold -0.4 ps at one endpoint on a clock leaf that took the new flip-flops; routing 3 and drc 1 open); scan-sim, xcheck, views pass"
 25a,2026-12-24,e93143e,A0 from a clean checkout and release sign-off,+3.9,,+5.6,,0 markers,11241,"make signoff SIGNOFF_ARGS=--release in a clean clone of 81ba819 (5a2846d pulled before any ECO finish step): final DEF identical to runs 12, 22 and 23 (7269b3a1...); --release SIGNOFF PASS (28 passed); check-layout, check-clocks, scan-sim, xcheck pass; views-a0 built"
 25e,2026-12-24,e93143e + eco/eco2.patch,ECO 2 layout and release sign-off,+5.7,,+2.6,,1 marker,11251,"ECO 2 stage and marker repair as in run 24 (400 added, 275 removed, 0 moved; repairs found 12, 6, 4, 2 and 6 markers, repair 3 kept); finish step of 5a2846d: two register flavor swaps for hold (u_fill.entry_addr[2]_reg and fill_set[2]_reg, SL to L); --release SIGNOFF FAIL (28 passed; failed: routing, the pending M4 corner-spacing marker); scan-sim, xcheck pass"
+25b,2026-12-24,e93143e + both patches,B0 layout and release sign-off,+5.0,,+2.4,,3 markers,11273,"B0 stage and marker repair as in run 24 (272 added, 33 removed, 0 moved; repairs found 17, 15, 7, 2 and 3 markers, repair 3 kept); finish step of 5a2846d: dc_addr[6]_reg SL to L for hold; --release SIGNOFF FAIL (27 passed; failed: routing 3 and drc 1, both pending); scan-sim, xcheck pass; views-b0 built"

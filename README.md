@@ -12,83 +12,68 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 10 (identical to run 12's) without the M1, M2, M8 and
+The picture is the routed A0 database of run 10 (identical to that of runs 12 to 25) without the M1, M2, M8 and
 M9 grid: the SRAM row in the north of the west leg, with signal routing over
 it on M5 to M7, the logic along the lower leg, the sparser region kept for
 the late changes at the east end, and the ITLB quarter in the northeast left
 empty. doc/layout_eco2.png and doc/layout_b0.png are the routed ECO 2 and
-B0 databases of run 24, drawn the same way by scripts/layout_image.tcl
+B0 databases of run 24, drawn the same way by scripts/layout_image.tcl; run 25's
+draw byte for byte the same pictures
 (`IMAGE_STAGE=eco2/final` and `IMAGE_STAGE=b0/final`).
 
 ## Status
 
-**Run 25 (runs/19_release.rst)** is `make signoff SIGNOFF_ARGS=--release`
-in a clean clone of 81ba819, with 5a2846d (the ECO finish step's register
-flavor swaps for hold) pulled in before any ECO finish step. A0: SIGNOFF
-PASS (28 passed), final DEF identical to the earlier releases. ECO 2:
-SIGNOFF FAIL (28 passed) on routing alone, the one pending M4
-corner-spacing marker; hold rose from +1.4 to +2.6 ps, setup +5.7 ps.
-B0's part of run 25 is not recorded here yet: the B0 figures below are
-run 24's.
+**Release 1.1 is run 25 (runs/19_release.rst): A0 is signed off; ECO 2 and
+B0 are not.** Run 25 is `make signoff SIGNOFF_ARGS=--release` in a clean
+clone of 81ba819 with an empty build folder: every level built and judged
+by `signoff run --release` in one make. Two commits reached the clone by
+`git pull` during the run, each before the first step that reads what it
+changes: 5a2846d (flow/eco_finish.tcl, the register flavor swaps for hold)
+before any ECO finish step, and fd4af7a (signoff/pending, B0's slack row
+removed) after B0's finish step and before B0's sign-off. Release 1.1 is
+the commit tagged `release-1.1`, which adds this record. Release 1.0
+(a7751a3, tag `release-1.0`, run 22) stays as tagged; its ECO 2 and B0
+figures are superseded.
 
-**Release 1.0 is run 22 (runs/16_release.rst): A0 is signed off; ECO 2 and
-B0 are not.** Run 22 is `make signoff` in a clean clone of f542498 with an
-empty build folder, with the ECO stage of 509cc3e pulled in before the ECO 2
-stage began (no A0 step reads it) and the pending list of ded53a4. Release
-1.0 is commit a7751a3 (git tag `release-1.0`), which records run 22 on the
-flow of ded53a4. Each level's sign-off ran as `signoff run --record` and
-then `signoff run --release` on the make's databases, since `signoff run`
-refuses both options in one run; to make a release, run `make signoff`,
-then `signoff run signoff/LEVEL.toml --release` on each level. In release
-1.0, ECO 2 read SIGNOFF OPEN (hold -2.4 ps, 9 routing and 5 DRC markers)
-and B0 SIGNOFF FAIL (setup -7.3 ps at `dc_start[16]`, hold -2.7 ps, 16
-routing and 6 DRC markers, one clock pin at 60.3 ps). Run 24 below
-supersedes those figures, but its databases are not a release.
-
-**Run 24 (runs/18_repair_rounds.rst), after release 1.0:** run 23's
-clean clone of a9d1591, in which A0 and ECO 2's stage had been made, was
-brought to the present flow (up to four marker repairs, the round with the
-fewest markers kept), and make rebuilt ECO 2 from its marker repair on and
-then B0. A0 was not rebuilt, since none of its inputs changed. Each level
-was signed off with `--record` and then with `--release` on the same
-databases. It is not a release made by one `make signoff`.
-
-- **A0**: final DEF identical to runs 10, 12, 14, 22 and 23 (MD5
-  7269b3a1696ac849f29f6cdb4336fac4). Run 23 `--record`: SIGNOFF PASS (27
-  passed); run 24 `--release`: SIGNOFF PASS (28 passed). check-layout,
-  check-clocks, scan-sim and xcheck pass.
-- **ECO 2, run 24**: SIGNOFF OPEN, not signed off (27 passed; `--release`:
-  SIGNOFF FAIL, 28 passed). Open: routing, 1 corner-spacing marker on M4
-  (run 23: 2; run 22: 9 at three places). Setup +5.7 ps, hold +1.4 ps, DRC
-  0 markers; electrical, clocks, LVS, equivalence, RTL comparison,
-  [frozen] and the cell goals (400 added, 0 moved) pass; IR drop 1.16%,
-  80.97 mW; scan-sim and xcheck pass.
-- **B0, run 24**: SIGNOFF FAIL, not signed off (24 passed). Open: hold -0.4
-  ps at one endpoint (run 22: -2.7 ps at 5), routing 3 corner-spacing
-  markers (run 22: 16 at five places) and drc 1 marker (run 22: 6). Failed:
-  clocks, only on its pending row, under which nothing failed any more, so
-  the row was removed; a second `--record` run with the list as it now
-  stands read SIGNOFF OPEN (25 passed). Setup +5.0 ps (run 22: -7.3 ps), electrical, the clock pins,
-  LVS, equivalence, RTL comparison, gate simulation, bench, [frozen], the
-  cell goals (272 added, 0 moved) and IR drop pass; scan-sim and xcheck
-  pass. With `--release`: SIGNOFF FAIL (25 passed), on the same items.
-- The hold miss comes from the clock: B0's two new flip-flops joined the
-  clock leaf of the missing register, and its load and the register's
-  clock arrival rose (1.7 ps later at FF). The ECO stage repairs hold only
-  on paths through new cells, so it did not see the endpoint.
-- The markers left lie between nets that a marker repair rerouted and nets
-  that it held as special nets, whose end-of-line and corner rules the
-  router does not check. Each repair mends the markers that it is given,
-  but reroutes 110 to 190 nets, and the count settles at two or three.
-- `make views` built the A0 and B0 views of run 24, with a power report at
-  each corner (doc/integration.rst, section Power).
+- **A0**: SIGNOFF PASS (28 passed). Final DEF identical to runs 10, 12, 14,
+  22 and 23 (MD5 7269b3a1696ac849f29f6cdb4336fac4). check-layout,
+  check-clocks, scan-sim and xcheck pass; `make views-a0` built every view.
+- **ECO 2**: SIGNOFF FAIL, not signed off (28 passed). It failed on
+  routing alone: 1 corner-spacing marker on M4, listed in signoff/pending,
+  which under `--release` still fails. Setup +5.7 ps, hold +2.6 ps (run 24:
+  +1.4 ps), DRC 0 markers. Electrical, clocks, LVS, equivalence, RTL
+  comparison, [frozen] and the cell goals (400 added, 0 moved) pass. IR
+  drop 1.16%, 80.97 mW. scan-sim and xcheck pass.
+- **B0**: SIGNOFF FAIL, not signed off (27 passed). It failed on
+  routing and drc alone, both listed in signoff/pending: 3 corner-spacing
+  markers (one of them ECO 2's) and 1 M2.S.6 marker at the same place as
+  one of them. Hold passes at +2.4 ps (run 24: -0.4 ps) and setup at +5.0
+  ps. Electrical, clocks, LVS, equivalence, RTL comparison, gate
+  simulation, bench, [frozen], the cell goals (272 added, 0 moved) and IR
+  drop (1.16%) pass; 81.04 mW. scan-sim and xcheck pass, and `make
+  views-b0` built every view.
+- Hold: the ECO finish step now gives a register another flavor where a
+  hold path under its margin has no slower cell left. In ECO 2 it swapped
+  the launching register of B0's run-24 miss, `u_fill.entry_addr[2]_reg`
+  (SL to L, +5.7 ps there). In B0 it swapped `dc_addr[6]_reg` (SL to L,
+  +0.5 to +8.1 ps at `u_resolver.half[4].length3[1]_reg/SI`).
+- Routing markers: each one left lies between a net that a marker repair
+  rerouted and a net that it held as a special net. The router does not
+  check the held net's end-of-line and corner rules. Each repair mends the
+  markers it is given but reroutes 110 to 190 nets, and the count settles
+  at two or three. Three different repairs have been tried: inside the
+  stage (runs 12 to 22), two repairs in sessions of their own (run 23),
+  and four repairs keeping the best round (runs 24 and 25). The markers
+  stay listed with their cause.
 - signoff/pending lists every open item of the ECO levels with its figure
   and cause, and the hit-to-miss bubble (design review R11).
+- CI: `.ci/run` in a clean clone of 5a2846d passed 8 of 8 steps in 993 s,
+  beside ECO 2's sign-off.
 
-| Target | Specification | A0 (runs 22 and 23, ded53a4 and a9d1591; SIGNOFF PASS, with `--release` in runs 22 and 24) | ECO 2 (run 24, a94fe02; not signed off) | B0 (run 24, a94fe02; not signed off) |
+| Target | Specification | A0 (run 25, 5a2846d; SIGNOFF PASS with `--release`; the layout of runs 12 to 24) | ECO 2 (run 25, 5a2846d; not signed off) | B0 (run 25, 5a2846d; not signed off) |
 |---|---|---|---|---|
 | Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
-| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | +1.4 ps (run 22: -2.4 ps) | -0.4 ps at 1 of 23,454 endpoints, in both modes (open; run 22: -2.7 ps) |
+| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
 | Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | clocks pass | clocks pass |
 | Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
 | Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.8 ps at SS (spread 76.1 ps), fabric 359.1 ps; +5.2 ps at SS and -18.4 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
