@@ -348,6 +348,7 @@ signoff:
 signoff-a0: build/final/$(DESIGN).gds
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed=1; \
+	python3 scripts/mutants_open.py build/signoff/$(DESIGN)/report.json || failed=1; \
 	for check in check-layout check-clocks scan-sim xcheck; do \
 		$(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed=1; \
 	done; \
@@ -359,6 +360,7 @@ define level_signoff
 signoff-$(1): build/$(1)/final/$(DESIGN).gds
 	@failed=0; \
 	signoff run signoff/$(DESIGN)_$(1).toml $$(SIGNOFF_ARGS) || failed=1; \
+	python3 scripts/mutants_open.py build/signoff/$(DESIGN)_$(1)/report.json || failed=1; \
 	$$(MAKE) --no-print-directory scan-sim THREADS=$$(THREADS) SCAN_SIM_DB=build/$(1)/final/$(DESIGN).odb \
 		SCAN_SIM_CHAINS=build/$(1)/final/chains.txt SCAN_SIM_DIR=build/$(1)/scan_sim || failed=1; \
 	$$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$$$(echo build/$(1)/src/rtl/*.v)" \

@@ -74,11 +74,27 @@ signoff_step() {
     [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# The function checks. signoff/pending's 'tool:' row for the mutants check
+# covers a run that fails to start with 'Text file busy'; scripts/mutants_open.py
+# fails the step if that check is open for any other reason, and is seen to
+# fail on a broken copy of the report. The bench's own fault injection
+# (make bench-faults) stands in for the mutants check when that row is used.
+function_checks() {
+    signoff_step function --only lock,design,bench,mutants,coverage || return 1
+    python3 scripts/mutants_open.py build/signoff/argus_pdc/report.json || return 1
+    if python3 scripts/mutants_open.py build/signoff/argus_pdc/report.json --broken; then
+        echo "mutants_open: passed a broken copy of the report"
+        return 1
+    fi
+    echo "mutants_open: failed on a broken copy of the report as it must"
+}
+
 # The function checks and the four-state checks share nothing with the
 # layout, so they run beside it. Global placement is driven by wirelength
 # alone here, which takes 1.5 minutes in place of 22; the layout flow's is
 # timing-driven.
-start "function checks" signoff_step function --only lock,design,bench,mutants,coverage
+start "function checks" function_checks
+start "bench fault injection" make bench-faults THREADS=2
 start "four-state check after reset" make xcheck
 start "four-state check on broken resets" make xcheck-faults
 start "flow through placement" env PLACEMENT=wirelength make place THREADS="$threads"
@@ -105,6 +121,7 @@ fi
 finish "four-state check after reset"
 finish "four-state check on broken resets"
 finish "function checks"
+finish "bench fault injection"
 
 echo "=== summary, $SECONDS s in all"
 printf '%s\n' "${summary[@]}"

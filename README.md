@@ -115,11 +115,24 @@ read_slang, OpenROAD, KLayout, Icarus Verilog, Verilator, Python 3 and, for
 `make model` only, rumur (the Debian package). The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
+One item of `signoff` 1.6d cannot serve the design every time, and stays
+open in a 'tool:' row of signoff/pending: its mutants check writes each
+run's processor-time wrapper and executes it at once, while its other
+threads start processes that may still hold the file open for writing, so
+a run can fail to start with 'Text file busy'. That happened once, in CI on
+73b6ed3, and the check then judged no mutant. The row covers only the
+check's 'run' item. `scripts/mutants_open.py` fails `make ci` and `make
+signoff` if the mutants check is open for any other reason (and is seen to
+fail on a broken copy of the report in every CI run), and `make
+bench-faults`, five faults put into the bench each of which must fail its
+run, stands in for the mutant score when the row is used. Where the check
+runs, its score is judged as before.
+
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement (with wirelength-driven global placement) and scan chains, `signoff run --early` on the placed database, the four-state check, and the floorplan and scan check, each own check also on its broken inputs, with independent steps side by side |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement (with wirelength-driven global placement) and scan chains, `signoff run --early` on the placed database, the four-state check, the floorplan and scan check, and the bench's fault injection (`make bench-faults`), each own check also on its broken inputs, with independent steps side by side |
 | `make place` | Synthesis, floorplan, power grid, scan swap, global and detailed placement, one database per stage in `build/` |
 | `make final gds` | Scan chains, clock trees, global and detailed routing, the repair by flavor swaps, fill and the GDS |
 | `make eco2-source`, `make b0-source` | The ECO 2 and B0 sources: copies of the RTL, testbench and model with the patches in `eco/` |
@@ -133,6 +146,7 @@ read_slang, OpenROAD, KLayout, Icarus Verilog, Verilator, Python 3 and, for
 | `make congestion` | The global route's congestion map, read at the inside corner |
 | `make scan-sim` | Shifts a pattern through every scan chain of the stitched netlist |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
+| `make bench-faults` | Builds the bench with each fault of `tests/cases/bench/` put in and runs the test that must catch it; each must print BENCH FAIL |
 | `make model` | The two Murphi models of the mark cache (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates the case files in `tests/cases/` |
 
