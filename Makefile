@@ -444,7 +444,7 @@ $(eco_routed): build/%/final/unextracted.odb: build/%/synth/$(DESIGN).v flow/eco
 
 # flow/eco_fix.sh finds the markers between the stage's new wires and the
 # nets that it held, which its router does not see, and routes them again.
-$(eco_fixed): build/%/final/routed.odb: build/%/final/unextracted.odb flow/eco_fix.sh flow/eco_fix.tcl flow/eco_hold.tcl flow/session.tcl flow/settings.tcl
+$(eco_fixed): build/%/final/routed.odb: build/%/final/unextracted.odb flow/eco_fix.sh flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_guard.tcl flow/session.tcl flow/settings.tcl
 	@start=$$SECONDS; \
 	flow/eco_fix.sh $(@D) $(ROUTE_THREADS) > $(@D)/fix.log 2>&1 || { tail -n 30 $(@D)/fix.log; exit 1; }; \
 	cat $(@D)/fix.rpt; echo "$* fix $$((SECONDS - start)) s" >> $(@D)/runtime.txt

@@ -29,6 +29,7 @@ read_db $::env(ECO_FIX_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/eco_hold.tcl
+source flow/eco_guard.tcl
 
 proc read_lines {file} {
     set channel [open $file]
@@ -258,6 +259,10 @@ foreach name [dict keys $ripped] {
 # 2), the router took up 165 old violations among them and rerouted 575
 # nets, and the next check found 8 new markers.
 hold_for_routing $regular $near_markers
+# line-end guards at held wires (flow/eco_guard.tcl), off unless asked for
+if {[info exists ::env(ECO_FIX_GUARD)] && $::env(ECO_FIX_GUARD)} {
+    guard_held_ends
+}
 # the wires that the router may change: those of the nets left regular
 set before {}
 foreach net [$block getNets] {
@@ -276,6 +281,7 @@ dict for {name print} $before {
         lappend changed $name
     }
 }
+remove_guards
 foreach name [dict keys $held] {
     release_net $name
 }

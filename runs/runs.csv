@@ -58,3 +58,7 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25a,2026-12-24,e93143e,A0 from a clean checkout and release sign-off,+3.9,,+5.6,,0 markers,11241,"make signoff SIGNOFF_ARGS=--release in a clean clone of 81ba819 (5a2846d pulled before any ECO finish step): final DEF identical to runs 12, 22 and 23 (7269b3a1...); --release SIGNOFF PASS (28 passed); check-layout, check-clocks, scan-sim, xcheck pass; views-a0 built"
 25e,2026-12-24,e93143e + eco/eco2.patch,ECO 2 layout and release sign-off,+5.7,,+2.6,,1 marker,11251,"ECO 2 stage and marker repair as in run 24 (400 added, 275 removed, 0 moved; repairs found 12, 6, 4, 2 and 6 markers, repair 3 kept); finish step of 5a2846d: two register flavor swaps for hold (u_fill.entry_addr[2]_reg and fill_set[2]_reg, SL to L); --release SIGNOFF FAIL (28 passed; failed: routing, the pending M4 corner-spacing marker); scan-sim, xcheck pass"
 25b,2026-12-24,e93143e + both patches,B0 layout and release sign-off,+5.0,,+2.4,,3 markers,11273,"B0 stage and marker repair as in run 24 (272 added, 33 removed, 0 moved; repairs found 17, 15, 7, 2 and 3 markers, repair 3 kept); finish step of 5a2846d: dc_addr[6]_reg SL to L for hold; --release SIGNOFF FAIL (27 passed; failed: routing 3 and drc 1, both pending); scan-sim, xcheck pass; views-b0 built"
+25r,2026-12-24,e93143e + eco/eco2.patch,ECO 2 sign-off with --record on run 25's database,+5.7,,+2.6,,1 marker,11251,"signoff run signoff/argus_pdc_eco2.toml --record in run 25's clone after a pull of 21181cd: SIGNOFF OPEN (27 passed; open: routing, the pending M4 marker); runs/signoff.csv hold 0.002644 ns and power 80.9716 mW replace run 24's"
+25r,2026-12-24,e93143e + both patches,B0 sign-off with --record on run 25's database,+5.0,,+2.4,,3 markers,11273,"signoff run signoff/argus_pdc_b0.toml --record in run 25's clone after a pull of 21181cd: SIGNOFF OPEN (26 passed; open: routing 3 and drc 1, both pending); runs/signoff.csv hold 0.00238 ns (run 24: -0.000446), setup 0.004988 ns, power 81.0382 mW"
+26a,2026-12-24,e93143e + eco/eco2.patch,ECO 2 repair 4 again with line-end guards (thin strips),,,,,357 router markers,,"ECO_FIX_GUARD=1 on run 25's fixed_3.odb: 163,551 obstructions; first pass 5,729 violations (49 without guards), 357 left after 16 passes, 284 of them at an obstruction; 24 min 38 s of detailed routing; dropped"
+26b,2026-12-24,e93143e + eco/eco2.patch,ECO 2 repair 4 again with line-end guards of 26 nm and more,,,,,,,"157,451 obstructions; first pass 15,534 violations; stopped in its second pass; guards left off in the flow"

@@ -20,10 +20,10 @@ argus_pdc_b0,core_area_um2,49990
 argus_pdc_b0,die_area_um2,50980.5
 argus_pdc_b0,excepted_endpoints,0
 argus_pdc_b0,exceptions,2
-argus_pdc_b0,hold_slack_ns,-0.000446
+argus_pdc_b0,hold_slack_ns,0.00238
 argus_pdc_b0,period_ns,1.111
-argus_pdc_b0,power_mw,81.0388
-argus_pdc_b0,setup_slack_ns,0.004996
+argus_pdc_b0,power_mw,81.0382
+argus_pdc_b0,setup_slack_ns,0.004988
 argus_pdc_b0,synth_cells,70422
 argus_pdc_b0,timed_endpoints,47724
 argus_pdc_b0,wire_length_um,647685
@@ -34,9 +34,9 @@ argus_pdc_eco2,core_area_um2,49990
 argus_pdc_eco2,die_area_um2,50980.5
 argus_pdc_eco2,excepted_endpoints,0
 argus_pdc_eco2,exceptions,2
-argus_pdc_eco2,hold_slack_ns,0.001379
+argus_pdc_eco2,hold_slack_ns,0.002644
 argus_pdc_eco2,period_ns,1.111
-argus_pdc_eco2,power_mw,80.9719
+argus_pdc_eco2,power_mw,80.9716
 argus_pdc_eco2,setup_slack_ns,0.005744
 argus_pdc_eco2,synth_cells,70321
 argus_pdc_eco2,timed_endpoints,47716

@@ -63,12 +63,22 @@ figures are superseded.
   markers it is given but reroutes 110 to 190 nets, and the count settles
   at two or three. Three different repairs have been tried: inside the
   stage (runs 12 to 22), two repairs in sessions of their own (run 23),
-  and four repairs keeping the best round (runs 24 and 25). The markers
-  stay listed with their cause.
+  and four repairs keeping the best round (runs 24 and 25). A fourth
+  kind, routing obstructions at the held wires' line ends (runs 26a and
+  26b, flow/eco_guard.tcl, off in the flow), made the router meet 5,729
+  and 15,534 violations in its first pass, against 49 without, and was
+  dropped (runs/20_ci_and_line_end_guards.rst). The markers stay listed
+  with their cause.
 - signoff/pending lists every open item of the ECO levels with its figure
   and cause, and the hit-to-miss bubble (design review R11).
-- CI: `.ci/run` in a clean clone of 5a2846d passed 8 of 8 steps in 993 s,
-  beside ECO 2's sign-off.
+- CI: `.ci/run` on 73b6ed3 (release 1.1) failed once, on a race inside
+  `signoff`'s mutants check ('Text file busy' when starting a run; see
+  Tools). Since 21181cd a 'tool:' row covers that item alone, checked by
+  scripts/mutants_open.py, and `make bench-faults` runs in CI. `.ci/run` in
+  a clean clone of 21181cd passed 9 of 9 steps in 955 s.
+- runs/signoff.csv: the ECO 2 and B0 rows are run 25r's, `signoff run
+  --record` on run 25's databases; A0's rows are run 24's, on the same
+  layout (identical DEF).
 
 | Target | Specification | A0 (run 25, 5a2846d; SIGNOFF PASS with `--release`; the layout of runs 12 to 24) | ECO 2 (run 25, 5a2846d; not signed off) | B0 (run 25, 5a2846d; not signed off) |
 |---|---|---|---|---|
