@@ -75,7 +75,8 @@ figures are superseded.
   `signoff`'s mutants check ('Text file busy' when starting a run; see
   Tools). Since 21181cd a 'tool:' row covers that item alone, checked by
   scripts/mutants_open.py, and `make bench-faults` runs in CI. `.ci/run` in
-  a clean clone of 21181cd passed 9 of 9 steps in 955 s.
+  a clean clone of 21181cd passed 9 of 9 steps in 955 s, and of 287d1d3
+  in 688 s.
 - runs/signoff.csv: the ECO 2 and B0 rows are run 25r's, `signoff run
   --record` on run 25's databases; A0's rows are run 24's, on the same
   layout (identical DEF).
