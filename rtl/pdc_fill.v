@@ -173,9 +173,9 @@ module pdc_fill (
       entry_no_fill[write_pointer] <= 1'b0;
       entry_page_stitch[write_pointer] <= insert_page_stitch;
     end
-    if (compared[0])
+    if (compared[0] & entry_valid[0])
       entry_no_fill[0] <= 1'b1;
-    if (compared[1])
+    if (compared[1] & entry_valid[1])
       entry_no_fill[1] <= 1'b1;
     if (resolve & waiting & resolve_page_stitch)
       entry_page_stitch[waiting_slot] <= 1'b1;

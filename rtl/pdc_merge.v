@@ -91,7 +91,7 @@ module pdc_merge (
     if (!rst_n)
       lk_end_seen <= 1'b0;
     else
-      lk_end_seen <= lk_end;
+      lk_end_seen <= lk_end | (lk_end_seen & ~accept);
   end
 
   // head block and its record
