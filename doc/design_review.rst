@@ -198,8 +198,7 @@ B0 or ECO 2.
      - serious
      - Text. ``lk_end`` acts only on a window whose next line was not
        accepted by the edge that samples it, as the RTL does, and both
-       tables say so. Open: the ``lk_end`` bullet of the plan, section
-       Stitcher and output, still lacks that condition.
+       tables say so.
      - ``test=latency`` on B0 (page end cases 2 and 3)
    * - B3
      - With K + 1 already queued, B0 sent K window 1 twice and took four

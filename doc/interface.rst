@@ -437,8 +437,9 @@ the final marks of the window.
 
 In B0 the wait for a second send is the stitch wait. STATUS bit 1 reads 1 and
 STITCH_WAITS counts in every cycle from the edge that takes the first send up
-to the edge after which the second send is on the port, or up to the edge at
-which a redirect or ``lk_end`` ends the wait. A cycle with the first send on
+to the edge after which the second send is on the port, or up to the edge
+after the one that accepts the redirect's fetch return or first samples
+``lk_end`` at 1. A cycle with the first send on
 the port is a window and not a stitch wait. STATUS bit 2 reads 0 while a
 second send is owed. WINDOWS counts both sends. The fill of the block waits
 for the second send or its cancellation (section Fills and replacement). The
@@ -859,7 +860,9 @@ Each counter is a 32-bit core register that wraps and is cleared by a core
 reset. It is not changed by a fabric reset. A read of a counter or of STATUS
 returns the core value as it stood at most three core cycles before the edge
 that takes the address phase, and never a value from before the last core
-reset. When the pipeline is empty and no walk runs, HITS + MISSES equals
+reset. SNOOPS counts a snoop one core edge after the edge that takes it, so a
+read includes every snoop taken up to four core edges before the address
+edge. When the pipeline is empty and no walk runs, HITS + MISSES equals
 LOOKUPS. WINDOWS then equals twice LOOKUPS in A0 and ECO 2, and twice
 LOOKUPS plus the second sends in B0. A fill removed by a flush or
 a core reset counts neither in FILLS nor in FILL_DROPS. A parity invalidation
@@ -930,8 +933,9 @@ Snoop against a lookup of the same line
 
 A lookup accepted at or before the snoop's edge and still in flight gets the
 no-fill bit, whatever its SRAM read found. Its line is delivered with marks
-decoded from the bytes of its fetch return, which may be the old ones, and is
-not filled. A lookup accepted after the snoop's edge is answered with the
+decoded from the bytes of its fetch return, which may be the old ones, except
+for a hit near the output (section Snoop against later stages), and is not
+filled. A lookup accepted after the snoop's edge is answered with the
 changed bytes, misses, and is filled as usual.
 
 Snoop against a fetch return stalled at the port
@@ -948,8 +952,11 @@ Snoop against later stages
 
 A line of the snooped address in the line queue, the decode stages, the result
 queue, the held window, a fill entry or the fill register gets the no-fill
-bit. A queued hit of that line takes decoded marks. Nothing of that line is
-filled until a lookup accepted after the snoop brings it back.
+bit. A queued hit of that line takes decoded marks. A hit whose window 0
+enters the output register by the edge after the snoop's edge keeps its
+stored marks in both windows, which match its old bytes, and needs no fill.
+Nothing of that line is filled until a lookup accepted after the snoop brings
+it back.
 
 Flush against fills in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1060,7 +1067,8 @@ of a reset is dropped at the next, so the ports show no difference.
        has no effect.
    * - Fabric reset, with or without the core
      - Transfers are ignored, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
-       Read data is not defined. A response in progress ends.
+       Read data is not defined. A response in progress ends. A write whose
+       data phase ends at an edge of a fabric reset has no effect.
 
 .. list-table:: First cycle after a reset
    :header-rows: 1
