@@ -138,8 +138,10 @@ names are runs of the testbench (``+test=NAME``).
        line that is never fetched and the core hangs.
      - serious
      - The ``lk_end`` input releases a held window with its crossing start
-       cleared.
-     - ``test=crossings``
+       cleared. A sampled ``lk_end`` is kept until the next lookup is
+       accepted, because a missed window reaches the hold point about six
+       cycles after its fetch return, when a short ``lk_end`` may have fallen.
+     - ``test=crossings``, ``test=latency`` (short ``lk_end`` case)
    * - 3
      - Two lookups of one block in flight, with entries 0 and then 2, both
        miss and fill two ways. The next hit ORs the two entry offsets and

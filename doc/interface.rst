@@ -995,11 +995,13 @@ lk_end against a held window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A held window leaves with its crossing start cleared (section Hold and
-release). When ``lk_end`` falls before a window of the ended stream reaches
-the hold point, that window is held until the next fetch return, which
-answers a redirect, and then leaves with the same marks. Only the time at
-which it leaves differs. In B0 a window at a page end leaves at once in both
-cases and gets no second send.
+release). The block keeps ``lk_end`` sampled at 1 until it next accepts a
+lookup. A window of the ended stream that reaches the hold point in that time
+is not held, even when ``lk_end`` has already fallen, and leaves with the
+crossing start cleared. If the next lookup is accepted first, the window is
+held until the next fetch return, which answers a redirect, and then leaves
+with the same marks. In B0 a window at a page end is sent once in both cases
+and gets no second send.
 
 Enable against items in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

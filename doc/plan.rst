@@ -551,12 +551,13 @@ the next fetch return.
   marks. The stitcher's end mark and carry go into that line's first window.
 * When the next fetch return answers a redirect, the held window leaves with
   the crossing start mark cleared, and the stitcher is emptied.
-* While ``lk_end`` is 1, a held window leaves with the crossing start mark
-  cleared and the stitcher is emptied, and a window that reaches the hold
-  point is not held. This ends a stream whose next line will never be fetched,
-  for example at an unmapped page. Once the next line's fetch return has been
-  accepted, at or before the edge that samples ``lk_end``, ``lk_end`` no longer
-  acts on that window.
+* Once ``lk_end`` is sampled at 1, a held window leaves with the crossing
+  start mark cleared and the stitcher is emptied. The sampled value is kept
+  until the next lookup is accepted, and a window that reaches the hold point
+  meanwhile is not held, even after ``lk_end`` has fallen. This ends a stream
+  whose next line will never be fetched, for example at an unmapped page.
+  Once the next line's fetch return has been accepted, at or before the
+  edge that samples ``lk_end``, ``lk_end`` no longer acts on that window.
 
 When the next line is already queued, the look-ahead bytes resolve the
 crossing instruction and nothing is held. If that queued line answers a

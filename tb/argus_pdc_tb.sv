@@ -1298,6 +1298,40 @@ module argus_pdc_tb;
     repeat (8) @(core_drive);
   endtask
 
+  // A redirect block in 64-bit mode ends with the first four bytes of a 10-byte mov, and lk_end is sampled 1 at the
+  // one edge after its fetch return. Window 1 reaches the hold point after lk_end has fallen, and must still leave
+  // with the crossing start cleared.
+  task automatic short_end_release();
+    logic [31:0] data;
+    int serial;
+    int t;
+    block_t b;
+    b = nop_block(32'h42010, 2'b10, 20, 0, 0, 60, 0);
+    b.data[8*60 +: 32] = 32'h0201_B848;
+    snoop_now(b.line);
+    repeat (8) @(core_drive);
+    serial = issued.size();
+    send_lookup(b);
+    while (issued[serial].return_edge == 0) @(core_drive);
+    lk_end = 1;
+    @(core_drive);
+    lk_end = 0;
+    t = issued[serial].return_edge;
+    if (t != issued[serial].lookup_edge + 1 || lk_end_edge != t + 1)
+      report($sformatf("bench fault: short lk_end case has the lookup at edge %0d, the fetch return at %0d and lk_end at %0d",
+                       issued[serial].lookup_edge, t, lk_end_edge));
+    while (expected.size() > 0 && cycle < t + 24) @(core_drive);
+    if (issued[serial].appear_first == 0 || issued[serial].appear_first > t + 6)
+      report($sformatf("short lk_end case: window 0 did not leave by edge %0d, fetch return accepted at %0d (bound +6)", t + 6, t));
+    if (issued[serial].appear_second == 0 || issued[serial].appear_second > t + 7)
+      report($sformatf("short lk_end case: window 1 did not leave by edge %0d, fetch return accepted at %0d and lk_end sampled only at %0d (bound +7)",
+                       t + 7, t, lk_end_edge));
+    read_register(STATUS, data);
+    if (data[1] !== 1'b0) report("short lk_end case: STATUS[1] reads 1 after the stream ended");
+    drain();
+    repeat (8) @(core_drive);
+  endtask
+
   // latency, cache hits and stitch holds, each alone in the pipeline
   task automatic run_latency();
     logic [31:0] earlier [16];
@@ -1374,6 +1408,8 @@ module argus_pdc_tb;
     if (later[11] - earlier[11] != 2) report($sformatf("stitch cases: PAGE_STITCH grew by %0d, expected 2", later[11] - earlier[11]));
     if (later[13] - earlier[13] > hold_total + 8 || later[13] - earlier[13] + 8 < hold_total)
       report($sformatf("stitch cases: STITCH_WAITS grew by %0d, the held windows waited %0d cycles", later[13] - earlier[13], hold_total));
+
+    short_end_release();
 
     // the block after a stitch, hit or miss on either side, its line late or held for
     for (int i = 0; i < 16; i++) begin
