@@ -354,8 +354,9 @@ edge that accepts the next fetch return.
        accepted by *e*
      - The held window leaves by *e* + 2 with the crossing start cleared, and
        the stitcher is emptied.
-   * - ``lk_end`` is 1 when a window with a crossing start reaches the hold
-       point, with its next line not accepted
+   * - ``lk_end`` sampled 1 at or after the last accepted lookup when a
+       window with a crossing start reaches the hold point, with its next
+       line not accepted
      - The window is not held and leaves with the crossing start cleared.
 
 ``lk_end`` acts only on a window whose next line has not been accepted by the
@@ -418,8 +419,8 @@ the final marks of the window.
    * - ``lk_end`` first sampled 1 at edge *e*, with the next line not
        accepted by *e*
      - No second send. The stitcher is emptied by *e* + 2.
-   * - ``lk_end`` is 1 when the window reaches the hold point, with its next
-       line not accepted
+   * - ``lk_end`` sampled 1 at or after the last accepted lookup when the
+       window reaches the hold point, with its next line not accepted
      - The window is sent once with the crossing start cleared, as in A0.
    * - ``dc_ready`` low during the first send
      - The first send stays on the port unchanged until it is taken. If the
