@@ -1818,6 +1818,60 @@ module argus_pdc_tb;
                        later[7] - earlier[7], later[8] - earlier[8], expected_misses));
   endtask
 
+  // Three misses back to back leave a fill in the fill register and one in each entry. A hit of the first block's
+  // set, or snoops of another line on consecutive edges, then hold the register. With edges counted from the first
+  // lookup, a hit at edge 8 or a last snoop at edge 10 makes the entry that the register frees take a new fill at
+  // the edge at which the register writes that entry's previous block. The write must not mark the new fill, so
+  // all three fills are written.
+  task automatic held_fills(input int hold_edge, input int snoops);
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] other_line;
+    block_t blocks [3];
+    block_t held;
+    string what;
+    int set;
+    what = snoops > 0 ? $sformatf("fills held by %0d snoops from edge %0d", snoops, hold_edge)
+                      : $sformatf("fills held by a hit at edge %0d", hold_edge);
+    set = random_below(224);
+    held = nop_block(fresh_line(set), 2'b10, 0, 0, 0, -1, 0);
+    for (int i = 0; i < 3; i++) blocks[i] = nop_block(fresh_line(set + 3 * i), 2'b10, 0, 0, 0, -1, 0);
+    other_line = fresh_line(set + 1);
+    probe(held, 0);
+    wait_empty($sformatf("%s: fill of the hit block", what));
+    return_delay_fixed = 0;
+    read_counters(earlier);
+
+    // lookups at edges 0, 1 and 2, the hit or the first snoop at hold_edge
+    @(core_drive);
+    for (int i = 0; i < 3; i++) send_lookup(blocks[i]);
+    repeat (hold_edge - 3) @(core_drive);
+    if (snoops > 0) begin
+      repeat (snoops) void'(request_snoop(other_line));
+    end else begin
+      send_lookup(nop_block(held.line, held.mode, random_below(64), 0, 0, -1, 0));
+    end
+    drain();
+    return_delay_fixed = -1;
+    wait_empty(what);
+    read_counters(later);
+    if (later[7] - earlier[7] != 3 || later[8] - earlier[8] != 0 || later[6] - earlier[6] != 3 || later[5] - earlier[5] != 32'(snoops == 0))
+      report($sformatf("%s: FILLS, FILL_DROPS, MISSES and HITS grew by %0d, %0d, %0d and %0d, expected 3, 0, 3 and %0d", what,
+                       later[7] - earlier[7], later[8] - earlier[8], later[6] - earlier[6], later[5] - earlier[5], snoops == 0));
+
+    // each block hits
+    for (int i = 0; i < 3; i++) begin
+      read_register(HITS, hits_before);
+      probe(nop_block(blocks[i].line, blocks[i].mode, random_below(64), 0, 0, -1, 0), 0);
+      wait_empty($sformatf("%s: lookup of block %0d", what, i));
+      read_register(HITS, hits_after);
+      if (hits_after - hits_before != 1)
+        report($sformatf("%s: block %0d (line %h, set %0d) missed on its next lookup", what, i, blocks[i].line, set + 3 * i));
+    end
+  endtask
+
   task automatic run_fills();
     wait_walk_done();
     @(core_drive);
@@ -1834,6 +1888,11 @@ module argus_pdc_tb;
     storm_fills(1);
     storm_fills(0);
     stalled_fills();
+    for (int hold = 4; hold <= 12; hold++) begin
+      held_fills(hold, 0);
+      held_fills(hold, 2);
+      held_fills(hold, 3);
+    end
   endtask
 
   // The tag SRAM model inverts one bit of the stored tag word of flip_line at edge flip_edge, so the next lookup of
