@@ -122,9 +122,10 @@ build/final/$(DESIGN).png: build/final/$(DESIGN).odb scripts/layout_image.tcl
 check-floorplan: | build/place/$(DESIGN).odb build/scan/$(DESIGN).odb build/chains/$(DESIGN).odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-# the same targets on the final database, routed wires and chains included
-check-layout: | build/final/$(DESIGN).odb build/scan/$(DESIGN).odb
-	LAYOUT_DB=build/final/$(DESIGN).odb openroad -no_init -exit scripts/check_floorplan.tcl
+# the same targets on a final database, routed wires and chains included
+CHECK_LAYOUT_DB ?= build/final/$(DESIGN).odb
+check-layout: | $(CHECK_LAYOUT_DB) build/scan/$(DESIGN).odb
+	LAYOUT_DB=$(CHECK_LAYOUT_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Each case breaks a copy of the placed database in one way, and the check
 # must fail on it.
@@ -354,13 +355,15 @@ signoff-a0: build/final/$(DESIGN).gds
 	done; \
 	exit $$failed
 
-# An ECO level's own checks are the scan shift of its netlist and chains and
-# the four-state check of its patched RTL.
+# An ECO level's own checks are the floorplan, scan and SLVT targets on its
+# final database, the scan shift of its netlist and chains and the
+# four-state check of its patched RTL.
 define level_signoff
 signoff-$(1): build/$(1)/final/$(DESIGN).gds
 	@failed=0; \
 	signoff run signoff/$(DESIGN)_$(1).toml $$(SIGNOFF_ARGS) || failed=1; \
 	python3 scripts/mutants_open.py build/signoff/$(DESIGN)_$(1)/report.json || failed=1; \
+	$$(MAKE) --no-print-directory check-layout CHECK_LAYOUT_DB=build/$(1)/final/$(DESIGN).odb || failed=1; \
 	$$(MAKE) --no-print-directory scan-sim THREADS=$$(THREADS) SCAN_SIM_DB=build/$(1)/final/$(DESIGN).odb \
 		SCAN_SIM_CHAINS=build/$(1)/final/chains.txt SCAN_SIM_DIR=build/$(1)/scan_sim || failed=1; \
 	$$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$$$(echo build/$(1)/src/rtl/*.v)" \
