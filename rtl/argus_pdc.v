@@ -98,6 +98,7 @@ module argus_pdc (
   wire [7:0]    entry_hit;
   wire [7:0]    entry_cancel;
   wire [7:0]    entry_confirm;
+  wire [7:0]    entry_resolving;
   wire [119:0]  entry_entry_ok;
   wire [7:0]    entry_crossing;
   wire [31:0]   entry_cross_position;
@@ -330,6 +331,7 @@ module argus_pdc (
     .entry_hit(entry_hit),
     .entry_cancel(entry_cancel),
     .entry_confirm(entry_confirm),
+    .entry_resolving(entry_resolving),
     .entry_entry_ok(entry_entry_ok),
     .entry_crossing(entry_crossing),
     .entry_cross_position(entry_cross_position),
@@ -389,6 +391,7 @@ module argus_pdc (
     .entry_hit(entry_hit),
     .entry_cancel(entry_cancel),
     .entry_confirm(entry_confirm),
+    .entry_resolving(entry_resolving),
     .entry_offset(entry_offset),
     .entry_mode(entry_mode),
     .window_bytes(window_bytes),

@@ -47,6 +47,7 @@ module pdc_way_select (
   output     [7:0]    entry_hit,
   output     [7:0]    entry_cancel,
   output     [7:0]    entry_confirm,
+  output     [7:0]    entry_resolving,
   output     [119:0]  entry_entry_ok,
   output     [7:0]    entry_crossing,
   output     [31:0]   entry_cross_position,
@@ -277,6 +278,7 @@ module pdc_way_select (
       assign entry_hit[e] = hit;
       assign entry_cancel[e] = cancel;
       assign entry_confirm[e] = confirm;
+      assign entry_resolving[e] = result_write & hit_found & (seq | redirect_confirm) & ~cancel;
       assign entry_entry_ok[15*e+14:15*e] = ok;
       assign entry_crossing[e] = crossing;
       assign entry_cross_position[4*e+3:4*e] = position;

@@ -19,6 +19,7 @@ module pdc_window_seq (
   input      [7:0]    entry_hit,
   input      [7:0]    entry_cancel,
   input      [7:0]    entry_confirm,
+  input      [7:0]    entry_resolving,
   input      [47:0]   entry_offset,
   input      [15:0]   entry_mode,
 
@@ -91,6 +92,16 @@ module pdc_window_seq (
   wire       skip = ~window & skippable;
   wire       align = advance & present & ~skip;
 
+  // A hit resolved on the edge that would align its second window has that
+  // window passed over, and the next line's first window is aligned in its
+  // place. Otherwise a miss behind hits that were queued before they were
+  // resolved leaves a cycle or two late.
+  wire       skip_second = window & next_present & entry_resolving[index] & (lead < LEAD);
+  wire [4:0] aligned_position = skip_second ? {next_block, 1'b0} : position;
+  wire [3:0] aligned_block = aligned_position[4:1];
+  wire       aligned_window = aligned_position[0];
+  wire [2:0] aligned_index = aligned_block[2:0];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       position <= 5'd0;
@@ -102,16 +113,16 @@ module pdc_window_seq (
       if (replay | catch_up)
         position <= head_position;
       else if (advance & present)
-        position <= skip ? {next_block, 1'b0} : position + 5'd1;
+        position <= skip ? {next_block, 1'b0} : aligned_position + 5'd1;
 
       if (replay) begin
         aligned_first <= 8'd0;
         aligned_second <= 8'd0;
       end
-      else if (align & ~window)
-        aligned_first[index] <= 1'b1;
-      else if (align & window)
-        aligned_second[index] <= 1'b1;
+      else if (align & ~aligned_window)
+        aligned_first[aligned_index] <= 1'b1;
+      else if (align & aligned_window)
+        aligned_second[aligned_index] <= 1'b1;
 
       if (accept) begin
         aligned_first[accept_index] <= 1'b0;
@@ -125,7 +136,7 @@ module pdc_window_seq (
   end
 
   // window register: 32 bytes and 14 look-ahead bytes
-  wire [1:0]   slot = block[1:0];
+  wire [1:0]   slot = aligned_block[1:0];
   wire [1:0]   next_slot = next_block[1:0];
   wire [511:0] line = line_data[512*slot +: 512];
   wire [511:0] next_line = line_data[512*next_slot +: 512];
@@ -134,7 +145,7 @@ module pdc_window_seq (
   // so its first bytes are taken from the port to keep the look-ahead.
   wire         next_arriving = line_accept & (line_tail == next_block);
   wire [111:0] lookahead_bytes = next_present ? next_line[111:0] : fr_head;
-  wire [367:0] aligned_bytes = window ? {lookahead_bytes, line[511:256]} : line[367:0];
+  wire [367:0] aligned_bytes = aligned_window ? {lookahead_bytes, line[511:256]} : line[367:0];
 
   wire window_clock;
 
@@ -153,14 +164,14 @@ module pdc_window_seq (
   // has its own copy.
   (* keep *)
   always @(posedge window_clock) begin
-    window_mode <= {4{entry_mode[2*index +: 2]}};
+    window_mode <= {4{entry_mode[2*aligned_index +: 2]}};
   end
 
   always @(posedge window_clock) begin
     window_bytes <= aligned_bytes;
-    tag_window <= position;
-    lookahead_window <= ~window | ((next_present | next_arriving) & entry_seq[next_block[2:0]]);
-    redirect_window <= entry_offset[6*index +: 5];
+    tag_window <= aligned_position;
+    lookahead_window <= ~aligned_window | ((next_present | next_arriving) & entry_seq[next_block[2:0]]);
+    redirect_window <= entry_offset[6*aligned_index +: 5];
   end
 
   // length decoder and resolver stage clocks
