@@ -285,7 +285,7 @@ index af20605..29d439d 100644
 +
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
-index 5a969fd..8be202d 100644
+index 06c7b17..d271448 100644
 --- a/tb/argus_pdc_tb.sv
 +++ b/tb/argus_pdc_tb.sv
 @@ -141,7 +141,12 @@ module argus_pdc_tb;
@@ -461,7 +461,7 @@ index 5a969fd..8be202d 100644
      if (bounded && (issued[serial + 1].appear_first > t + (second_hits ? 5 : 6) || issued[serial + 1].appear_second > t + (second_hits ? 6 : 7)))
        report($sformatf("%s: the block after the stitch (hit %0d) left its windows after edges %0d and %0d, its fetch return was accepted at %0d (bound +%0d, +%0d)",
                         what, second_hits, issued[serial + 1].appear_first, issued[serial + 1].appear_second, t,
-@@ -1341,7 +1405,8 @@ module argus_pdc_tb;
+@@ -1421,7 +1485,8 @@ module argus_pdc_tb;
      if (later[7] - earlier[7] != 10) report($sformatf("latency probes: FILLS grew by %0d, expected 10", later[7] - earlier[7]));
      if (later[8] - earlier[8] != 0) report($sformatf("latency probes: FILL_DROPS grew by %0d, expected 0", later[8] - earlier[8]));
  
@@ -471,7 +471,7 @@ index 5a969fd..8be202d 100644
      read_counters(earlier);
      hold_total = 0;
      @(core_drive);
-@@ -1353,8 +1418,12 @@ module argus_pdc_tb;
+@@ -1433,8 +1498,12 @@ module argus_pdc_tb;
        send_lookup(first);
        held = issued.size() - 1;
        repeat (24) @(core_drive);
@@ -485,7 +485,7 @@ index 5a969fd..8be202d 100644
        read_register(STATUS, data);
        if (data[1] !== 1'b1) report($sformatf("stitch case %0d: STATUS[1] reads 0 while a window is held", i));
        @(core_drive);
-@@ -1366,12 +1435,12 @@ module argus_pdc_tb;
+@@ -1446,12 +1515,12 @@ module argus_pdc_tb;
        end
        if (i == 1) send_lookup(nop_block(fresh_line(99), mode, random_below(64), 0, 0, -1, 0));
        drain();
@@ -502,13 +502,17 @@ index 5a969fd..8be202d 100644
        repeat (8) @(core_drive);
      end
      read_counters(later);
-@@ -1431,9 +1500,278 @@ module argus_pdc_tb;
+@@ -1511,6 +1580,8 @@ module argus_pdc_tb;
      read_counters(later);
      if (later[5] - earlier[5] != 4 || later[14] - earlier[14] != 4)
        report($sformatf("refuted cases: HITS and REFUTED grew by %0d and %0d, expected 4 and 4", later[5] - earlier[5], later[14] - earlier[14]));
 +
 +    run_early_release();
      $display("note: hit windows left by t0 + %0d and t0 + %0d, miss windows by t0 + %0d and t0 + %0d", hit_worst[0], hit_worst[1], miss_worst[0], miss_worst[1]);
+ 
+     // one to four hits ahead of a miss
+@@ -1520,6 +1591,273 @@ module argus_pdc_tb;
+     for (int snoop = -1; snoop <= 3; snoop++) refuted_behind_hit(snoop, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
    endtask
  
 +  // The window with a crossing start in the last line of a page leaves before the next line is accepted, and waits
@@ -781,7 +785,7 @@ index 5a969fd..8be202d 100644
    // replacement reference: a 3-bit tree per set and the block in each way
    bit tree_root [256];
    bit tree_left [256];
-@@ -2856,6 +3194,7 @@ module argus_pdc_tb;
+@@ -2942,6 +3280,7 @@ module argus_pdc_tb;
      rate = (span > 0) ? 100.0 * windows_in_span / span : 0.0;
      $display("note: %0d lookups, %0d windows, %0d stitch-wait cycles, %0d stalled returns snooped (%0d without a stall)",
               issued.size(), windows_total, stitch_wait_counted, stall_true, stall_fallback);

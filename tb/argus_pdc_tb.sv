@@ -1298,6 +1298,86 @@ module argus_pdc_tb;
     repeat (8) @(core_drive);
   endtask
 
+  // From an empty pipeline, hits then a miss then two hits, looked up on consecutive edges. Every window is taken
+  // one edge after the one before it, and the miss's window 0 at its fetch return + 7 if that is later.
+  task automatic hit_miss_row(input int hits, input string what);
+    block_t blocks [8];
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [1:0] mode;
+    int serial;
+    int t0;
+    int miss_return;
+    int due;
+    int seen [16];
+    mode = random_below(4);
+    for (int i = 0; i < hits + 3; i++) begin
+      blocks[i] = nop_block(fresh_line(180 + 8 * hits + i), mode, 0, 0, 0, -1, 0);
+      if (i != hits) probe(blocks[i], 0);
+    end
+    read_counters(earlier);
+    serial = issued.size();
+    for (int i = 0; i < hits + 3; i++) send_lookup(blocks[i]);
+    drain();
+    read_counters(later);
+    if (later[5] - earlier[5] != hits + 2 || later[6] - earlier[6] != 1)
+      report($sformatf("%s: HITS and MISSES grew by %0d and %0d, expected %0d and 1", what, later[5] - earlier[5], later[6] - earlier[6], hits + 2));
+    t0 = issued[serial].lookup_edge;
+    for (int i = 0; i < hits + 3; i++) begin
+      if (issued[serial + i].lookup_edge != t0 + i)
+        report($sformatf("bench fault: %s has lookup %0d at edge %0d, not %0d", what, i, issued[serial + i].lookup_edge - t0, i));
+      seen[2 * i] = issued[serial + i].appear_first + 1 - t0;
+      seen[2 * i + 1] = issued[serial + i].appear_second + 1 - t0;
+    end
+    miss_return = issued[serial + hits].return_edge - t0;
+    $display("note: %s: hit windows taken at edges %0d to %0d, miss fetch return at %0d, miss window 0 at %0d, last window at %0d",
+             what, seen[0], seen[2 * hits - 1], miss_return, seen[2 * hits], seen[2 * hits + 5]);
+    for (int w = 0; w < 2 * hits + 6; w++) begin
+      due = (w == 0) ? 5 : seen[w - 1] + 1;
+      if (w == 2 * hits && miss_return + 7 > due) due = miss_return + 7;
+      if (seen[w] != due)
+        report($sformatf("%s: window %0d of block %0d taken at edge %0d, expected %0d (miss fetch return at %0d)",
+                         what, w % 2, w / 2, seen[w], due, miss_return));
+    end
+    repeat (8) @(core_drive);
+  endtask
+
+  // A cached block, then the next line looked up sequentially, with its block stored from a later entry, so that the
+  // carry refutes it after its second window may have been passed over, then a miss. With snoop at 0 or more, the
+  // second block's line is snooped after that many of the three lookups instead, and its stored block is confirmed.
+  task automatic refuted_behind_hit(input int snoop, input string what);
+    block_t blocks [3];
+    block_t stored;
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] line;
+    logic [1:0] mode;
+    int serial;
+    mode = random_below(4);
+    line = fresh_line(224 + 2 * (snoop + 1));
+    blocks[0] = nop_block(line, mode, 0, 0, 0, -1, 0);
+    stored = nop_block(line + 1, mode, (snoop < 0) ? 1 + random_below(31) : 0, 0, 0, -1, 0);
+    blocks[1] = nop_block(line + 1, mode, 0, 1, 0, -1, 0);
+    blocks[2] = nop_block(fresh_line(225 + 2 * (snoop + 1)), mode, 0, 0, 0, -1, 0);
+    probe(blocks[0], 0);
+    probe(stored, 0);
+    read_counters(earlier);
+    serial = issued.size();
+    if (snoop == 0) snoop_now(line + 1);
+    for (int i = 0; i < 3; i++) begin
+      send_lookup(blocks[i]);
+      if (snoop == i + 1) void'(request_snoop(line + 1));
+    end
+    drain();
+    read_counters(later);
+    $display("note: %s: windows of the sequential block taken at edges %0d and %0d, its fetch return at %0d", what,
+             issued[serial + 1].appear_first + 1 - issued[serial].lookup_edge, issued[serial + 1].appear_second + 1 - issued[serial].lookup_edge,
+             issued[serial + 1].return_edge - issued[serial].lookup_edge);
+    if (snoop < 0 && (later[5] - earlier[5] != 2 || later[14] - earlier[14] != 1))
+      report($sformatf("%s: HITS and REFUTED grew by %0d and %0d, expected 2 and 1", what, later[5] - earlier[5], later[14] - earlier[14]));
+    repeat (8) @(core_drive);
+  endtask
+
   // latency, cache hits and stitch holds, each alone in the pipeline
   task automatic run_latency();
     logic [31:0] earlier [16];
@@ -1427,6 +1507,12 @@ module argus_pdc_tb;
     if (later[5] - earlier[5] != 4 || later[14] - earlier[14] != 4)
       report($sformatf("refuted cases: HITS and REFUTED grew by %0d and %0d, expected 4 and 4", later[5] - earlier[5], later[14] - earlier[14]));
     $display("note: hit windows left by t0 + %0d and t0 + %0d, miss windows by t0 + %0d and t0 + %0d", hit_worst[0], hit_worst[1], miss_worst[0], miss_worst[1]);
+
+    // one to four hits ahead of a miss
+    for (int hits = 1; hits <= 4; hits++) hit_miss_row(hits, (hits == 1) ? "1 hit before a miss" : $sformatf("%0d hits before a miss", hits));
+
+    // a sequential hit behind a hit, refuted or snooped
+    for (int snoop = -1; snoop <= 3; snoop++) refuted_behind_hit(snoop, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
   endtask
 
   // replacement reference: a 3-bit tree per set and the block in each way
