@@ -97,12 +97,12 @@ names are runs of the testbench (``+test=NAME``).
        or three cycles late.
      - minor
      - The decode lead is six cycles (three lines), which the four-line queue
-       allows while the instruction cache keeps three lines ahead. Open: from
-       an empty pipeline, a miss after three or four hits still leaves two or
-       one cycle late, because the window sequencer skips hit lines while its
-       lead is short. The sustained workload is not affected.
-     - ``test=workload``, ``test=latency``; the bubble is listed in
-       signoff/pending
+       allows while the instruction cache keeps three lines ahead. A hit
+       resolved at the edge that would align its second window has that
+       window passed over, and the next line's first window is aligned in its
+       place, so that a miss after one to four hits from an empty pipeline
+       also leaves by its fetch return + 6.
+     - ``test=workload``, ``test=latency`` (one to four hits before a miss)
    * - R12
      - A fabric tree of 100 to 150 ps against a core tree of about 300 ps
        needs about 170 ps of hold delay on every crossing bit.

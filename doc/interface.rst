@@ -575,6 +575,10 @@ high just after edge *t0* + *n* at the latest.
      - *t0* + 7
      - As above.
 
+A miss behind hits, looked up on consecutive edges from an empty pipeline,
+leaves its window 0 by *t0* + 6, where *t0* accepts its fetch return, or by
+the edge that takes the window ahead of it if that is later.
+
 With lines returned back to back and ``dc_ready`` always 1, the block delivers
 one window per cycle, hit or miss, except in stitch-wait cycles. In B0 a
 second send takes a cycle of its own. It follows a stitch wait, because a

@@ -186,12 +186,20 @@ register just after that edge.
 
 A hit line goes from alignment to the merge stage without waiting for the
 decoders, so its first window can leave two edges after its fetch return is
-accepted. The decode stages nevertheless run on every queued line, hit or
-miss, so that a hit that the merge stage refutes falls back to decoded marks.
-They do not depend on the carry and run ahead into a result queue of two
-windows. A miss that follows hits costs no cycle when its line is queued six
-cycles (three lines) before its first window is due. The four-line queue
-allows this while the instruction cache keeps three lines ahead of decode.
+accepted. The window sequencer passes over a resolved hit while its lead
+over the merge stage is shorter than the decode pipeline, and decodes hits
+otherwise. A hit that the merge stage refutes after a window of it was passed
+over is decoded again behind a flush of the decode stages. The decode stages
+do not depend on the carry and run ahead into a result queue of two windows.
+
+A hit whose line is queued before its lookup is resolved has its first window
+aligned. If the hit is resolved at the edge that would align its second
+window, the next line's first window is aligned instead. The first window of
+a miss behind hits thus enters the output register at edge 6 from its fetch
+return, or just after the window ahead of it if that is later. A miss that
+follows hits costs no cycle when its line is queued six cycles (three lines)
+before its first window is due. The four-line queue allows this while the
+instruction cache keeps three lines ahead of decode.
 
 
 Length rules

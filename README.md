@@ -70,7 +70,7 @@ figures are superseded.
   dropped (runs/20_ci_and_line_end_guards.rst). The markers stay listed
   with their cause.
 - signoff/pending lists every open item of the ECO levels with its figure
-  and cause, and the hit-to-miss bubble (design review R11).
+  and cause.
 - CI: `.ci/run` on 73b6ed3 (release 1.1) failed once, on a race inside
   `signoff`'s mutants check ('Text file busy' when starting a run; see
   Tools). Since 21181cd a 'tool:' row covers that item alone, checked by
