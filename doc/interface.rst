@@ -582,7 +582,9 @@ leaves its window 0 by *t0* + 6, where *t0* accepts its fetch return, or by
 the edge that takes the window ahead of it if that is later.
 
 With lines returned back to back and ``dc_ready`` always 1, the block delivers
-one window per cycle, hit or miss, except in stitch-wait cycles. In B0 a
+one window per cycle, hit or miss, except in stitch-wait cycles and where a
+miss's line is accepted fewer than six cycles before its first window is due,
+as after one or two hits from an empty pipeline. In B0 a
 second send takes a cycle of its own. It follows a stitch wait, because a
 page-end window whose next line is queued is sent once. The workload, whose
 blocks cross out of the last line of a page 41 times, has its next lines
