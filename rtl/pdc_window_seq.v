@@ -95,12 +95,11 @@ module pdc_window_seq (
   // A hit resolved on the edge that would align its second window has that
   // window passed over, and the next line's first window is aligned in its
   // place. Otherwise a miss behind hits that were queued before they were
-  // resolved leaves a cycle or two late.
+  // resolved leaves a cycle or two late. The resolution comes late in the
+  // cycle, so it selects only between values prepared for both cases, in the
+  // last mux ahead of each register.
   wire       skip_second = window & next_present & entry_resolving[index] & (lead < LEAD);
-  wire [4:0] aligned_position = skip_second ? {next_block, 1'b0} : position;
-  wire [3:0] aligned_block = aligned_position[4:1];
-  wire       aligned_window = aligned_position[0];
-  wire [2:0] aligned_index = aligned_block[2:0];
+  wire [2:0] next_index = next_block[2:0];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -113,16 +112,18 @@ module pdc_window_seq (
       if (replay | catch_up)
         position <= head_position;
       else if (advance & present)
-        position <= skip ? {next_block, 1'b0} : aligned_position + 5'd1;
+        position <= (skip | skip_second) ? {next_block, skip_second} : position + 5'd1;
 
       if (replay) begin
         aligned_first <= 8'd0;
         aligned_second <= 8'd0;
       end
-      else if (align & ~aligned_window)
-        aligned_first[aligned_index] <= 1'b1;
-      else if (align & aligned_window)
-        aligned_second[aligned_index] <= 1'b1;
+      else if (align & skip_second)
+        aligned_first[next_index] <= 1'b1;
+      else if (align & ~window)
+        aligned_first[index] <= 1'b1;
+      else if (align & window)
+        aligned_second[index] <= 1'b1;
 
       if (accept) begin
         aligned_first[accept_index] <= 1'b0;
@@ -136,7 +137,7 @@ module pdc_window_seq (
   end
 
   // window register: 32 bytes and 14 look-ahead bytes
-  wire [1:0]   slot = aligned_block[1:0];
+  wire [1:0]   slot = block[1:0];
   wire [1:0]   next_slot = next_block[1:0];
   wire [511:0] line = line_data[512*slot +: 512];
   wire [511:0] next_line = line_data[512*next_slot +: 512];
@@ -145,7 +146,8 @@ module pdc_window_seq (
   // so its first bytes are taken from the port to keep the look-ahead.
   wire         next_arriving = line_accept & (line_tail == next_block);
   wire [111:0] lookahead_bytes = next_present ? next_line[111:0] : fr_head;
-  wire [367:0] aligned_bytes = aligned_window ? {lookahead_bytes, line[511:256]} : line[367:0];
+  wire [367:0] current_bytes = window ? {lookahead_bytes, line[511:256]} : line[367:0];
+  wire [367:0] aligned_bytes = skip_second ? next_line[367:0] : current_bytes;
 
   wire window_clock;
 
@@ -164,14 +166,14 @@ module pdc_window_seq (
   // has its own copy.
   (* keep *)
   always @(posedge window_clock) begin
-    window_mode <= {4{entry_mode[2*aligned_index +: 2]}};
+    window_mode <= {4{skip_second ? entry_mode[2*next_index +: 2] : entry_mode[2*index +: 2]}};
   end
 
   always @(posedge window_clock) begin
     window_bytes <= aligned_bytes;
-    tag_window <= aligned_position;
-    lookahead_window <= ~aligned_window | ((next_present | next_arriving) & entry_seq[next_block[2:0]]);
-    redirect_window <= entry_offset[6*aligned_index +: 5];
+    tag_window <= skip_second ? {next_block, 1'b0} : position;
+    lookahead_window <= skip_second | ~window | ((next_present | next_arriving) & entry_seq[next_index]);
+    redirect_window <= skip_second ? entry_offset[6*next_index +: 5] : entry_offset[6*index +: 5];
   end
 
   // length decoder and resolver stage clocks
