@@ -62,3 +62,6 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25r,2026-12-24,e93143e + both patches,B0 sign-off with --record on run 25's database,+5.0,,+2.4,,3 markers,11273,"signoff run signoff/argus_pdc_b0.toml --record in run 25's clone after a pull of 21181cd: SIGNOFF OPEN (26 passed; open: routing 3 and drc 1, both pending); runs/signoff.csv hold 0.00238 ns (run 24: -0.000446), setup 0.004988 ns, power 81.0382 mW"
 26a,2026-12-24,e93143e + eco/eco2.patch,ECO 2 repair 4 again with line-end guards (thin strips),,,,,357 router markers,,"ECO_FIX_GUARD=1 on run 25's fixed_3.odb: 163,551 obstructions; first pass 5,729 violations (49 without guards), 357 left after 16 passes, 284 of them at an obstruction; 24 min 38 s of detailed routing; dropped"
 26b,2026-12-24,e93143e + eco/eco2.patch,ECO 2 repair 4 again with line-end guards of 26 nm and more,,,,,,,"157,451 obstructions; first pass 15,534 violations; stopped in its second pass; guards left off in the flow"
+27a,2026-12-25,2a2312f,A0 to detailed routing (stopped),-12.9,-41.6,+13.6,0 overflow,,,"first two RTL repairs alone, make build/final/argus_pdc.gds in a copy of the checkout at 8 threads (12 for routing): 70,564 cells in synthesis; placement -18.0 ps (TNS -41.6 ps at 3 endpoints), tree stage -99.2 ps at the tag SRAMs' write data, global route -12.9 ps; stopped in detailed routing once run 27c had the third repair"
+27b,2026-12-25,c216f6d,A0 to the tree stage (stopped),-66.0,-4757.6,,,,,"all three repairs, the third in its first form: placement 208 failing endpoints, most of them window register bits (u_window_seq.window_mode[5] -38.7 ps from u_way_select.hit_offset[2] through a buffer of fanout 54); stopped"
+27c,2026-12-25,b72cba9,A0 from a clean build folder and sign-off,+5.0,0,+5.1,0 overflow,0 markers,11371,"all three repairs, the third with its late select in the last mux: make build/final/argus_pdc.gds in a copy of the checkout at b72cba9 (8 threads, 12 for routing), 71,351 cells in synthesis; placement -66.6 ps (22 endpoints, output stage), tree +14.3 ps, global route -27.9 ps, route 5,995 s (0 markers) -5.1 ps, 11 flavor swaps; make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF FAIL (26 passed; clocks: port skew 58.8 ps at dc_addr[7]_reg, clock pin slew 79.1 ps at dc_end[26]_reg); IR 1.00/1.16%; 81.10 mW; SLVT 0.2%; ECO levels not laid out"

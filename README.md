@@ -12,108 +12,89 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 10 (identical to that of runs 12 to 25) without the M1, M2, M8 and
-M9 grid: the SRAM row in the north of the west leg, with signal routing over
-it on M5 to M7, the logic along the lower leg, the sparser region kept for
-the late changes at the east end, and the ITLB quarter in the northeast left
-empty. doc/layout_eco2.png and doc/layout_b0.png are the routed ECO 2 and
-B0 databases of run 24, drawn the same way by scripts/layout_image.tcl; run 25's
-draw byte for byte the same pictures
+The picture is the routed A0 database of run 27c, on the repaired RTL,
+without the M1, M2, M8 and M9 grid: the SRAM row in the north of the west
+leg, with signal routing over it on M5 to M7, the logic along the lower leg,
+the sparser region kept for the late changes at the east end, and the ITLB
+quarter in the northeast left empty. doc/layout_eco2.png and
+doc/layout_b0.png are the routed ECO 2 and B0 databases of run 24, on the
+RTL of release 1.1, drawn the same way by scripts/layout_image.tcl
 (`IMAGE_STAGE=eco2/final` and `IMAGE_STAGE=b0/final`).
 
 ## Status
 
-**Release 1.1 is run 25 (runs/19_release.rst): A0 is signed off; ECO 2 and
-B0 are not.** Run 25 is `make signoff SIGNOFF_ARGS=--release` in a clean
-clone of 81ba819 with an empty build folder: every level built and judged
-by `signoff run --release` in one make. Two commits reached the clone by
-`git pull` during the run, each before the first step that reads what it
-changes: 5a2846d (flow/eco_finish.tcl, the register flavor swaps for hold)
-before any ECO finish step, and fd4af7a (signoff/pending, B0's slack row
-removed) after B0's finish step and before B0's sign-off. Release 1.1 is
-the commit tagged `release-1.1`, which adds this record. Release 1.0
-(a7751a3, tag `release-1.0`, run 22) stays as tagged; its ECO 2 and B0
-figures are superseded.
+**The RTL carries three repairs made after release 1.1, and so far only A0
+is laid out on it (run 27c, runs/21_rtl_repairs.rst). That A0 is not signed
+off: its sign-off fails on the clocks check alone. ECO 2 and B0 are not
+laid out on the repaired RTL.** Releases 1.0 (a7751a3, tag `release-1.0`)
+and 1.1 (73b6ed3, tag `release-1.1`, run 25, runs/19_release.rst) stay as
+tagged, on the RTL of commit e93143e. In release 1.1 A0 was signed off and
+ECO 2 and B0 were not.
 
-- **A0**: SIGNOFF PASS (28 passed). Final DEF identical to runs 10, 12, 14,
-  22 and 23 (MD5 7269b3a1696ac849f29f6cdb4336fac4). check-layout,
-  check-clocks, scan-sim and xcheck pass; `make views-a0` built every view.
-- **ECO 2**: SIGNOFF FAIL, not signed off (28 passed). It failed on
-  routing alone: 1 corner-spacing marker on M4, listed in signoff/pending,
-  which under `--release` still fails. Setup +5.7 ps, hold +2.6 ps (run 24:
-  +1.4 ps), DRC 0 markers. Electrical, clocks, LVS, equivalence, RTL
-  comparison, [frozen] and the cell goals (400 added, 0 moved) pass. IR
-  drop 1.16%, 80.97 mW. scan-sim and xcheck pass.
-- **B0**: SIGNOFF FAIL, not signed off (27 passed). It failed on
-  routing and drc alone, both listed in signoff/pending: 3 corner-spacing
-  markers (one of them ECO 2's) and 1 M2.S.6 marker at the same place as
-  one of them. Hold passes at +2.4 ps (run 24: -0.4 ps) and setup at +5.0
-  ps. Electrical, clocks, LVS, equivalence, RTL comparison, gate
-  simulation, bench, [frozen], the cell goals (272 added, 0 moved) and IR
-  drop (1.16%) pass; 81.04 mW. scan-sim and xcheck pass, and `make
-  views-b0` built every view.
-- Hold: the ECO finish step now gives a register another flavor where a
-  hold path under its margin has no slower cell left. In ECO 2 it swapped
-  the launching register of B0's run-24 miss, `u_fill.entry_addr[2]_reg`
-  (SL to L, +5.7 ps there). In B0 it swapped `dc_addr[6]_reg` (SL to L,
-  +0.5 to +8.1 ps at `u_resolver.half[4].length3[1]_reg/SI`).
-- Routing markers: each one left lies between a net that a marker repair
-  rerouted and a net that it held as a special net. The router does not
-  check the held net's end-of-line and corner rules. Each repair mends the
-  markers it is given but reroutes 110 to 190 nets, and the count settles
-  at two or three. Three different repairs have been tried: inside the
-  stage (runs 12 to 22), two repairs in sessions of their own (run 23),
-  and four repairs keeping the best round (runs 24 and 25). A fourth
-  kind, routing obstructions at the held wires' line ends (runs 26a and
-  26b, flow/eco_guard.tcl, off in the flow), made the router meet 5,729
-  and 15,534 violations in its first pass, against 49 without, and was
-  dropped (runs/20_ci_and_line_end_guards.rst). The markers stay listed
-  with their cause.
-- signoff/pending lists every open item of the ECO levels with its figure
-  and cause.
-- CI: `.ci/run` on 73b6ed3 (release 1.1) failed once, on a race inside
-  `signoff`'s mutants check ('Text file busy' when starting a run; see
-  Tools). Since 21181cd a 'tool:' row covers that item alone, checked by
-  scripts/mutants_open.py, and `make bench-faults` runs in CI. `.ci/run` in
-  a clean clone of 21181cd passed 9 of 9 steps in 955 s, and of 287d1d3
-  in 688 s.
-- runs/signoff.csv: the ECO 2 and B0 rows are run 25r's, `signoff run
-  --record` on run 25's databases; A0's rows are run 24's, on the same
-  layout (identical DEF).
+- **A0, run 27c**: `make build/final/argus_pdc.gds`, then `make signoff-a0
+  SIGNOFF_ARGS=--record`, in a copy of the checkout at b72cba9 with an
+  empty build folder. SIGNOFF_RESULT. The clocks check failed on two
+  pins, both listed in signoff/pending: port skew 58.8 ps at
+  `dc_addr[7]_reg` (limit 55.5 ps, 1 of 3,085 port registers) and a clock
+  pin slew of 79.1 ps at `dc_end[26]_reg` (limit 60 ps, 1 of 11,477
+  pins). Slack (36 items), electrical, DRC, LVS, IR drop, power, bench,
+  coverage, mutants, equivalence, RTL comparison and gate simulation
+  passed. OWN_CHECKS
+- **ECO 2 and B0** are not laid out on the repaired RTL. Their stages
+  follow A0's sign-off in `make signoff`, and a `make signoff` of about six
+  hours did not fit in the run. The ECO figures in the table and the ECO
+  rows of signoff/pending are run 25's, on the RTL of release 1.1. Their
+  SLVT share is not measured: `make signoff` now runs `make check-layout`
+  on each ECO level's final database, and that check fails above 25%.
+- Routing markers of run 25's ECO levels: each one left lies between a net
+  that a marker repair rerouted and a net that it held as a special net,
+  whose end-of-line and corner rules the router does not check. Four kinds
+  of repair were tried (runs 12 to 26b, runs/20_ci_and_line_end_guards.rst).
+- A reading of the RTL found one possible fault that no test has
+  exercised: a fill granted in the cycle between a parity-error miss and
+  its scrub could be written invalid by the scrub (runs/21_rtl_repairs.rst).
+- CI: `.ci/run` in a clean clone of b72cba9 passed 9 of 9 steps in 1,575 s,
+  beside run 27c. Later commits change documents, run records and
+  signoff/pending only.
+- runs/signoff.csv: A0's rows are run 27c's; the ECO 2 and B0 rows are run
+  25r's, on the RTL of release 1.1.
 
-| Target | Specification | A0 (run 25, 5a2846d; SIGNOFF PASS with `--release`; the layout of runs 12 to 24) | ECO 2 (run 25, 5a2846d; not signed off) | B0 (run 25, 5a2846d; not signed off) |
+| Target | Specification | A0 (run 27c, b72cba9, repaired RTL; SIGNOFF FAIL on clocks) | ECO 2 (run 25, 5a2846d, RTL of release 1.1; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
 |---|---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +3.9 ps | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
-| Hold | 8 ps uncertainty, both corners, both modes | +5.6 ps | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
-| Port skew | within 55.5 ps of the mean | 50.8 ps at SS, 0 of 3,080 port registers over | clocks pass | clocks pass |
-| Clock-pin slew | 60 ps at TT | 58.3 ps at most, 0 of 11,477 pins over | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 349.8 ps at SS (spread 76.1 ps), fabric 359.1 ps; +5.2 ps at SS and -18.4 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +5.0 ps | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
+| Hold | 8 ps uncertainty, both corners, both modes | +5.1 ps | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
+| Port skew | within 55.5 ps of the mean | 58.8 ps at SS at `dc_addr[7]_reg`, 1 of 3,085 port registers over (open) | clocks pass | clocks pass |
+| Clock-pin slew | 60 ps at TT | 79.1 ps at TT at `dc_end[26]_reg`, 1 of 11,477 pins over (open) | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | CLOCKTREES | frozen from A0 | frozen from A0 |
 | Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
 | Window rate | 100 windows per 100 cycles | 100.00 | 100.00 (bench) | 100.00 on the B0 sources (bench) |
 | Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 | as A0 |
 | Miss latency | 6 cycles | first window 6, second 7 (bench `test=latency`) | as A0 | as A0 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | pass (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 100%, 95% in control | pass (mutants) |
+| Coverage | 90% of lines and branches | pass (coverage) | 100% and 100% | pass (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | pass (mutants); one survivor in control logic, `rtl/pdc_merge.v` line 337 | 100%, 95% in control | pass (mutants) |
 | Gate simulation, equivalence, RTL comparison, crossings | pass | pass | pass on the layout netlist | gatesim, equiv, crossings pass, rtl pass |
-| Cells | about 50,000 planned, 100,000 ceiling | 70,490 in synthesis at W = 32; 11,240.9 um² of cells placed, 6,305 of them hold cells | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
+| Cells | about 50,000 planned, 100,000 ceiling | 71,351 in synthesis at W = 32; 11,371.2 um² of cells placed | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
 | ECO cells | at most 400 added or moved per ECO | - | 400 added (28 by repair), 275 removed, 0 moved, 73 resized, 1,943 nets rerouted (sign-off's counts) | 272 added (261 copied, with 42 inverters into A0 port chains; 11 by repair), 33 removed, 0 moved, 72 resized, 1,217 nets rerouted (sign-off's counts) |
 | Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline ([frozen]) | same outline ([frozen]) |
-| SLVT | at most 25% of cells | 0.1% (85 of 78,068) (`make check-layout`) | not judged | not judged |
-| Starting utilization | 46% | 46.43% (`make check-layout`) | - | - |
-| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39, shifted through (`make check-layout`, `make scan-sim`) | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
-| Routing | M1-M7 for signals, no fault | 0 router markers, no short | stage router 0 markers; after the marker repair, sign-off 1 corner-spacing marker on M4 (open; run 23: 2, run 22: 9 at three places) | stage router 0 markers; after the marker repair, sign-off 3 corner-spacing markers, one of them ECO 2's (open; run 22: 16 at five places) |
+| SLVT | at most 25% of cells | 0.2% (121 of 78,822) (`make check-layout`) | not measured | not measured |
+| Starting utilization | 46% | 46.78% (`make check-layout`) | - | - |
+| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 (`make check-layout`)SCANSIM | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
+| Routing | M1-M7 for signals, no fault | 0 router markers; routing passes | stage router 0 markers; after the marker repair, sign-off 1 corner-spacing marker on M4 (open; run 23: 2, run 22: 9 at three places) | stage router 0 markers; after the marker repair, sign-off 3 corner-spacing markers, one of them ECO 2's (open; run 22: 16 at five places) |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 0 markers, LVS pass | DRC 1 marker, M2.S.6 (open; run 22: 6), LVS pass |
 | Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (electrical) | pass (electrical) |
-| Power | workload activity, SRAMs at 5 and 2 mW | 80.9 mW at TT | 80.97 mW | 81.04 mW |
-| Static IR drop | 3% per rail | 0.81% VDD, 1.16% VSS | 1.16% (worst rail) | 1.16% (worst rail) |
+| Power | workload activity, SRAMs at 5 and 2 mW | 81.10 mW at TT | 80.97 mW | 81.04 mW |
+| Static IR drop | 3% per rail | 1.00% VDD, 1.16% VSS | 1.16% (worst rail) | 1.16% (worst rail) |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 no lower level whose views could disagree with the block's own timing.
 
 ## RTL freeze
 
-The RTL is frozen at commit e93143e. Later RTL changes need a reason from a
-report, a review finding or a failing test. The frozen outline is a bounding
+The RTL was frozen at commit e93143e, which releases 1.0 and 1.1 carry.
+Three repairs of faults seen at the ports followed, each with a bench case
+that fails without it (commits 2a2312f, c216f6d and b72cba9;
+runs/21_rtl_repairs.rst). Later RTL changes need a reason from a report, a
+review finding or a failing test. The frozen outline is a bounding
 box of 276.048 by 184.680 um (50,980.5 um² of die), less the ITLB quarter from
 (138.024, 92.340) to (276.048, 184.680) um; the derivation is in the plan,
 section Outline size.
@@ -148,9 +129,9 @@ runs, its score is judged as before.
 | `make final gds` | Scan chains, clock trees, global and detailed routing, the repair by flavor swaps, fill and the GDS |
 | `make eco2-source`, `make b0-source` | The ECO 2 and B0 sources: copies of the RTL, testbench and model with the patches in `eco/` |
 | `make eco2`, `make b0` | The ECO layout stage on the level below's final database: extraction of that database in a session of its own (flow/eco_extract.tcl), copy of the changed logic (with the register renames of `eco/LEVEL.renames`), sizing and hold work with the unchanged nets on their extracted parasitics, placement, routing of the changed nets, flavor swaps on extracted parasitics, then in make steps of their own the repair of the router's markers between new wires and held nets (flow/eco_fix.sh) and the last setup flavor rounds and the level's database and DEF (flow/eco_finish.tcl), GDS and the level's [frozen] table |
-| `make signoff` | Every level: the flow to A0's GDS, then each ECO stage on the level below, with `signoff run` and the project's own checks on each level (check-layout, check-clocks, scan-sim and xcheck on A0; scan-sim and xcheck on each ECO level); one step at a time, for memory, each level's sign-off output in `build/logs/signoff-LEVEL.log`; outside CI |
+| `make signoff` | Every level: the flow to A0's GDS, then each ECO stage on the level below, with `signoff run` and the project's own checks on each level (check-layout, check-clocks, scan-sim and xcheck on A0; check-layout, scan-sim and xcheck on each ECO level); one step at a time, for memory, each level's sign-off output in `build/logs/signoff-LEVEL.log`; outside CI |
 | `make views` | Hand-off views of A0 and B0 (`make views-a0`, `make views-b0`): LEF, Liberty and SPEF at three corners, netlists, SDC of both modes, pin order and GDS |
-| `make check-floorplan`, `make check-layout` | Floorplan, scan and Vt targets on the placed or the final database |
+| `make check-floorplan`, `make check-layout` | Floorplan, scan and SLVT targets on the placed or a final database (`CHECK_LAYOUT_DB` names an ECO level's) |
 | `make check-clocks` | Insertion delay of both trees and their difference at the registers that cross between the clocks |
 | `make hold-buffers` | The final database's hold buffers, counted by the pin that they delay |
 | `make pin-order` | Copies the floorplan's pin order to `doc/argus_pdc.pin_order.txt`, which integration builds to |
