@@ -193,6 +193,15 @@ The two clock pins are the new tree's. The balance stage, which moved run
 early against the mean of the port registers, and ``dc_end[26]_reg``'s
 clock pin has a slow edge on its leaf. Both stand in signoff/pending. No
 repair of them was run, and the ECO 2 and B0 stages, which start from A0's
-final database, were not run on the repaired RTL: an ECO 2 stage started
-beside the sign-off was stopped in its copy step, because it could not end
-within the run's time.
+final database, were not laid out on the repaired RTL. An ECO 2 stage
+started beside the sign-off was stopped in its detailed routing, because it
+could not end within the run's time. Its log already shows that the patch
+takes more cells on the new A0 than on run 25's::
+
+   matching from 33 changed endpoints added 360 cells
+   413 cells added, 242 removed
+   414 cells added, 242 removed, after the kept start buffers
+   hold: no delay cell for place7376/A, the ECO is at its limit of 400 cells
+
+so the next ECO 2 layout has to be judged against the specification's 400
+cells first.

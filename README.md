@@ -33,16 +33,19 @@ ECO 2 and B0 were not.
 
 - **A0, run 27c**: `make build/final/argus_pdc.gds`, then `make signoff-a0
   SIGNOFF_ARGS=--record`, in a copy of the checkout at b72cba9 with an
-  empty build folder. SIGNOFF_RESULT. The clocks check failed on two
+  empty build folder. SIGNOFF FAIL (26 passed; failed: clocks). The clocks check failed on two
   pins, both listed in signoff/pending: port skew 58.8 ps at
   `dc_addr[7]_reg` (limit 55.5 ps, 1 of 3,085 port registers) and a clock
   pin slew of 79.1 ps at `dc_end[26]_reg` (limit 60 ps, 1 of 11,477
   pins). Slack (36 items), electrical, DRC, LVS, IR drop, power, bench,
   coverage, mutants, equivalence, RTL comparison and gate simulation
-  passed. OWN_CHECKS
+  passed. `make check-layout`, `make check-clocks`, `make scan-sim` and
+  `make xcheck` pass.
 - **ECO 2 and B0** are not laid out on the repaired RTL. Their stages
-  follow A0's sign-off in `make signoff`, and a `make signoff` of about six
-  hours did not fit in the run. The ECO figures in the table and the ECO
+  follow A0's sign-off in `make signoff`, which takes about six hours, and
+  were not run. An ECO 2 stage stopped early already counted 414 cells
+  added by its copy step on the new A0, over the specification's 400
+  (runs/21_rtl_repairs.rst). The ECO figures in the table and the ECO
   rows of signoff/pending are run 25's, on the RTL of release 1.1. Their
   SLVT share is not measured: `make signoff` now runs `make check-layout`
   on each ECO level's final database, and that check fails above 25%.
@@ -65,7 +68,7 @@ ECO 2 and B0 were not.
 | Hold | 8 ps uncertainty, both corners, both modes | +5.1 ps | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
 | Port skew | within 55.5 ps of the mean | 58.8 ps at SS at `dc_addr[7]_reg`, 1 of 3,085 port registers over (open) | clocks pass | clocks pass |
 | Clock-pin slew | 60 ps at TT | 79.1 ps at TT at `dc_end[26]_reg`, 1 of 11,477 pins over (open) | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | CLOCKTREES | frozen from A0 | frozen from A0 |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 329.4 ps at SS (spread 91.6 ps), fabric 326.7 ps; -5.5 ps at SS and -19.0 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
 | Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
 | Window rate | 100 windows per 100 cycles | 100.00 | 100.00 (bench) | 100.00 on the B0 sources (bench) |
 | Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 | as A0 |
@@ -78,7 +81,7 @@ ECO 2 and B0 were not.
 | Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline ([frozen]) | same outline ([frozen]) |
 | SLVT | at most 25% of cells | 0.2% (121 of 78,822) (`make check-layout`) | not measured | not measured |
 | Starting utilization | 46% | 46.78% (`make check-layout`) | - | - |
-| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 (`make check-layout`)SCANSIM | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
+| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 ; shifted through (`make check-layout`, `make scan-sim`) | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
 | Routing | M1-M7 for signals, no fault | 0 router markers; routing passes | stage router 0 markers; after the marker repair, sign-off 1 corner-spacing marker on M4 (open; run 23: 2, run 22: 9 at three places) | stage router 0 markers; after the marker repair, sign-off 3 corner-spacing markers, one of them ECO 2's (open; run 22: 16 at five places) |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 0 markers, LVS pass | DRC 1 marker, M2.S.6 (open; run 22: 6), LVS pass |
 | Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (electrical) | pass (electrical) |
