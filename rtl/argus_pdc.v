@@ -99,6 +99,7 @@ module argus_pdc (
   wire [7:0]    entry_cancel;
   wire [7:0]    entry_confirm;
   wire [7:0]    entry_resolving;
+  wire [7:0]    entry_refute_expected;
   wire [119:0]  entry_entry_ok;
   wire [7:0]    entry_crossing;
   wire [31:0]   entry_cross_position;
@@ -145,6 +146,8 @@ module argus_pdc (
   wire         release_step;
   wire         result_pop;
   wire         need_decode;
+  wire [14:0]  head_carry;
+  wire         head_carry_known;
   wire         pending;
   wire         pending_decoded;
   wire [3:0]   pending_block;
@@ -313,6 +316,10 @@ module argus_pdc (
     .compare_addr(compare_addr),
     .compare_mode(compare_mode),
     .compare_snoop(compare_snoop),
+    .head_index(head_block[2:0]),
+    .head_window(head_window),
+    .head_carry(head_carry),
+    .head_carry_known(head_carry_known),
     .touch_valid(touch_valid),
     .touch_set(touch_set),
     .touch_way(touch_way),
@@ -332,6 +339,7 @@ module argus_pdc (
     .entry_cancel(entry_cancel),
     .entry_confirm(entry_confirm),
     .entry_resolving(entry_resolving),
+    .entry_refute_expected(entry_refute_expected),
     .entry_entry_ok(entry_entry_ok),
     .entry_crossing(entry_crossing),
     .entry_cross_position(entry_cross_position),
@@ -392,6 +400,7 @@ module argus_pdc (
     .entry_cancel(entry_cancel),
     .entry_confirm(entry_confirm),
     .entry_resolving(entry_resolving),
+    .entry_refute_expected(entry_refute_expected),
     .entry_offset(entry_offset),
     .entry_mode(entry_mode),
     .window_bytes(window_bytes),
@@ -507,6 +516,8 @@ module argus_pdc (
     .release_step(release_step),
     .result_pop(result_pop),
     .need_decode(need_decode),
+    .head_carry(head_carry),
+    .head_carry_known(head_carry_known),
     .pending(pending),
     .pending_decoded(pending_decoded),
     .pending_block(pending_block),

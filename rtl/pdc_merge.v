@@ -50,6 +50,8 @@ module pdc_merge (
   output              release_step,
   output              result_pop,
   output              need_decode,
+  output     [14:0]   head_carry,
+  output              head_carry_known,
 
   output reg          pending,
   output reg          pending_decoded,
@@ -192,6 +194,11 @@ module pdc_merge (
     else
       carry_in = carry;
   end
+
+  // carry into the head block's first window if it is sequential, for the
+  // hit resolution ahead of this stage
+  assign head_carry = pending ? pending_carry : carry[14:0];
+  assign head_carry_known = ~pending | pending_done;
 
   // hit confirmation
   wire confirm = hit_usable & (seq ? (|(carry_in[14:0] & entry_ok)) : entry_confirm_head);

@@ -28,6 +28,11 @@ module pdc_way_select (
   input      [1:0]    compare_mode,
   input               compare_snoop,
 
+  input      [2:0]    head_index,
+  input               head_window,
+  input      [14:0]   head_carry,
+  input               head_carry_known,
+
   output              touch_valid,
   output     [7:0]    touch_set,
   output     [3:0]    touch_way,
@@ -48,6 +53,7 @@ module pdc_way_select (
   output     [7:0]    entry_cancel,
   output     [7:0]    entry_confirm,
   output     [7:0]    entry_resolving,
+  output     [7:0]    entry_refute_expected,
   output     [119:0]  entry_entry_ok,
   output     [7:0]    entry_crossing,
   output     [31:0]   entry_cross_position,
@@ -278,7 +284,19 @@ module pdc_way_select (
       assign entry_hit[e] = hit;
       assign entry_cancel[e] = cancel;
       assign entry_confirm[e] = confirm;
-      assign entry_resolving[e] = result_write & hit_found & (seq | redirect_confirm) & ~cancel;
+      // The carry into a sequential block is known ahead of the merge stage
+      // when the block is the merge head at its first window, and expected
+      // as byte 0 when the block before it is a hit that does not cross into
+      // it. A sequential hit whose known or expected carry refutes it is not
+      // resolving as a hit, and is not passed over.
+      wire        prev_exit_zero = (head_index != e) & entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
+                                 & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
+                                 & ~entry_crossing[(e + 7) % 8];
+      wire        head_known = (head_index == e) & ~head_window & head_carry_known;
+      wire        refute_now = (prev_exit_zero & ~entry_ok[0]) | (head_known & ~(|(head_carry & entry_ok)));
+
+      assign entry_resolving[e] = result_write & hit_found & (seq ? ~refute_now : redirect_confirm) & ~cancel;
+      assign entry_refute_expected[e] = seq & prev_exit_zero & ~ok[0];
       assign entry_entry_ok[15*e+14:15*e] = ok;
       assign entry_crossing[e] = crossing;
       assign entry_cross_position[4*e+3:4*e] = position;

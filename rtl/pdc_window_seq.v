@@ -20,6 +20,7 @@ module pdc_window_seq (
   input      [7:0]    entry_cancel,
   input      [7:0]    entry_confirm,
   input      [7:0]    entry_resolving,
+  input      [7:0]    entry_refute_expected,
   input      [47:0]   entry_offset,
   input      [15:0]   entry_mode,
 
@@ -71,7 +72,7 @@ module pdc_window_seq (
   wire [4:0] lead = position - head_position;
   wire needed = need_decode & (head_block[2:0] == index);
   wire skippable = entry_resolved[index] & entry_hit[index] & ~entry_cancel[index] & ~force_decode[index] & ~needed
-                 & (entry_seq[index] | entry_confirm[index]) & (lead < LEAD);
+                 & ~entry_refute_expected[index] & (entry_seq[index] | entry_confirm[index]) & (lead < LEAD);
 
   // replay
   // A hit that the merge stage refutes after the sequencer passed it is
@@ -92,13 +93,14 @@ module pdc_window_seq (
   wire       skip = ~window & skippable;
   wire       align = advance & present & ~skip;
 
-  // A hit resolved on the edge that would align its second window has that
-  // window passed over, and the next line's first window is aligned in its
-  // place. Otherwise a miss behind hits that were queued before they were
-  // resolved leaves a cycle or two late. The resolution comes late in the
-  // cycle, so it selects only between values prepared for both cases, in the
-  // last mux ahead of each register.
-  wire       skip_second = window & next_present & entry_resolving[index] & (lead < LEAD);
+  // A hit whose first window was aligned before it was resolved has its
+  // second window passed over once it is resolved, on that edge or later,
+  // and the next line's first window is aligned in its place. Otherwise a
+  // miss behind hits that were queued before they were resolved leaves a
+  // cycle or two late. The resolution comes late in the cycle, so it selects
+  // only between values prepared for both cases, in the last mux ahead of
+  // each register.
+  wire       skip_second = window & next_present & (entry_resolving[index] | skippable) & (lead < LEAD);
   wire [2:0] next_index = next_block[2:0];
 
   always @(posedge clk) begin
