@@ -28,7 +28,7 @@ index 8c2dc90..d72bc48 100644
 +def fill_blocked(marks, control):
 +    return marks.page_stitched and bool(control & CTRL_FILL_BLOCK)
 diff --git a/rtl/argus_pdc.v b/rtl/argus_pdc.v
-index 5c31957..39f5098 100644
+index 3045137..b0e540e 100644
 --- a/rtl/argus_pdc.v
 +++ b/rtl/argus_pdc.v
 @@ -53,6 +53,7 @@ module argus_pdc (
@@ -39,7 +39,7 @@ index 5c31957..39f5098 100644
    wire flush_start;
  
    // lookup stage
-@@ -235,6 +236,7 @@ module argus_pdc (
+@@ -243,6 +244,7 @@ module argus_pdc (
      .status_held(hold),
      .status_empty(pipeline_empty),
      .enable(enable),
@@ -47,7 +47,7 @@ index 5c31957..39f5098 100644
      .flush_start(flush_start)
    );
  
-@@ -568,6 +570,7 @@ module argus_pdc (
+@@ -586,6 +588,7 @@ module argus_pdc (
      .rst_n(core_reset_n),
      .scan_en(scan_en),
      .enable(enable),
@@ -56,7 +56,7 @@ index 5c31957..39f5098 100644
      .insert(fill_insert),
      .stage(fill_stage),
 diff --git a/rtl/pdc_fill.v b/rtl/pdc_fill.v
-index 12c9cd8..a049730 100644
+index d388c2e..6f52b11 100644
 --- a/rtl/pdc_fill.v
 +++ b/rtl/pdc_fill.v
 @@ -3,6 +3,7 @@ module pdc_fill (
@@ -67,7 +67,7 @@ index 12c9cd8..a049730 100644
    input              flush_start,
  
    input              insert,
-@@ -116,12 +117,14 @@ module pdc_fill (
+@@ -116,13 +117,15 @@ module pdc_fill (
    wire insert_take = insert & ~insert_drop;
  
    // head of the entries
@@ -78,13 +78,14 @@ index 12c9cd8..a049730 100644
    wire head_drop = head_ready & entry_no_fill[read_pointer];
    wire register_free = ~register_valid | fill_grant;
    wire head_load = head_ready & ~head_drop & register_free & ~flush_start;
--  wire register_drop = register_valid & (register_no_fill | ~enable);
 +  wire register_blocked = register_page_stitch & fill_block;
+   (* keep *)
+-  wire register_drop = register_valid & (register_no_fill | ~enable);
 +  wire register_drop = register_valid & (register_no_fill | ~enable | register_blocked);
  
    wire [37:6] head_addr = entry_addr[32*read_pointer +: 32];
    wire [1:0]  head_mode = entry_mode[2*read_pointer +: 2];
-@@ -248,7 +251,7 @@ module pdc_fill (
+@@ -249,7 +252,7 @@ module pdc_fill (
      end
    end
  
@@ -149,7 +150,7 @@ index 0f6e87b..4d5d812 100644
  
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
-index 194a6ed..5a969fd 100644
+index 4e8c279..5e7da12 100644
 --- a/tb/argus_pdc_tb.sv
 +++ b/tb/argus_pdc_tb.sv
 @@ -982,12 +982,17 @@ module argus_pdc_tb;
@@ -207,7 +208,7 @@ index 194a6ed..5a969fd 100644
        else if (ahb_background && random_below(100) < 40) random_access();
        else @(fabric_drive);
      end
-@@ -1964,7 +1969,7 @@ module argus_pdc_tb;
+@@ -2145,7 +2150,7 @@ module argus_pdc_tb;
  
      // control bits
      write_register(CTRL, 32'hFFFF_FFFC);
@@ -216,7 +217,7 @@ index 194a6ed..5a969fd 100644
      write_register(CTRL, 32'hFFFF_FFF9);
      expect_read(CTRL, 32'h1, "CTRL unused bits");
      ahb_acquire();
-@@ -2156,6 +2161,356 @@ module argus_pdc_tb;
+@@ -2337,6 +2342,356 @@ module argus_pdc_tb;
      drain();
    endtask
  
@@ -573,7 +574,7 @@ index 194a6ed..5a969fd 100644
    // a snoop at each distance behind a line, then the line with new bytes
    task automatic run_snoop_races();
      logic [31:0] line;
-@@ -2358,7 +2713,7 @@ module argus_pdc_tb;
+@@ -2539,7 +2894,7 @@ module argus_pdc_tb;
      // fabric reset with traffic running
      fork
        for (int i = 0; i < 6; i++) send_lookup(nop_block(fresh_line(40 + i), random_below(4), random_below(64), 0, 0, -1, 0));
@@ -582,7 +583,7 @@ index 194a6ed..5a969fd 100644
      join
      drain();
    endtask
-@@ -2479,7 +2834,10 @@ module argus_pdc_tb;
+@@ -2660,7 +3015,10 @@ module argus_pdc_tb;
      case (test_name)
        "latency": run_latency();
        "fills": run_fills();

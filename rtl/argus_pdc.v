@@ -185,6 +185,10 @@ module argus_pdc (
   wire         fill_resolve_page_stitch;
   wire [7:0]   lru_set;
   wire [2:0]   lru_tree;
+  // The fill's request to the SRAM port is a net of its own, so that a
+  // change of what the fill admits replaces its driver in place, and not
+  // each port bit that synthesis would merge it into.
+  (* keep *)
   wire         fill_valid;
   wire [7:0]   fill_set;
   wire [3:0]   fill_way;

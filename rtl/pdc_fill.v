@@ -121,6 +121,7 @@ module pdc_fill (
   wire head_drop = head_ready & entry_no_fill[read_pointer];
   wire register_free = ~register_valid | fill_grant;
   wire head_load = head_ready & ~head_drop & register_free & ~flush_start;
+  (* keep *)
   wire register_drop = register_valid & (register_no_fill | ~enable);
 
   wire [37:6] head_addr = entry_addr[32*read_pointer +: 32];
