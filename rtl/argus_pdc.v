@@ -98,7 +98,10 @@ module argus_pdc (
   wire [7:0]    entry_hit;
   wire [7:0]    entry_cancel;
   wire [7:0]    entry_confirm;
-  wire [7:0]    entry_resolving;
+  wire [2:0]    resolving_index;
+  wire          resolving_seq;
+  wire          resolving_redirect;
+  wire          resolving_confirm;
   wire [7:0]    entry_refute_expected;
   wire [119:0]  entry_entry_ok;
   wire [7:0]    entry_crossing;
@@ -342,7 +345,10 @@ module argus_pdc (
     .entry_hit(entry_hit),
     .entry_cancel(entry_cancel),
     .entry_confirm(entry_confirm),
-    .entry_resolving(entry_resolving),
+    .resolving_index(resolving_index),
+    .resolving_seq(resolving_seq),
+    .resolving_redirect(resolving_redirect),
+    .resolving_confirm(resolving_confirm),
     .entry_refute_expected(entry_refute_expected),
     .entry_entry_ok(entry_entry_ok),
     .entry_crossing(entry_crossing),
@@ -403,7 +409,10 @@ module argus_pdc (
     .entry_hit(entry_hit),
     .entry_cancel(entry_cancel),
     .entry_confirm(entry_confirm),
-    .entry_resolving(entry_resolving),
+    .resolving_index(resolving_index),
+    .resolving_seq(resolving_seq),
+    .resolving_redirect(resolving_redirect),
+    .resolving_confirm(resolving_confirm),
     .entry_refute_expected(entry_refute_expected),
     .entry_offset(entry_offset),
     .entry_mode(entry_mode),

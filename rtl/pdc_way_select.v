@@ -52,7 +52,10 @@ module pdc_way_select (
   output     [7:0]    entry_hit,
   output     [7:0]    entry_cancel,
   output     [7:0]    entry_confirm,
-  output     [7:0]    entry_resolving,
+  output     [2:0]    resolving_index,
+  output              resolving_seq,
+  output              resolving_redirect,
+  output              resolving_confirm,
   output     [7:0]    entry_refute_expected,
   output     [119:0]  entry_entry_ok,
   output     [7:0]    entry_crossing,
@@ -196,6 +199,8 @@ module pdc_way_select (
   end
 
   // hit queue
+  wire [7:0] prev_exit_zero;
+  wire [7:0] head_known;
   genvar e;
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry
@@ -287,16 +292,12 @@ module pdc_way_select (
       // The carry into a sequential block is known ahead of the merge stage
       // when the block is the merge head at its first window, and expected
       // as byte 0 when the block before it is a hit that does not cross into
-      // it. A sequential hit whose known or expected carry refutes it is not
-      // resolving as a hit, and is not passed over.
-      wire        prev_exit_zero = (head_index != e) & entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
-                                 & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
-                                 & ~entry_crossing[(e + 7) % 8];
-      wire        head_known = (head_index == e) & ~head_window & head_carry_known;
-      wire        refute_now = (prev_exit_zero & ~entry_ok[0]) | (head_known & ~(|(head_carry & entry_ok)));
-
-      assign entry_resolving[e] = result_write & hit_found & (seq ? ~refute_now : redirect_confirm) & ~cancel;
-      assign entry_refute_expected[e] = seq & prev_exit_zero & ~ok[0];
+      // it.
+      assign prev_exit_zero[e] = (head_index != e) & entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
+                               & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
+                               & ~entry_crossing[(e + 7) % 8];
+      assign head_known[e] = (head_index == e) & ~head_window & head_carry_known;
+      assign entry_refute_expected[e] = seq & prev_exit_zero[e] & ~ok[0];
       assign entry_entry_ok[15*e+14:15*e] = ok;
       assign entry_crossing[e] = crossing;
       assign entry_cross_position[4*e+3:4*e] = position;
@@ -304,5 +305,19 @@ module pdc_way_select (
       assign entry_marks[128*e+127:128*e] = marks;
     end
   endgenerate
+
+  // hit resolution
+  // The hit register resolves its entry as a hit: a sequential one unless
+  // the known or expected carry into it refutes it, a redirect one where
+  // its offset confirms it. The confirmation comes last, so it is a term of
+  // its own.
+  wire refute_hit = (prev_exit_zero[hit_index] & ~entry_ok[0])
+                  | (head_known[hit_index] & ~(|(head_carry & entry_ok)));
+  wire resolving = hit_valid & hit_found & ~entry_cancel[hit_index];
+
+  assign resolving_index = hit_index;
+  assign resolving_seq = resolving & entry_seq[hit_index] & ~refute_hit;
+  assign resolving_redirect = resolving & ~entry_seq[hit_index];
+  assign resolving_confirm = redirect_confirm;
 
 endmodule

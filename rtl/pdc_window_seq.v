@@ -19,7 +19,10 @@ module pdc_window_seq (
   input      [7:0]    entry_hit,
   input      [7:0]    entry_cancel,
   input      [7:0]    entry_confirm,
-  input      [7:0]    entry_resolving,
+  input      [2:0]    resolving_index,
+  input               resolving_seq,
+  input               resolving_redirect,
+  input               resolving_confirm,
   input      [7:0]    entry_refute_expected,
   input      [47:0]   entry_offset,
   input      [15:0]   entry_mode,
@@ -97,10 +100,15 @@ module pdc_window_seq (
   // second window passed over once it is resolved, on that edge or later,
   // and the next line's first window is aligned in its place. Otherwise a
   // miss behind hits that were queued before they were resolved leaves a
-  // cycle or two late. The resolution comes late in the cycle, so it selects
-  // only between values prepared for both cases, in the last mux ahead of
-  // each register.
-  wire       skip_second = window & next_present & (entry_resolving[index] | skippable) & (lead < LEAD);
+  // cycle or two late. The resolution comes late in the cycle, and a
+  // redirect hit's confirmation latest, so that term enters last, and the
+  // pass-over selects only between values prepared for both cases, in the
+  // last mux ahead of each register.
+  wire       skip_base = window & next_present & (lead < LEAD);
+  wire       resolving_here = resolving_index == index;
+  wire       skip_early = skip_base & (skippable | (resolving_here & resolving_seq));
+  wire       skip_late = skip_base & resolving_here & resolving_redirect;
+  wire       skip_second = skip_early | (skip_late & resolving_confirm);
   wire [2:0] next_index = next_block[2:0];
 
   always @(posedge clk) begin
