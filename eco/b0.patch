@@ -285,10 +285,10 @@ index af20605..29d439d 100644
 +
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
-index 06c7b17..d271448 100644
+index 97b4104..e968f50 100644
 --- a/tb/argus_pdc_tb.sv
 +++ b/tb/argus_pdc_tb.sv
-@@ -141,7 +141,12 @@ module argus_pdc_tb;
+@@ -142,7 +142,12 @@ module argus_pdc_tb;
      int return_edge;
      int appear_first;
      int appear_second;
@@ -301,7 +301,7 @@ index 06c7b17..d271448 100644
    } block_t;
  
    typedef struct {
-@@ -195,6 +200,7 @@ module argus_pdc_tb;
+@@ -196,6 +201,7 @@ module argus_pdc_tb;
    int snoops_taken = 0;
    int returns_total = 0;
    int windows_total = 0;
@@ -309,7 +309,7 @@ index 06c7b17..d271448 100644
    int snoop_tickets = 0;
    int snoop_done = 0;
    int snoop_edge = 0;
-@@ -331,7 +337,12 @@ module argus_pdc_tb;
+@@ -333,7 +339,12 @@ module argus_pdc_tb;
      b.return_edge = 0;
      b.appear_first = 0;
      b.appear_second = 0;
@@ -322,7 +322,7 @@ index 06c7b17..d271448 100644
      return b;
    endfunction
  
-@@ -482,6 +493,27 @@ module argus_pdc_tb;
+@@ -509,6 +520,27 @@ module argus_pdc_tb;
      return last_start > last_end;
    endfunction
  
@@ -350,7 +350,7 @@ index 06c7b17..d271448 100644
    // transfers of the coming edge
    always @(core_sample) begin : monitor
      int edge_next;
-@@ -541,6 +573,7 @@ module argus_pdc_tb;
+@@ -568,6 +600,7 @@ module argus_pdc_tb;
        return_queue.push_back(b);
        expected.push_back('{serial: b.serial, half: 0});
        expected.push_back('{serial: b.serial, half: 1});
@@ -358,7 +358,7 @@ index 06c7b17..d271448 100644
        lookups_accepted++;
        lookup_taken = 1;
        last_progress = edge_next;
-@@ -587,11 +620,14 @@ module argus_pdc_tb;
+@@ -614,11 +647,14 @@ module argus_pdc_tb;
        head = expected[0];
        if (head.half == 0 && issued[head.serial].appear_first == 0) issued[head.serial].appear_first = cycle;
        if (head.half == 1 && issued[head.serial].appear_second == 0) issued[head.serial].appear_second = cycle;
@@ -375,7 +375,7 @@ index 06c7b17..d271448 100644
      end
      stalled_previous = (dc_valid === 1'b1) && (dc_ready !== 1'b1);
      held_bytes = dc_bytes;
-@@ -605,29 +641,44 @@ module argus_pdc_tb;
+@@ -632,29 +668,44 @@ module argus_pdc_tb;
        last_progress = edge_next;
        if (first_window_edge < 0) first_window_edge = edge_next;
        last_window_edge = edge_next;
@@ -426,7 +426,7 @@ index 06c7b17..d271448 100644
      if (dc_addr !== address || dc_mode !== b.mode || dc_bytes !== bytes || dc_start !== starts || dc_end !== ends) begin
        report($sformatf("window mismatch: record %0d window %0d (lookup at edge %0d, fetch return at %0d), addr %h/%h mode %0d/%0d starts %h/%h ends %h/%h%s (expected/got)",
                         b.record, half, b.lookup_edge, b.return_edge, address, dc_addr, b.mode, dc_mode, starts, dc_start, ends, dc_end,
-@@ -635,9 +686,22 @@ module argus_pdc_tb;
+@@ -662,9 +713,22 @@ module argus_pdc_tb;
      end
    endtask
  
@@ -450,7 +450,7 @@ index 06c7b17..d271448 100644
          report($sformatf("record %0d window 1 left with its crossing start before the next fetch return was accepted", b.record));
      end
      if (b.probe != 0) begin
-@@ -1269,8 +1333,8 @@ module argus_pdc_tb;
+@@ -1296,8 +1360,8 @@ module argus_pdc_tb;
      return_hold = -1;
      drain();
      t = issued[serial + 1].return_edge;
@@ -461,7 +461,7 @@ index 06c7b17..d271448 100644
      if (bounded && (issued[serial + 1].appear_first > t + (second_hits ? 5 : 6) || issued[serial + 1].appear_second > t + (second_hits ? 6 : 7)))
        report($sformatf("%s: the block after the stitch (hit %0d) left its windows after edges %0d and %0d, its fetch return was accepted at %0d (bound +%0d, +%0d)",
                         what, second_hits, issued[serial + 1].appear_first, issued[serial + 1].appear_second, t,
-@@ -1421,7 +1485,8 @@ module argus_pdc_tb;
+@@ -1545,7 +1609,8 @@ module argus_pdc_tb;
      if (later[7] - earlier[7] != 10) report($sformatf("latency probes: FILLS grew by %0d, expected 10", later[7] - earlier[7]));
      if (later[8] - earlier[8] != 0) report($sformatf("latency probes: FILL_DROPS grew by %0d, expected 0", later[8] - earlier[8]));
  
@@ -471,7 +471,7 @@ index 06c7b17..d271448 100644
      read_counters(earlier);
      hold_total = 0;
      @(core_drive);
-@@ -1433,8 +1498,12 @@ module argus_pdc_tb;
+@@ -1557,8 +1622,12 @@ module argus_pdc_tb;
        send_lookup(first);
        held = issued.size() - 1;
        repeat (24) @(core_drive);
@@ -485,7 +485,7 @@ index 06c7b17..d271448 100644
        read_register(STATUS, data);
        if (data[1] !== 1'b1) report($sformatf("stitch case %0d: STATUS[1] reads 0 while a window is held", i));
        @(core_drive);
-@@ -1446,12 +1515,12 @@ module argus_pdc_tb;
+@@ -1570,12 +1639,12 @@ module argus_pdc_tb;
        end
        if (i == 1) send_lookup(nop_block(fresh_line(99), mode, random_below(64), 0, 0, -1, 0));
        drain();
@@ -502,7 +502,7 @@ index 06c7b17..d271448 100644
        repeat (8) @(core_drive);
      end
      read_counters(later);
-@@ -1511,6 +1580,8 @@ module argus_pdc_tb;
+@@ -1637,6 +1706,8 @@ module argus_pdc_tb;
      read_counters(later);
      if (later[5] - earlier[5] != 4 || later[14] - earlier[14] != 4)
        report($sformatf("refuted cases: HITS and REFUTED grew by %0d and %0d, expected 4 and 4", later[5] - earlier[5], later[14] - earlier[14]));
@@ -510,9 +510,9 @@ index 06c7b17..d271448 100644
 +    run_early_release();
      $display("note: hit windows left by t0 + %0d and t0 + %0d, miss windows by t0 + %0d and t0 + %0d", hit_worst[0], hit_worst[1], miss_worst[0], miss_worst[1]);
  
-     // one to four hits ahead of a miss
-@@ -1520,6 +1591,273 @@ module argus_pdc_tb;
-     for (int snoop = -1; snoop <= 3; snoop++) refuted_behind_hit(snoop, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
+     // a sequential hit refuted by its carry from an empty pipeline or behind the hit of its predecessor, with or
+@@ -1669,6 +1740,273 @@ module argus_pdc_tb;
+     for (int snoop = 0; snoop <= 3; snoop++) refuted_behind_hit(snoop, 1, 1, 1, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
    endtask
  
 +  // The window with a crossing start in the last line of a page leaves before the next line is accepted, and waits
@@ -785,7 +785,7 @@ index 06c7b17..d271448 100644
    // replacement reference: a 3-bit tree per set and the block in each way
    bit tree_root [256];
    bit tree_left [256];
-@@ -2942,6 +3280,7 @@ module argus_pdc_tb;
+@@ -3151,6 +3489,7 @@ module argus_pdc_tb;
      rate = (span > 0) ? 100.0 * windows_in_span / span : 0.0;
      $display("note: %0d lookups, %0d windows, %0d stitch-wait cycles, %0d stalled returns snooped (%0d without a stall)",
               issued.size(), windows_total, stitch_wait_counted, stall_true, stall_fallback);

@@ -136,6 +136,7 @@ module argus_pdc_tb;
     logic [63:0] starts;
     logic [63:0] ends;
     int probe;
+    int return_lag;
     int serial;
     int lookup_edge;
     int return_edge;
@@ -326,6 +327,7 @@ module argus_pdc_tb;
     b.ends = word[127:64];
     b.starts = word[63:0];
     b.probe = 0;
+    b.return_lag = 0;
     b.serial = -1;
     b.lookup_edge = 0;
     b.return_edge = 0;
@@ -437,6 +439,31 @@ module argus_pdc_tb;
     end
     b.starts[63] = 1'b1;
     b.ends[63] = 1'b1;
+    return b;
+  endfunction
+
+  // in 64-bit mode, eight 05 with a 4-byte immediate, two 89 C0, and 90 from byte 44 to the end, from an entry that is
+  // a multiple of 5 below 40
+  function automatic block_t mixed_block(input logic [31:0] line, input int entry, input bit seq);
+    block_t b;
+    b = nop_block(line, 2'b10, entry, seq, 0, -1, 0);
+    b.starts = '0;
+    b.ends = '0;
+    for (int i = 0; i < 40; i++) b.data[8*i +: 8] = 8'h05;
+    for (int i = entry; i < 40; i += 5) begin
+      b.starts[i] = 1'b1;
+      b.ends[i + 4] = 1'b1;
+    end
+    for (int i = 40; i < 44; i += 2) begin
+      b.data[8*i +: 8] = 8'h89;
+      b.data[8*i + 8 +: 8] = 8'hC0;
+      b.starts[i] = 1'b1;
+      b.ends[i + 1] = 1'b1;
+    end
+    for (int i = 44; i < 64; i++) begin
+      b.starts[i] = 1'b1;
+      b.ends[i] = 1'b1;
+    end
     return b;
   endfunction
 
@@ -743,7 +770,7 @@ module argus_pdc_tb;
       if (state == RETURN_DELAY) begin
         if (delay > 0) begin
           delay--;
-        end else if (return_hold < 0 || b.serial < return_hold) begin
+        end else if ((return_hold < 0 || b.serial < return_hold) && cycle + 1 >= b.lookup_edge + b.return_lag) begin
           offer_return(b, taken_before);
           state = RETURN_OFFER;
           if (b.serial == snoop_at_return) begin
@@ -1332,83 +1359,146 @@ module argus_pdc_tb;
     repeat (8) @(core_drive);
   endtask
 
-  // From an empty pipeline, hits then a miss then two hits, looked up on consecutive edges. Every window is taken
-  // one edge after the one before it, and the miss's window 0 at its fetch return + 7 if that is later.
-  task automatic hit_miss_row(input int hits, input string what);
-    block_t blocks [8];
+  // From an empty pipeline, each window is taken by the edge after the one that took the window ahead of it, or by
+  // its own bound if that is later. A confirmed hit (H) has its window 0 taken by lookup + 5, or by fetch return + 3
+  // when the line comes later than lookup + 2. A miss (M) or a refuted hit (R) has it taken by fetch return + 7.
+  task automatic check_row(input int serial, input string kinds, input string what);
+    block_t b;
+    string edges;
+    string returns;
+    int t0;
+    int bound;
+    int due;
+    int seen;
+    int previous;
+    t0 = issued[serial].lookup_edge;
+    edges = "";
+    returns = "";
+    previous = 0;
+    for (int i = 0; i < kinds.len(); i++) begin
+      b = issued[serial + i];
+      if (b.lookup_edge != t0 + i) report($sformatf("bench fault: %s has lookup %0d at edge %0d, not %0d", what, i, b.lookup_edge - t0, i));
+      returns = {returns, $sformatf(" %0d", b.return_edge - t0)};
+      for (int half = 0; half < 2; half++) begin
+        seen = ((half == 0) ? b.appear_first : b.appear_second) + 1 - t0;
+        if (kinds[i] == "H") bound = (b.lookup_edge + 5 > b.return_edge + 3) ? b.lookup_edge + 5 : b.return_edge + 3;
+        else bound = b.return_edge + 7;
+        due = bound - t0 + half;
+        if (i + half > 0 && previous + 1 > due) due = previous + 1;
+        if (seen > due)
+          report($sformatf("%s: window %0d of block %0d (%s) taken at edge %0d, due by %0d (lookup at %0d, fetch return at %0d)",
+                           what, half, i, kinds.substr(i, i), seen, due, b.lookup_edge - t0, b.return_edge - t0));
+        edges = {edges, $sformatf(" %0d", seen)};
+        previous = seen;
+      end
+    end
+    $display("note: %s: windows taken at edges%s, fetch returns at%s", what, edges, returns);
+  endtask
+
+  function automatic string row_pattern(input int hits, input int misses);
+    string pattern;
+    pattern = "";
+    for (int i = 0; i < hits; i++) pattern = {pattern, "H"};
+    for (int i = 0; i < misses; i++) pattern = {pattern, "M"};
+    return {pattern, "HH"};
+  endfunction
+
+  // Blocks of consecutive lines looked up on consecutive edges from an empty pipeline, each a cached block at its
+  // stored entry 0 (H) or a new block (M) as the pattern gives it, and each fetch return lag edges after its lookup.
+  // With seq set, every block after the first is looked up sequentially, and the carry confirms each hit.
+  task automatic hit_miss_row(input string pattern, input bit seq, input int lag, input string what);
+    block_t blocks [12];
     logic [31:0] earlier [16];
     logic [31:0] later [16];
+    logic [31:0] line;
     logic [1:0] mode;
+    int hits;
     int serial;
-    int t0;
-    int miss_return;
-    int due;
-    int seen [16];
     mode = random_below(4);
-    for (int i = 0; i < hits + 3; i++) begin
-      blocks[i] = nop_block(fresh_line(180 + 8 * hits + i), mode, 0, 0, 0, -1, 0);
-      if (i != hits) probe(blocks[i], 0);
+    line = fresh_line(16 * random_below(16));
+    hits = 0;
+    for (int i = 0; i < pattern.len(); i++) begin
+      blocks[i] = nop_block(line + i, mode, 0, seq && i > 0, 0, -1, 0);
+      blocks[i].return_lag = lag;
+      if (pattern[i] == "H") begin
+        probe(nop_block(line + i, mode, 0, 0, 0, -1, 0), 0);
+        hits++;
+      end
     end
     read_counters(earlier);
     serial = issued.size();
-    for (int i = 0; i < hits + 3; i++) send_lookup(blocks[i]);
+    for (int i = 0; i < pattern.len(); i++) send_lookup(blocks[i]);
     drain();
     read_counters(later);
-    if (later[5] - earlier[5] != hits + 2 || later[6] - earlier[6] != 1)
-      report($sformatf("%s: HITS and MISSES grew by %0d and %0d, expected %0d and 1", what, later[5] - earlier[5], later[6] - earlier[6], hits + 2));
-    t0 = issued[serial].lookup_edge;
-    for (int i = 0; i < hits + 3; i++) begin
-      if (issued[serial + i].lookup_edge != t0 + i)
-        report($sformatf("bench fault: %s has lookup %0d at edge %0d, not %0d", what, i, issued[serial + i].lookup_edge - t0, i));
-      seen[2 * i] = issued[serial + i].appear_first + 1 - t0;
-      seen[2 * i + 1] = issued[serial + i].appear_second + 1 - t0;
-    end
-    miss_return = issued[serial + hits].return_edge - t0;
-    $display("note: %s: hit windows taken at edges %0d to %0d, miss fetch return at %0d, miss window 0 at %0d, last window at %0d",
-             what, seen[0], seen[2 * hits - 1], miss_return, seen[2 * hits], seen[2 * hits + 5]);
-    for (int w = 0; w < 2 * hits + 6; w++) begin
-      due = (w == 0) ? 5 : seen[w - 1] + 1;
-      if (w == 2 * hits && miss_return + 7 > due) due = miss_return + 7;
-      if (seen[w] != due)
-        report($sformatf("%s: window %0d of block %0d taken at edge %0d, expected %0d (miss fetch return at %0d)",
-                         what, w % 2, w / 2, seen[w], due, miss_return));
-    end
+    if (later[5] - earlier[5] != hits || later[6] - earlier[6] != pattern.len() - hits)
+      report($sformatf("%s: HITS and MISSES grew by %0d and %0d, expected %0d and %0d", what, later[5] - earlier[5], later[6] - earlier[6],
+                       hits, pattern.len() - hits));
+    check_row(serial, pattern, what);
     repeat (8) @(core_drive);
   endtask
 
-  // A cached block, then the next line looked up sequentially, with its block stored from a later entry, so that the
-  // carry refutes it after its second window may have been passed over, then a miss. With snoop at 0 or more, the
-  // second block's line is snooped after that many of the three lookups instead, and its stored block is confirmed.
-  task automatic refuted_behind_hit(input int snoop, input string what);
+  // A cached block A, then the next line looked up sequentially, with its block stored from a later entry, so that the
+  // carry refutes it after its second window may have been passed over, then a miss N. With ahead clear, A is looked
+  // up and its windows are taken before the row, which starts with the sequential lookup. With follow clear, N is
+  // left out. Each fetch return of the row comes lag edges after its lookup. With snoop at 0 or more, the second
+  // block's line is snooped after that many of the lookups instead, its stored block is confirmed, and no bound is
+  // checked.
+  task automatic refuted_behind_hit(input int snoop, input bit ahead, input bit follow, input int lag, input string what);
     block_t blocks [3];
     block_t stored;
     logic [31:0] earlier [16];
     logic [31:0] later [16];
     logic [31:0] line;
     logic [1:0] mode;
+    string kinds;
+    int first;
+    int count;
     int serial;
     mode = random_below(4);
     line = fresh_line(224 + 2 * (snoop + 1));
-    blocks[0] = nop_block(line, mode, 0, 0, 0, -1, 0);
-    stored = nop_block(line + 1, mode, (snoop < 0) ? 1 + random_below(31) : 0, 0, 0, -1, 0);
-    blocks[1] = nop_block(line + 1, mode, 0, 1, 0, -1, 0);
+    if (snoop < 0) begin
+      blocks[0] = mixed_block(line, 0, 0);
+      stored = mixed_block(line + 1, 5, 0);
+      blocks[1] = mixed_block(line + 1, 0, 1);
+      mode = 2'b10;
+    end else begin
+      blocks[0] = nop_block(line, mode, 0, 0, 0, -1, 0);
+      stored = nop_block(line + 1, mode, 0, 0, 0, -1, 0);
+      blocks[1] = nop_block(line + 1, mode, 0, 1, 0, -1, 0);
+    end
     blocks[2] = nop_block(fresh_line(225 + 2 * (snoop + 1)), mode, 0, 0, 0, -1, 0);
     probe(blocks[0], 0);
     probe(stored, 0);
+    if (!ahead) begin
+      send_lookup(blocks[0]);
+      while (expected.size() > 0) @(core_drive);
+      repeat (16) @(core_drive);
+    end
+    first = ahead ? 0 : 1;
+    count = follow ? 3 : 2;
+    for (int i = first; i < count; i++) blocks[i].return_lag = lag;
     read_counters(earlier);
     serial = issued.size();
     if (snoop == 0) snoop_now(line + 1);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = first; i < count; i++) begin
       send_lookup(blocks[i]);
       if (snoop == i + 1) void'(request_snoop(line + 1));
     end
     drain();
     read_counters(later);
-    $display("note: %s: windows of the sequential block taken at edges %0d and %0d, its fetch return at %0d", what,
-             issued[serial + 1].appear_first + 1 - issued[serial].lookup_edge, issued[serial + 1].appear_second + 1 - issued[serial].lookup_edge,
-             issued[serial + 1].return_edge - issued[serial].lookup_edge);
-    if (snoop < 0 && (later[5] - earlier[5] != 2 || later[14] - earlier[14] != 1))
-      report($sformatf("%s: HITS and REFUTED grew by %0d and %0d, expected 2 and 1", what, later[5] - earlier[5], later[14] - earlier[14]));
+    if (snoop < 0) begin
+      if (later[5] - earlier[5] != 2 - first || later[6] - earlier[6] != count - 2 || later[14] - earlier[14] != 1)
+        report($sformatf("%s: HITS, MISSES and REFUTED grew by %0d, %0d and %0d, expected %0d, %0d and 1", what, later[5] - earlier[5],
+                         later[6] - earlier[6], later[14] - earlier[14], 2 - first, count - 2));
+      kinds = "R";
+      if (ahead) kinds = {"H", kinds};
+      if (follow) kinds = {kinds, "M"};
+      check_row(serial, kinds, what);
+    end else begin
+      $display("note: %s: windows of the sequential block taken at edges %0d and %0d, its fetch return at %0d", what,
+               issued[serial + 1].appear_first + 1 - issued[serial].lookup_edge,
+               issued[serial + 1].appear_second + 1 - issued[serial].lookup_edge, issued[serial + 1].return_edge - issued[serial].lookup_edge);
+    end
     repeat (8) @(core_drive);
   endtask
 
@@ -1544,11 +1634,34 @@ module argus_pdc_tb;
       report($sformatf("refuted cases: HITS and REFUTED grew by %0d and %0d, expected 4 and 4", later[5] - earlier[5], later[14] - earlier[14]));
     $display("note: hit windows left by t0 + %0d and t0 + %0d, miss windows by t0 + %0d and t0 + %0d", hit_worst[0], hit_worst[1], miss_worst[0], miss_worst[1]);
 
-    // one to four hits ahead of a miss
-    for (int hits = 1; hits <= 4; hits++) hit_miss_row(hits, (hits == 1) ? "1 hit before a miss" : $sformatf("%0d hits before a miss", hits));
+    // a sequential hit refuted by its carry from an empty pipeline or behind the hit of its predecessor, with or
+    // without a miss behind it
+    for (int lag = 1; lag <= 3; lag++) begin
+      for (int ahead = 0; ahead < 2; ahead++) begin
+        for (int follow = 0; follow < 2; follow++) begin
+          string what;
+          what = "refuted sequential hit";
+          if (ahead) what = {what, " behind a hit"};
+          if (follow) what = {what, " and a miss"};
+          refuted_behind_hit(-1, ahead, follow, lag, $sformatf("%s, fetch return +%0d", what, lag));
+        end
+      end
+    end
 
-    // a sequential hit behind a hit, refuted or snooped
-    for (int snoop = -1; snoop <= 3; snoop++) refuted_behind_hit(snoop, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
+    // one to five hits ahead of one to three misses, as redirects or in one stream, and hits and misses in turn, with
+    // each fetch return one to three edges after its lookup
+    for (int lag = 1; lag <= 3; lag++) begin
+      for (int hits = 1; hits <= 5; hits++) begin
+        for (int misses = 1; misses <= 3; misses++) begin
+          hit_miss_row(row_pattern(hits, misses), 0, lag, $sformatf("%s, fetch return +%0d", row_pattern(hits, misses), lag));
+          hit_miss_row(row_pattern(hits, misses), 1, lag, $sformatf("%s sequential, fetch return +%0d", row_pattern(hits, misses), lag));
+        end
+      end
+      hit_miss_row("HMHMHM", 0, lag, $sformatf("HMHMHM, fetch return +%0d", lag));
+    end
+
+    // a sequential hit behind a hit, snooped
+    for (int snoop = 0; snoop <= 3; snoop++) refuted_behind_hit(snoop, 1, 1, 1, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
   endtask
 
   // replacement reference: a 3-bit tree per set and the block in each way
@@ -2589,6 +2702,7 @@ module argus_pdc_tb;
       end
       "latency", "ahb", "fills": begin
         if (test_name == "fills") cycle_limit = 150000;
+        if (test_name == "latency") cycle_limit = 80000;
         lookup_gap_pct = 0;
         return_delay_pct = 0;
         long_wait_pct = 0;
