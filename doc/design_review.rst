@@ -98,11 +98,20 @@ names are runs of the testbench (``+test=NAME``).
      - minor
      - The decode lead is six cycles (three lines), which the four-line queue
        allows while the instruction cache keeps three lines ahead. A hit
-       resolved at the edge that would align its second window has that
+       resolved by the edge that would align its second window has that
        window passed over, and the next line's first window is aligned in its
-       place, so that a miss after one to four hits from an empty pipeline
-       also leaves by its fetch return + 6.
-     - ``test=workload``, ``test=latency`` (one to four hits before a miss)
+       place, so that a miss after one to five hits from an empty pipeline
+       also leaves by its fetch return + 6, with each fetch return one to
+       three edges after its lookup. A sequential hit is passed over only
+       where the carry into it, known in the merge stage or expected as byte
+       0 behind a hit that does not cross, does not refute it. A hit that a
+       snoop cancels, or a sequential hit refuted by a carry that was not
+       known then, after its second window was passed over, is decoded again
+       behind a flush: in ``test=latency``, a snoop after the third of three
+       lookups takes the snooped line's second window at edge 16 against 10.
+     - ``test=workload``, ``test=latency`` (rows of one to five hits and one
+       to three misses, plain and sequential, and a refuted sequential hit,
+       each with fetch returns one to three edges after their lookups)
    * - R12
      - A fabric tree of 100 to 150 ps against a core tree of about 300 ps
        needs about 170 ps of hold delay on every crossing bit.

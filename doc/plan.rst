@@ -193,10 +193,15 @@ over is decoded again behind a flush of the decode stages. The decode stages
 do not depend on the carry and run ahead into a result queue of two windows.
 
 A hit whose line is queued before its lookup is resolved has its first window
-aligned. If the hit is resolved at the edge that would align its second
-window, the next line's first window is aligned instead. The first window of
-a miss behind hits thus enters the output register at edge 6 from its fetch
-return, or just after the window ahead of it if that is later. A miss that
+aligned. If the hit is resolved by the edge that would align its second
+window, at that edge or before it, the next line's first window is aligned
+instead. A sequential hit counts as resolved there only where the carry into
+it does not refute it: the merge stage gives the carry into its head block,
+and behind a hit of the line before that does not cross into it the carry is
+byte 0. Where that carry refutes the hit, both of its windows are decoded as
+a miss's. The first window of a miss behind hits thus enters the output
+register at edge 6 from its fetch return, or just after the window ahead of
+it if that is later. A miss that
 follows hits costs no cycle when its line is queued six cycles (three lines)
 before its first window is due. The four-line queue allows this while the
 instruction cache keeps three lines ahead of decode.
