@@ -82,7 +82,7 @@ build/scan/$(DESIGN).odb: build/pdn/$(DESIGN).odb
 build/global_place/$(DESIGN).odb: build/scan/$(DESIGN).odb
 build/place/$(DESIGN).odb: build/global_place/$(DESIGN).odb
 build/chains/$(DESIGN).odb: build/place/$(DESIGN).odb
-build/cts/$(DESIGN).odb: build/chains/$(DESIGN).odb
+build/cts/$(DESIGN).odb: build/chains/$(DESIGN).odb flow/clock_trunks.tcl
 build/global_route/$(DESIGN).odb: build/cts/$(DESIGN).odb
 build/route/$(DESIGN).odb: build/global_route/$(DESIGN).odb
 build/repair/$(DESIGN).odb: build/route/$(DESIGN).odb flow/flavors.tcl

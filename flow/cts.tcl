@@ -110,73 +110,8 @@ foreach iterm $sram_clock_pins {
 }
 detailed_placement
 
-# registers on a trunk
-# The tree builder can leave a register on a net that also drives the
-# buffers of the level below (run 27c: dc_addr[7]_reg and dc_end[26]_reg on
-# the two first-level nets of u_output.out_clock, one level early and behind
-# a 60 to 90 um net, which failed port skew by 3.2 ps and the clock pin
-# slew limit by 19.1 ps). Each such register moves to the leaf net, below
-# that trunk, whose driver stands nearest to it.
-proc clock_tree_master {master} {
-    regexp {^(BUF|HB|ICG)} $master
-}
-set moved 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set leaf_drivers {}
-    set stranded {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![clock_tree_master [[$inst getMaster] getName]]} {
-            lappend stranded $iterm
-            continue
-        }
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match clkbuf_sram_* [$inst getName]]} {
-            continue
-        }
-        set leaf 1
-        foreach below [[$output getNet] getITerms] {
-            if {![$below isOutputSignal] && [clock_tree_master [[[$below getInst] getMaster] getName]]} {
-                set leaf 0
-            }
-        }
-        if {$leaf} {
-            lappend leaf_drivers $inst
-        }
-    }
-    if {![llength $stranded]} {
-        continue
-    }
-    if {![llength $leaf_drivers]} {
-        puts "[llength $stranded] registers stay on [$net getName], which drives no leaf net"
-        continue
-    }
-    foreach iterm $stranded {
-        lassign [[$iterm getInst] getLocation] x y
-        set best ""
-        foreach driver $leaf_drivers {
-            lassign [$driver getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $driver
-                set best_distance $distance
-            }
-        }
-        set leaf_net [[$best findITerm Y] getNet]
-        $iterm disconnect
-        $iterm connect $leaf_net
-        incr moved
-        puts [format "%s/%s from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$net getName] [$leaf_net getName] [expr {$best_distance / double($dbu)}]]
-    }
-}
-puts "$moved registers moved from trunk nets to leaf nets"
+# registers on a trunk (flow/clock_trunks.tcl)
+source flow/clock_trunks.tcl
 
 # tree balance
 # The fabric tree is much smaller than the core tree. Buffers at its root

@@ -146,6 +146,9 @@ set sram_clock_buffer_gap 2.0
 # leaf driver whose sinks still see more than clock_leaf_slew at SS.
 set clock_cluster_size 24
 set clock_cluster_diameter 30
+# A register that the tree builder left on a trunk net joins a leaf net whose
+# driver stands within this distance (um), half a cluster's diameter.
+set clock_trunk_reach 15
 set clock_leaf_slew 65
 set clock_balance_limit 24
 # Delay cells for hold repair: a direct QN-to-SI hop took up to five BUFx2
