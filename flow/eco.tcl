@@ -1432,12 +1432,37 @@ set changed [compare_endpoints [endpoint_list]]
 # Nets nearest the sources go first, and every endpoint is compared again
 # after each round. Nets downstream of those replaced in a round are not
 # reused for their logic, which would close a loop.
+# Names that synthesis made up (_123_) and ports are left out; a plain
+# name is a top-level wire, such as the kept fill_valid.
 set new_by_name {}
 foreach net [array names new_driver] {
-    if {[string index $net 0] eq "\\"} {
+    if {[string index $net 0] eq "\\"
+        || (![regexp {^_[0-9]+_$} $net] && ![regexp {[\[\]]} $net] && ![info exists new_port($net)])} {
         dict set new_by_name [db_name $net] $net
     }
 }
+
+# Kept nets of the start netlist
+# Synthesis gives a kept net that another name also reaches, such as
+# fill_valid, the output of a submodule, a buffer of its own (insbuf), and
+# the timing-driven global placement of the flow removes that buffer, so
+# the database knows the kept net by the name of the buffer's input. That
+# name stands for the kept one here (run 28's ECO 2 trial: fill_valid lost
+# at global placement, and 403 cells added).
+set start_netlist [expr {[info exists ::env(ECO_START_NETLIST)] ? $::env(ECO_START_NETLIST) : "build/synth/$design.v"}]
+set channel [open $start_netlist]
+set text [read $channel]
+close $channel
+set start_alias {}
+foreach {- input output} [regexp -all -inline {BUFx2_ASAP7_75t_R\s+\S+\s*\(\s*\.A\(([^()]*)\),\s*\.Y\(([^()]*)\)\s*\)} $text] {
+    set input [db_name [string trim $input]]
+    set output [db_name [string trim $output]]
+    if {[dict exists $new_by_name $output] && [$block findNet $output] eq "NULL" && [$block findNet $input] ne "NULL"} {
+        dict set start_alias $input $output
+    }
+}
+unset text
+puts "[dict size $start_alias] kept nets of $start_netlist known by their buffer's input: [lrange [dict values $start_alias] 0 9]"
 
 proc db_cone {nets} {
     set cone {}
@@ -1489,8 +1514,12 @@ set replaced {}
 for {set round 1} {$round <= 3 && [llength $changed]} {incr round} {
     set named {}
     dict for {id net} [db_cone [lmap endpoint $changed {lindex $endpoint 4}]] {
-        if {[dict exists $new_by_name [$net getName]]} {
-            set new_net [dict get $new_by_name [$net getName]]
+        set name [$net getName]
+        if {[dict exists $start_alias $name]} {
+            set name [dict get $start_alias $name]
+        }
+        if {[dict exists $new_by_name $name]} {
+            set new_net [dict get $new_by_name $name]
             lappend named [list net $new_net "" $new_net $net]
         }
     }
