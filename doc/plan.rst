@@ -1048,7 +1048,10 @@ ECO 2 is an errata workaround that blocks mark-cache fills of page-stitched
 blocks. It takes bit 2 of CTRL, which reads as 0 in A0, as the fill block.
 Because every fill word already carries the page-stitch bit and A0 counts
 those fills, the ECO only adds the register bit and gates the SRAM write with
-it. With the bit set, a fill of a page-stitched block is not written and
+it. A0 keeps the fill's request to the SRAM port and its drop term as nets of
+their own (``fill_valid`` and ``u_fill.register_drop``), which the ECO gives
+new drivers in place, so that the change does not spread into each port bit
+that synthesis would otherwise merge the request into. With the bit set, a fill of a page-stitched block is not written and
 counts in FILL_DROPS instead of FILLS. PAGE_STITCH keeps counting the
 page-stitched fills that are written, so it does not grow while the bit is set.
 
