@@ -65,3 +65,5 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27a,2026-12-25,2a2312f,A0 to detailed routing (stopped),-12.9,-41.6,+13.6,0 overflow,,,"first two RTL repairs alone, make build/final/argus_pdc.gds in a copy of the checkout at 8 threads (12 for routing): 70,564 cells in synthesis; placement -18.0 ps (TNS -41.6 ps at 3 endpoints), tree stage -99.2 ps at the tag SRAMs' write data, global route -12.9 ps; stopped in detailed routing once run 27c had the third repair"
 27b,2026-12-25,c216f6d,A0 to the tree stage (stopped),-66.0,-4757.6,,,,,"all three repairs, the third in its first form: placement 208 failing endpoints, most of them window register bits (u_window_seq.window_mode[5] -38.7 ps from u_way_select.hit_offset[2] through a buffer of fanout 54); stopped"
 27c,2026-12-25,b72cba9,A0 from a clean build folder and sign-off,+5.0,0,+5.1,0 overflow,0 markers,11371,"all three repairs, the third with its late select in the last mux: make build/final/argus_pdc.gds in a copy of the checkout at b72cba9 (8 threads, 12 for routing), 71,351 cells in synthesis; placement -66.6 ps (22 endpoints, output stage), tree +14.3 ps, global route -27.9 ps, route 5,995 s (0 markers) -5.1 ps, 11 flavor swaps; make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF FAIL (26 passed; clocks: port skew 58.8 ps at dc_addr[7]_reg, clock pin slew 79.1 ps at dc_end[26]_reg); IR 1.00/1.16%; 81.10 mW; SLVT 0.2%; ECO levels not laid out"
+28,2026-12-25,2254154,A0 to the tree stage (stopped),-46.4,-69.3,,,,,"first form of the window-sequencer mend with kept fill nets: make build/final/argus_pdc.gds in a copy of the checkout (8 threads), 71,569 cells in synthesis; placement -95.5 ps on the AHB paths (ideal clocks) and -31.8 ps at u_window_seq.window_bytes[344] through the per-entry hit resolution; tree -46.4 ps at the tag SRAM write data; stopped; its tree database served three ECO 2 trials: 403, 163 and 28 cells added"
+29,2026-12-25,85cc552,A0 from a clean build folder and sign-off,+14.0,0,+0.7,0 overflow,0 markers,11366,"present RTL, flow files of 1d4a1fc: make build/final/argus_pdc.gds (8 threads, 12 for routing), 71,303 cells in synthesis; placement core -16.8 ps, tree -45.7 ps (snoop_addr), global route -12.5 ps, route 5,190 s (0 markers) +14.4 ps; make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF OPEN (26 passed; clocks: port skew 60.2 ps at snoop_addr[30], late, clock pin slew 71.6 ps at u_resolver.exit_q[64]); IR 0.90/1.97%; 81.21 mW; SLVT 0.2%; ECO 2 stage stopped in its repair (RSZ-0074) after adding 339 cells"

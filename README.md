@@ -12,7 +12,7 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 27c, on the repaired RTL,
+The picture is the routed A0 database of run 29, on the present RTL,
 without the M1, M2, M8 and M9 grid: the SRAM row in the north of the west
 leg, with signal routing over it on M5 to M7, the logic along the lower leg,
 the sparser region kept for the late changes at the east end, and the ITLB
@@ -23,70 +23,80 @@ RTL of release 1.1, drawn the same way by scripts/layout_image.tcl
 
 ## Status
 
-**The RTL carries three repairs made after release 1.1, and so far only A0
-is laid out on it (run 27c, runs/21_rtl_repairs.rst). That A0 is not signed
-off: its sign-off fails on the clocks check alone. ECO 2 and B0 are not
-laid out on the repaired RTL.** Releases 1.0 (a7751a3, tag `release-1.0`)
-and 1.1 (73b6ed3, tag `release-1.1`, run 25, runs/19_release.rst) stay as
-tagged, on the RTL of commit e93143e. In release 1.1 A0 was signed off and
-ECO 2 and B0 were not.
+**The RTL carries five repairs made after release 1.1, and so far only A0
+is laid out on it (run 29, runs/22_window_seq_second_part.rst). That A0 is
+not signed off: its sign-off gives SIGNOFF OPEN, with the clocks check
+failing under its pending row. ECO 2 and B0 are not laid out on the present
+RTL.** Releases 1.0 (a7751a3, tag `release-1.0`) and 1.1 (73b6ed3, tag
+`release-1.1`, run 25, runs/19_release.rst) stay as tagged, on the RTL of
+commit e93143e. In release 1.1 A0 was signed off and ECO 2 and B0 were not.
 
-- **A0, run 27c**: `make build/final/argus_pdc.gds`, then `make signoff-a0
-  SIGNOFF_ARGS=--record`, in a copy of the checkout at b72cba9 with an
-  empty build folder. SIGNOFF FAIL (26 passed; failed: clocks). The clocks check failed on two
-  pins, both listed in signoff/pending: port skew 58.8 ps at
-  `dc_addr[7]_reg` (limit 55.5 ps, 1 of 3,085 port registers) and a clock
-  pin slew of 79.1 ps at `dc_end[26]_reg` (limit 60 ps, 1 of 11,477
-  pins). Slack (36 items), electrical, DRC, LVS, IR drop, power, bench,
-  coverage, mutants, equivalence, RTL comparison and gate simulation
-  passed. `make check-layout`, `make check-clocks`, `make scan-sim` and
-  `make xcheck` pass.
-- **ECO 2 and B0** are not laid out on the repaired RTL. Their stages
-  follow A0's sign-off in `make signoff`, which takes about six hours, and
-  were not run. An ECO 2 stage stopped early already counted 414 cells
-  added by its copy step on the new A0, over the specification's 400
-  (runs/21_rtl_repairs.rst). The ECO figures in the table and the ECO
-  rows of signoff/pending are run 25's, on the RTL of release 1.1. Their
-  SLVT share is not measured: `make signoff` now runs `make check-layout`
-  on each ECO level's final database, and that check fails above 25%.
+- **A0, run 29**: `make build/final/argus_pdc.gds`, then `make signoff-a0
+  SIGNOFF_ARGS=--record`, in a copy of the checkout at 85cc552 (flow files
+  of 1d4a1fc) with an empty build folder. SIGNOFF OPEN (26 passed; open:
+  clocks). The clocks check failed on two items, both in signoff/pending:
+  port skew 60.2 ps at SS at `u_lookup.snoop_addr[30]_reg`, late against
+  the mean (limit 55.5 ps; 22 of 3,082 port registers over at SS, 30 at
+  TT, 38 at FF), and a clock pin slew of 71.6 ps at TT at
+  `u_resolver.exit_q[64]_reg` (limit 60 ps, 1 of 11,477 pins). Slack (36
+  items; setup +14.0 ps, hold +0.7 ps), electrical, routing, DRC, LVS, IR
+  drop, power, bench, coverage, mutants, equivalence, RTL comparison and
+  gate simulation passed. Run 27c's two failing clock pins, which hung on
+  trunk nets of the tree, are gone: the tree stage now moves such
+  registers to a leaf (`flow/clock_trunks.tcl`). `make check-layout`, `make
+  check-clocks`, `make scan-sim` and `make xcheck` pass.
+- **ECO 2 and B0** are not laid out on the present RTL. Run 29's ECO 2
+  stage copied its logic with 339 cells added and 77 removed, within the
+  specification's 400 (run 27c's A0 took 414 before repair), and then
+  stopped in its repair step with RSZ-0074, a global route that reached
+  one of the two pins of a net whose pins the copy step changed (open, in
+  signoff/pending). The ECO figures in the table and the ECO rows of
+  signoff/pending are run 25's, on the RTL of release 1.1. Their SLVT share
+  is not measured: `make signoff` runs `make check-layout` on each ECO
+  level's final database, and that check fails above 25%.
 - Routing markers of run 25's ECO levels: each one left lies between a net
   that a marker repair rerouted and a net that it held as a special net,
   whose end-of-line and corner rules the router does not check. Four kinds
   of repair were tried (runs 12 to 26b, runs/20_ci_and_line_end_guards.rst).
-- A reading of the RTL found one possible fault that no test has
-  exercised: a fill granted in the cycle between a parity-error miss and
-  its scrub could be written invalid by the scrub (runs/21_rtl_repairs.rst).
-- CI: `.ci/run` in a clean clone of b72cba9 passed 9 of 9 steps in 1,575 s,
-  beside run 27c. Later commits change documents, run records and
-  signoff/pending only.
-- runs/signoff.csv: A0's rows are run 27c's; the ECO 2 and B0 rows are run
+- Weaknesses found by reading or by the bench, none simulated to a failure:
+  a fill granted in the cycle between a parity-error miss and its scrub
+  could be written invalid by the scrub (runs/21_rtl_repairs.rst); a hit
+  that a snoop cancels after its second window was passed over is decoded
+  again behind a flush, six cycles later (design review R11); the mutants
+  check's one survivor in control logic, `rtl/pdc_merge.v` line 344
+  (`accept_index == index` stuck at 0 in `u_merge.seq_same`), has no test
+  that kills it (runs/22_window_seq_second_part.rst).
+- CI: `.ci/run` in a clean clone of 6568e78 passed 9 of 9 steps in about 1,445 s,
+  beside run 29's detailed routing. Later commits change documents, run
+  records, signoff/pending and the picture only.
+- runs/signoff.csv: A0's rows are run 29's; the ECO 2 and B0 rows are run
   25r's, on the RTL of release 1.1.
 
-| Target | Specification | A0 (run 27c, b72cba9, repaired RTL; SIGNOFF FAIL on clocks) | ECO 2 (run 25, 5a2846d, RTL of release 1.1; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
+| Target | Specification | A0 (run 29, 85cc552, present RTL; SIGNOFF OPEN on clocks) | ECO 2 (run 25, 5a2846d, RTL of release 1.1; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
 |---|---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +5.0 ps | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
-| Hold | 8 ps uncertainty, both corners, both modes | +5.1 ps | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
-| Port skew | within 55.5 ps of the mean | 58.8 ps at SS at `dc_addr[7]_reg`, 1 of 3,085 port registers over (open) | clocks pass | clocks pass |
-| Clock-pin slew | 60 ps at TT | 79.1 ps at TT at `dc_end[26]_reg`, 1 of 11,477 pins over (open) | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 329.4 ps at SS (spread 91.6 ps), fabric 326.7 ps; -5.5 ps at SS and -19.0 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +14.0 ps | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
+| Hold | 8 ps uncertainty, both corners, both modes | +0.7 ps (FF) | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
+| Port skew | within 55.5 ps of the mean | 60.2 ps at SS at `u_lookup.snoop_addr[30]_reg`, late; 22 of 3,082 port registers over at SS, 30 at TT, 38 at FF (open) | clocks pass | clocks pass |
+| Clock-pin slew | 60 ps at TT | 71.6 ps at TT at `u_resolver.exit_q[64]_reg`, 1 of 11,477 pins over (open) | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 332.4 ps at SS (spread 88.0 ps), fabric 328.0 ps; +4.6 ps at SS and -7.2 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
 | Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
 | Window rate | 100 windows per 100 cycles | 100.00 | 100.00 (bench) | 100.00 on the B0 sources (bench) |
 | Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 | as A0 |
 | Miss latency | 6 cycles | first window 6, second 7 (bench `test=latency`) | as A0 | as A0 |
 | Coverage | 90% of lines and branches | pass (coverage) | 100% and 100% | pass (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | pass (mutants); one survivor in control logic, `rtl/pdc_merge.v` line 337 | 100%, 95% in control | pass (mutants) |
+| Mutants | 85% of 30, 70% of 20 in control | pass (mutants, 100% and 95%); one survivor in control logic, `rtl/pdc_merge.v` line 344 | 100%, 95% in control | pass (mutants) |
 | Gate simulation, equivalence, RTL comparison, crossings | pass | pass | pass on the layout netlist | gatesim, equiv, crossings pass, rtl pass |
-| Cells | about 50,000 planned, 100,000 ceiling | 71,351 in synthesis at W = 32; 11,371.2 um² of cells placed | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
+| Cells | about 50,000 planned, 100,000 ceiling | 71,303 in synthesis at W = 32; 11,366.1 um² of cells placed | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
 | ECO cells | at most 400 added or moved per ECO | - | 400 added (28 by repair), 275 removed, 0 moved, 73 resized, 1,943 nets rerouted (sign-off's counts) | 272 added (261 copied, with 42 inverters into A0 port chains; 11 by repair), 33 removed, 0 moved, 72 resized, 1,217 nets rerouted (sign-off's counts) |
 | Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline ([frozen]) | same outline ([frozen]) |
-| SLVT | at most 25% of cells | 0.2% (121 of 78,822) (`make check-layout`) | not measured | not measured |
-| Starting utilization | 46% | 46.78% (`make check-layout`) | - | - |
+| SLVT | at most 25% of cells | 0.2% (126 of 78,738) (`make check-layout`) | not measured | not measured |
+| Starting utilization | 46% | 46.77% (`make check-layout`) | - | - |
 | ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 ; shifted through (`make check-layout`, `make scan-sim`) | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
 | Routing | M1-M7 for signals, no fault | 0 router markers; routing passes | stage router 0 markers; after the marker repair, sign-off 1 corner-spacing marker on M4 (open; run 23: 2, run 22: 9 at three places) | stage router 0 markers; after the marker repair, sign-off 3 corner-spacing markers, one of them ECO 2's (open; run 22: 16 at five places) |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 0 markers, LVS pass | DRC 1 marker, M2.S.6 (open; run 22: 6), LVS pass |
 | Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (electrical) | pass (electrical) |
-| Power | workload activity, SRAMs at 5 and 2 mW | 81.10 mW at TT | 80.97 mW | 81.04 mW |
-| Static IR drop | 3% per rail | 1.00% VDD, 1.16% VSS | 1.16% (worst rail) | 1.16% (worst rail) |
+| Power | workload activity, SRAMs at 5 and 2 mW | 81.21 mW at TT | 80.97 mW | 81.04 mW |
+| Static IR drop | 3% per rail | 0.90% VDD, 1.97% VSS | 1.16% (worst rail) | 1.16% (worst rail) |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 no lower level whose views could disagree with the block's own timing.
@@ -94,9 +104,10 @@ no lower level whose views could disagree with the block's own timing.
 ## RTL freeze
 
 The RTL was frozen at commit e93143e, which releases 1.0 and 1.1 carry.
-Three repairs of faults seen at the ports followed, each with a bench case
-that fails without it (commits 2a2312f, c216f6d and b72cba9;
-runs/21_rtl_repairs.rst). Later RTL changes need a reason from a report, a
+Five repairs of faults seen at the ports followed, each with a bench case
+that fails without it (commits 2a2312f, c216f6d and b72cba9,
+runs/21_rtl_repairs.rst; 6065bef and 85cc552,
+runs/22_window_seq_second_part.rst). Later RTL changes need a reason from a report, a
 review finding or a failing test. The frozen outline is a bounding
 box of 276.048 by 184.680 um (50,980.5 um² of die), less the ITLB quarter from
 (138.024, 92.340) to (276.048, 184.680) um; the derivation is in the plan,
@@ -121,7 +132,9 @@ signoff` if the mutants check is open for any other reason (and is seen to
 fail on a broken copy of the report in every CI run), and `make
 bench-faults`, five faults put into the bench each of which must fail its
 run, stands in for the mutant score when the row is used. Where the check
-runs, its score is judged as before.
+runs, its score is judged as before. The check was run again and ran without that fault in
+CI on 6568e78 and in run 29's sign-off; the row stays, since the race
+depends on the order of the check's threads.
 
 ## Use
 
