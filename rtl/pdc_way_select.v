@@ -32,6 +32,8 @@ module pdc_way_select (
   input               head_window,
   input      [14:0]   head_carry,
   input               head_carry_known,
+  input      [3:0]    early_exit_valid,
+  input      [59:0]   early_exit_carry,
 
   output              touch_valid,
   output     [7:0]    touch_set,
@@ -56,7 +58,9 @@ module pdc_way_select (
   output              resolving_seq,
   output              resolving_redirect,
   output              resolving_confirm,
-  output     [7:0]    entry_refute_expected,
+  output              resolving_crossing,
+  output     [3:0]    resolving_position,
+  output     [7:0]    entry_carry_confirmed,
   output     [119:0]  entry_entry_ok,
   output     [7:0]    entry_crossing,
   output     [31:0]   entry_cross_position,
@@ -200,7 +204,9 @@ module pdc_way_select (
 
   // hit queue
   wire [7:0] prev_exit_zero;
+  wire [7:0] prev_exit_known;
   wire [7:0] head_known;
+  wire [7:0] hit_confirmed;
   genvar e;
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry
@@ -290,14 +296,23 @@ module pdc_way_select (
       assign entry_cancel[e] = cancel;
       assign entry_confirm[e] = confirm;
       // The carry into a sequential block is known ahead of the merge stage
-      // when the block is the merge head at its first window, and expected
-      // as byte 0 when the block before it is a hit that does not cross into
-      // it.
+      // when the block is the merge head at its first window, expected as
+      // byte 0 when the block before it is a hit that does not cross into
+      // it, and expected from the stitcher's precompute when that hit
+      // crosses into it. A sequential hit counts as confirmed only where one
+      // of them confirms it.
+      wire [14:0] exit_carry = early_exit_carry[15*((e + 3) % 4) +: 15];
       assign prev_exit_zero[e] = (head_index != e) & entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
                                & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
                                & ~entry_crossing[(e + 7) % 8];
+      assign prev_exit_known[e] = entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
+                                & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
+                                & entry_crossing[(e + 7) % 8] & early_exit_valid[(e + 3) % 4];
       assign head_known[e] = (head_index == e) & ~head_window & head_carry_known;
-      assign entry_refute_expected[e] = seq & prev_exit_zero[e] & ~ok[0];
+      assign entry_carry_confirmed[e] = seq & ((prev_exit_zero[e] & ok[0]) | (prev_exit_known[e] & (|(exit_carry & ok)))
+                                             | (head_known[e] & (|(head_carry & ok))));
+      assign hit_confirmed[e] = (prev_exit_zero[e] & entry_ok[0]) | (prev_exit_known[e] & (|(exit_carry & entry_ok)))
+                              | (head_known[e] & (|(head_carry & entry_ok)));
       assign entry_entry_ok[15*e+14:15*e] = ok;
       assign entry_crossing[e] = crossing;
       assign entry_cross_position[4*e+3:4*e] = position;
@@ -307,17 +322,17 @@ module pdc_way_select (
   endgenerate
 
   // hit resolution
-  // The hit register resolves its entry as a hit: a sequential one unless
-  // the known or expected carry into it refutes it, a redirect one where
-  // its offset confirms it. The confirmation comes last, so it is a term of
-  // its own.
-  wire refute_hit = (prev_exit_zero[hit_index] & ~entry_ok[0])
-                  | (head_known[hit_index] & ~(|(head_carry & entry_ok)));
+  // The hit register resolves its entry as a hit: a sequential one where the
+  // known or expected carry into it confirms it, a redirect one where its
+  // offset confirms it. The confirmation comes last, so it is a term of its
+  // own.
   wire resolving = hit_valid & hit_found & ~entry_cancel[hit_index];
 
   assign resolving_index = hit_index;
-  assign resolving_seq = resolving & entry_seq[hit_index] & ~refute_hit;
+  assign resolving_seq = resolving & entry_seq[hit_index] & hit_confirmed[hit_index];
   assign resolving_redirect = resolving & ~entry_seq[hit_index];
   assign resolving_confirm = redirect_confirm;
+  assign resolving_crossing = resolving & ~hit_marks[127];
+  assign resolving_position = cross_position;
 
 endmodule

@@ -23,7 +23,7 @@ module pdc_window_seq (
   input               resolving_seq,
   input               resolving_redirect,
   input               resolving_confirm,
-  input      [7:0]    entry_refute_expected,
+  input      [7:0]    entry_carry_confirmed,
   input      [47:0]   entry_offset,
   input      [15:0]   entry_mode,
 
@@ -75,7 +75,7 @@ module pdc_window_seq (
   wire [4:0] lead = position - head_position;
   wire needed = need_decode & (head_block[2:0] == index);
   wire skippable = entry_resolved[index] & entry_hit[index] & ~entry_cancel[index] & ~force_decode[index] & ~needed
-                 & ~entry_refute_expected[index] & (entry_seq[index] | entry_confirm[index]) & (lead < LEAD);
+                 & (entry_carry_confirmed[index] | (~entry_seq[index] & entry_confirm[index])) & (lead < LEAD);
 
   // replay
   // A hit that the merge stage refutes after the sequencer passed it is

@@ -1361,7 +1361,8 @@ module argus_pdc_tb;
 
   // From an empty pipeline, each window is taken by the edge after the one that took the window ahead of it, or by
   // its own bound if that is later. A confirmed hit (H) has its window 0 taken by lookup + 5, or by fetch return + 3
-  // when the line comes later than lookup + 2. A miss (M) or a refuted hit (R) has it taken by fetch return + 7.
+  // when the line comes later than lookup + 2, and one that completes a stitch (S) by fetch return + 6, or lookup + 8
+  // when the line comes earlier. A miss (M) or a refuted hit (R) has it taken by fetch return + 7.
   task automatic check_row(input int serial, input string kinds, input string what);
     block_t b;
     string edges;
@@ -1382,6 +1383,7 @@ module argus_pdc_tb;
       for (int half = 0; half < 2; half++) begin
         seen = ((half == 0) ? b.appear_first : b.appear_second) + 1 - t0;
         if (kinds[i] == "H") bound = (b.lookup_edge + 5 > b.return_edge + 3) ? b.lookup_edge + 5 : b.return_edge + 3;
+        else if (kinds[i] == "S") bound = ((b.return_edge > b.lookup_edge + 2) ? b.return_edge : b.lookup_edge + 2) + 6;
         else bound = b.return_edge + 7;
         due = bound - t0 + half;
         if (i + half > 0 && previous + 1 > due) due = previous + 1;
@@ -1499,6 +1501,61 @@ module argus_pdc_tb;
                issued[serial + 1].appear_first + 1 - issued[serial].lookup_edge,
                issued[serial + 1].appear_second + 1 - issued[serial].lookup_edge, issued[serial + 1].return_edge - issued[serial].lookup_edge);
     end
+    repeat (8) @(core_drive);
+  endtask
+
+  // A sequential hit whose carry is not known when the window sequencer reaches it, in 64-bit mode. Behind a miss N
+  // whose instructions end at byte 43 (crossing clear), the carry into N + 1 is 0; behind a cached block A whose
+  // last instruction, five bytes from byte 62, crosses into A + 1 (crossing set), it is 3. The sequential block's
+  // line is cached from entry, so that the carry refutes it in the merge stage, and follow new lines come behind
+  // it. With confirm set, A + 1 is cached from its own carry instead, so that the carry confirms it. Each fetch
+  // return of the row comes lag edges after its lookup.
+  task automatic unknown_carry_row(input bit crossing, input bit confirm, input int entry, input int follow, input int lag,
+                                   input string what);
+    block_t blocks [5];
+    block_t stored;
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] line;
+    string kinds;
+    int serial;
+    int count;
+    line = fresh_line(40 + 4 * random_below(8));
+    count = 2 + follow;
+    if (crossing) begin
+      crossing_pair(line, 2'b10, 0, 62, 5, blocks[0], blocks[1]);
+      send_lookup(blocks[0]);
+      send_lookup(blocks[1]);
+      drain();
+      repeat (8) @(core_drive);
+      if (!confirm) begin
+        snoop_now(line + 1);
+        stored = nop_block(line + 1, 2'b10, entry, 0, 0, -1, 0);
+        stored.data[15:0] = 16'h2E2E;
+        repeat (8) @(core_drive);
+        probe(stored, 0);
+      end
+    end else begin
+      blocks[0] = mixed_block(line, 0, 0);
+      blocks[1] = nop_block(line + 1, 2'b10, 0, 1, 0, -1, 0);
+      probe(nop_block(line + 1, 2'b10, entry, 0, 0, -1, 0), 0);
+    end
+    for (int i = 2; i < count; i++) blocks[i] = nop_block(fresh_line(41 + 4 * random_below(8) + i), 2'b10, 0, 0, 0, -1, 0);
+    for (int i = 0; i < count; i++) blocks[i].return_lag = lag;
+    read_counters(earlier);
+    serial = issued.size();
+    for (int i = 0; i < count; i++) send_lookup(blocks[i]);
+    drain();
+    read_counters(later);
+    if (later[5] - earlier[5] != 1 + crossing || later[6] - earlier[6] != follow + !crossing
+        || later[14] - earlier[14] != !confirm)
+      report($sformatf("%s: HITS, MISSES and REFUTED grew by %0d, %0d and %0d, expected %0d, %0d and %0d", what,
+                       later[5] - earlier[5], later[6] - earlier[6], later[14] - earlier[14], 1 + crossing, follow + !crossing,
+                       !confirm));
+    kinds = crossing ? "H" : "M";
+    kinds = {kinds, confirm ? "S" : "R"};
+    for (int i = 2; i < count; i++) kinds = {kinds, "M"};
+    check_row(serial, kinds, what);
     repeat (8) @(core_drive);
   endtask
 
@@ -1658,6 +1715,19 @@ module argus_pdc_tb;
         end
       end
       hit_miss_row("HMHMHM", 0, lag, $sformatf("HMHMHM, fetch return +%0d", lag));
+    end
+
+    // a sequential hit whose carry is not known when it is reached, behind a miss or behind a hit that crosses
+    // into it, refuted or confirmed by that carry, with none to two new lines behind it
+    for (int lag = 1; lag <= 3; lag++) begin
+      for (int follow = 0; follow <= 2; follow++) begin
+        unknown_carry_row(0, 0, (follow == 2) ? 31 : 5 * follow + 1, follow, lag,
+                          $sformatf("refuted sequential hit behind a miss, %0d new lines, fetch return +%0d", follow, lag));
+        unknown_carry_row(1, 0, (follow == 2) ? 31 : 5 * follow + 4, follow, lag,
+                          $sformatf("refuted sequential hit behind a crossing hit, %0d new lines, fetch return +%0d", follow, lag));
+        unknown_carry_row(1, 1, 3, follow, lag,
+                          $sformatf("confirmed sequential hit behind a crossing hit, %0d new lines, fetch return +%0d", follow, lag));
+      end
     end
 
     // a sequential hit behind a hit, snooped
