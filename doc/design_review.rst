@@ -103,14 +103,19 @@ names are runs of the testbench (``+test=NAME``).
        place, so that a miss after one to five hits from an empty pipeline
        also leaves by its fetch return + 6, with each fetch return one to
        three edges after its lookup. A sequential hit is passed over only
-       where the carry into it, known in the merge stage or expected as byte
-       0 behind a hit that does not cross, does not refute it. A hit that a
-       snoop cancels, or a sequential hit refuted by a carry that was not
-       known then, after its second window was passed over, is decoded again
+       where the carry into it confirms it: known in the merge stage,
+       expected as byte 0 behind a hit that does not cross, or expected from
+       the stitcher's early precompute of a crossing hit's exit, ready on
+       the edge after the next line arrives. Behind a miss, or before that
+       carry is ready, the hit is decoded as a miss would be, so a refuted
+       hit leaves within the miss and stitch bounds. A hit that a snoop
+       cancels after its second window was passed over is decoded again
        behind a flush: in ``test=latency``, a snoop after the third of three
        lookups takes the snooped line's second window at edge 16 against 10.
      - ``test=workload``, ``test=latency`` (rows of one to five hits and one
-       to three misses, plain and sequential, and a refuted sequential hit,
+       to three misses, plain and sequential, a refuted sequential hit
+       behind a hit, and a sequential hit refuted behind a miss or refuted
+       or confirmed behind a crossing hit with up to two new lines behind,
        each with fetch returns one to three edges after their lookups)
    * - R12
      - A fabric tree of 100 to 150 ps against a core tree of about 300 ps

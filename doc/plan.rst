@@ -113,7 +113,9 @@ Units and pipeline
    * - Stitcher
      - ``pdc_stitcher``
      - Holds up to 14 bytes of a crossing instruction with their partial
-       decode, and completes its length.
+       decode, and completes its length. Finds the exit carry of a crossing
+       hit from its stored start, for the merge stage, and again early with
+       a length decoder of its own, for the window sequencer.
    * - Merge and output
      - ``pdc_merge``, ``pdc_output``
      - Carry loop, hit confirmation and entry mask, held and skid windows,
@@ -195,11 +197,14 @@ do not depend on the carry and run ahead into a result queue of two windows.
 A hit whose line is queued before its lookup is resolved has its first window
 aligned. If the hit is resolved by the edge that would align its second
 window, at that edge or before it, the next line's first window is aligned
-instead. A sequential hit counts as resolved there only where the carry into
-it does not refute it: the merge stage gives the carry into its head block,
-and behind a hit of the line before that does not cross into it the carry is
-byte 0. Where that carry refutes the hit, both of its windows are decoded as
-a miss's. The first window of a miss behind hits thus enters the output
+instead. A sequential hit counts as resolved there, and is passed over, only
+where the carry into it, known or expected, confirms it: the merge stage gives
+the carry into its head block, behind a hit of the line before that does not
+cross into it the carry is byte 0, and behind one that crosses into it the
+stitcher's fast precompute gives that hit's exit on the edge after the next
+line is queued. Where no carry is known yet, behind a miss or behind a
+crossing hit whose next line has just arrived, or where the carry refutes
+the hit, both of its windows are decoded as a miss's. The first window of a miss behind hits thus enters the output
 register at edge 6 from its fetch return, or just after the window ahead of
 it if that is later. A miss that
 follows hits costs no cycle when its line is queued six cycles (three lines)
@@ -571,6 +576,19 @@ the next fetch return.
   whose next line will never be fetched, for example at an unmapped page.
   Once the next line's fetch return has been accepted, at or before the
   edge that samples ``lk_end``, ``lk_end`` no longer acts on that window.
+
+A hit line's crossing instruction starts at the last start of its stored
+marks, so the stitcher finds its length, and the carry into the next line,
+as soon as both lines are queued, before the hit's second window merges (the
+hit precompute). A second length decoder finds the same carry on the edge
+after the next line's fetch return is accepted: it takes the hit from the hit
+register as it resolves, or from its entry, and the next line's first 14
+bytes from the port on the edge that accepts them. Only the window sequencer
+uses this early carry, to confirm or refute the sequential hit behind before
+that hit's second window is due; the merge stage keeps the carry of the hit
+precompute, since a confirmed hit that left earlier would give a miss right
+behind it an own bound that the sequencer cannot meet when each line comes
+one edge after its lookup.
 
 When the next line is already queued, the look-ahead bytes resolve the
 crossing instruction and nothing is held. If that queued line answers a

@@ -95,10 +95,10 @@ index d72bc48..ce15b8a 100644
 +            windows.append(Window(first_send.address, block.mode, first_send.data, crossing, 0, True))
 +    return windows
 diff --git a/rtl/argus_pdc.v b/rtl/argus_pdc.v
-index 39f5098..a8a3174 100644
+index c5ed126..091381e 100644
 --- a/rtl/argus_pdc.v
 +++ b/rtl/argus_pdc.v
-@@ -162,6 +162,7 @@ module argus_pdc (
+@@ -173,6 +173,7 @@ module argus_pdc (
    wire         output_ready;
    wire         output_released;
    wire         output_empty;
@@ -106,7 +106,7 @@ index 39f5098..a8a3174 100644
    wire         hold;
    wire         event_refuted;
    wire         event_stitch_wait;
-@@ -195,6 +196,10 @@ module argus_pdc (
+@@ -210,6 +211,10 @@ module argus_pdc (
  
    wire pipeline_empty = (accept_block == release_block) & output_empty & fill_empty;
  
@@ -117,7 +117,7 @@ index 39f5098..a8a3174 100644
    // core reset
    // The pin's reset is registered once, so that it has a whole cycle to reach
    // the core logic. The ready, valid and snoop registers at the ports take
-@@ -230,10 +235,10 @@ module argus_pdc (
+@@ -245,10 +250,10 @@ module argus_pdc (
      .event_parity(event_parity),
      .event_page_stitch(event_page_stitch),
      .event_window(event_window),
@@ -130,7 +130,7 @@ index 39f5098..a8a3174 100644
      .status_empty(pipeline_empty),
      .enable(enable),
      .fill_block(fill_block),
-@@ -555,6 +560,7 @@ module argus_pdc (
+@@ -596,6 +601,7 @@ module argus_pdc (
      .output_ready(output_ready),
      .output_released(output_released),
      .output_empty(output_empty),
@@ -285,7 +285,7 @@ index af20605..29d439d 100644
 +
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
-index 97b4104..e968f50 100644
+index 25d0394..30aad94 100644
 --- a/tb/argus_pdc_tb.sv
 +++ b/tb/argus_pdc_tb.sv
 @@ -142,7 +142,12 @@ module argus_pdc_tb;
@@ -461,7 +461,7 @@ index 97b4104..e968f50 100644
      if (bounded && (issued[serial + 1].appear_first > t + (second_hits ? 5 : 6) || issued[serial + 1].appear_second > t + (second_hits ? 6 : 7)))
        report($sformatf("%s: the block after the stitch (hit %0d) left its windows after edges %0d and %0d, its fetch return was accepted at %0d (bound +%0d, +%0d)",
                         what, second_hits, issued[serial + 1].appear_first, issued[serial + 1].appear_second, t,
-@@ -1545,7 +1609,8 @@ module argus_pdc_tb;
+@@ -1602,7 +1666,8 @@ module argus_pdc_tb;
      if (later[7] - earlier[7] != 10) report($sformatf("latency probes: FILLS grew by %0d, expected 10", later[7] - earlier[7]));
      if (later[8] - earlier[8] != 0) report($sformatf("latency probes: FILL_DROPS grew by %0d, expected 0", later[8] - earlier[8]));
  
@@ -471,7 +471,7 @@ index 97b4104..e968f50 100644
      read_counters(earlier);
      hold_total = 0;
      @(core_drive);
-@@ -1557,8 +1622,12 @@ module argus_pdc_tb;
+@@ -1614,8 +1679,12 @@ module argus_pdc_tb;
        send_lookup(first);
        held = issued.size() - 1;
        repeat (24) @(core_drive);
@@ -485,7 +485,7 @@ index 97b4104..e968f50 100644
        read_register(STATUS, data);
        if (data[1] !== 1'b1) report($sformatf("stitch case %0d: STATUS[1] reads 0 while a window is held", i));
        @(core_drive);
-@@ -1570,12 +1639,12 @@ module argus_pdc_tb;
+@@ -1627,12 +1696,12 @@ module argus_pdc_tb;
        end
        if (i == 1) send_lookup(nop_block(fresh_line(99), mode, random_below(64), 0, 0, -1, 0));
        drain();
@@ -502,7 +502,7 @@ index 97b4104..e968f50 100644
        repeat (8) @(core_drive);
      end
      read_counters(later);
-@@ -1637,6 +1706,8 @@ module argus_pdc_tb;
+@@ -1694,6 +1763,8 @@ module argus_pdc_tb;
      read_counters(later);
      if (later[5] - earlier[5] != 4 || later[14] - earlier[14] != 4)
        report($sformatf("refuted cases: HITS and REFUTED grew by %0d and %0d, expected 4 and 4", later[5] - earlier[5], later[14] - earlier[14]));
@@ -511,7 +511,7 @@ index 97b4104..e968f50 100644
      $display("note: hit windows left by t0 + %0d and t0 + %0d, miss windows by t0 + %0d and t0 + %0d", hit_worst[0], hit_worst[1], miss_worst[0], miss_worst[1]);
  
      // a sequential hit refuted by its carry from an empty pipeline or behind the hit of its predecessor, with or
-@@ -1669,6 +1740,273 @@ module argus_pdc_tb;
+@@ -1739,6 +1810,273 @@ module argus_pdc_tb;
      for (int snoop = 0; snoop <= 3; snoop++) refuted_behind_hit(snoop, 1, 1, 1, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
    endtask
  
@@ -785,7 +785,7 @@ index 97b4104..e968f50 100644
    // replacement reference: a 3-bit tree per set and the block in each way
    bit tree_root [256];
    bit tree_left [256];
-@@ -3151,6 +3489,7 @@ module argus_pdc_tb;
+@@ -3221,6 +3559,7 @@ module argus_pdc_tb;
      rate = (span > 0) ? 100.0 * windows_in_span / span : 0.0;
      $display("note: %0d lookups, %0d windows, %0d stitch-wait cycles, %0d stalled returns snooped (%0d without a stall)",
               issued.size(), windows_total, stitch_wait_counted, stall_true, stall_fallback);

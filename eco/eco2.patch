@@ -28,7 +28,7 @@ index 8c2dc90..d72bc48 100644
 +def fill_blocked(marks, control):
 +    return marks.page_stitched and bool(control & CTRL_FILL_BLOCK)
 diff --git a/rtl/argus_pdc.v b/rtl/argus_pdc.v
-index 3045137..b0e540e 100644
+index 34b37cb..c5ed126 100644
 --- a/rtl/argus_pdc.v
 +++ b/rtl/argus_pdc.v
 @@ -53,6 +53,7 @@ module argus_pdc (
@@ -39,7 +39,7 @@ index 3045137..b0e540e 100644
    wire flush_start;
  
    // lookup stage
-@@ -243,6 +244,7 @@ module argus_pdc (
+@@ -250,6 +251,7 @@ module argus_pdc (
      .status_held(hold),
      .status_empty(pipeline_empty),
      .enable(enable),
@@ -47,7 +47,7 @@ index 3045137..b0e540e 100644
      .flush_start(flush_start)
    );
  
-@@ -586,6 +588,7 @@ module argus_pdc (
+@@ -609,6 +611,7 @@ module argus_pdc (
      .rst_n(core_reset_n),
      .scan_en(scan_en),
      .enable(enable),
@@ -150,10 +150,10 @@ index 0f6e87b..4d5d812 100644
  
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
-index 4e8c279..5e7da12 100644
+index 16be559..25d0394 100644
 --- a/tb/argus_pdc_tb.sv
 +++ b/tb/argus_pdc_tb.sv
-@@ -982,12 +982,17 @@ module argus_pdc_tb;
+@@ -1009,12 +1009,17 @@ module argus_pdc_tb;
      else check_read_value(address, data, transfer_start[0]);
    endtask
  
@@ -172,7 +172,7 @@ index 4e8c279..5e7da12 100644
    endtask
  
    task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
-@@ -1066,22 +1071,22 @@ module argus_pdc_tb;
+@@ -1093,22 +1098,22 @@ module argus_pdc_tb;
      if (error != refused(address, size, transfer_start[0])) begin
        report($sformatf("%s of %h with hsize %0d answered %s", write ? "write" : "read", address, size, error ? "ERROR" : "OKAY"));
      end else if (!error) begin
@@ -199,7 +199,7 @@ index 4e8c279..5e7da12 100644
      ahb_acquire();
      @(fabric_drive);
      rst_fabric_n = 0;
-@@ -1131,7 +1136,7 @@ module argus_pdc_tb;
+@@ -1158,7 +1163,7 @@ module argus_pdc_tb;
  
    task automatic background();
      while (!traffic_done) begin
@@ -208,7 +208,7 @@ index 4e8c279..5e7da12 100644
        else if (ahb_background && random_below(100) < 40) random_access();
        else @(fabric_drive);
      end
-@@ -2145,7 +2150,7 @@ module argus_pdc_tb;
+@@ -2328,7 +2333,7 @@ module argus_pdc_tb;
  
      // control bits
      write_register(CTRL, 32'hFFFF_FFFC);
@@ -217,7 +217,7 @@ index 4e8c279..5e7da12 100644
      write_register(CTRL, 32'hFFFF_FFF9);
      expect_read(CTRL, 32'h1, "CTRL unused bits");
      ahb_acquire();
-@@ -2337,6 +2342,356 @@ module argus_pdc_tb;
+@@ -2520,6 +2525,356 @@ module argus_pdc_tb;
      drain();
    endtask
  
@@ -574,7 +574,7 @@ index 4e8c279..5e7da12 100644
    // a snoop at each distance behind a line, then the line with new bytes
    task automatic run_snoop_races();
      logic [31:0] line;
-@@ -2539,7 +2894,7 @@ module argus_pdc_tb;
+@@ -2722,7 +3077,7 @@ module argus_pdc_tb;
      // fabric reset with traffic running
      fork
        for (int i = 0; i < 6; i++) send_lookup(nop_block(fresh_line(40 + i), random_below(4), random_below(64), 0, 0, -1, 0));
@@ -583,7 +583,7 @@ index 4e8c279..5e7da12 100644
      join
      drain();
    endtask
-@@ -2660,7 +3015,10 @@ module argus_pdc_tb;
+@@ -2844,7 +3199,10 @@ module argus_pdc_tb;
      case (test_name)
        "latency": run_latency();
        "fills": run_fills();
