@@ -102,8 +102,6 @@ module argus_pdc (
   wire          resolving_seq;
   wire          resolving_redirect;
   wire          resolving_confirm;
-  wire          resolving_crossing;
-  wire [3:0]    resolving_position;
   wire [7:0]    entry_carry_confirmed;
   wire [119:0]  entry_entry_ok;
   wire [7:0]    entry_crossing;
@@ -141,8 +139,6 @@ module argus_pdc (
   // stitcher
   wire [3:0]  hit_exit_valid;
   wire [59:0] hit_exit_carry;
-  wire [3:0]  early_exit_valid;
-  wire [59:0] early_exit_carry;
   wire        pending_done;
   wire [14:0] pending_carry;
 
@@ -331,8 +327,8 @@ module argus_pdc (
     .head_window(head_window),
     .head_carry(head_carry),
     .head_carry_known(head_carry_known),
-    .early_exit_valid(early_exit_valid),
-    .early_exit_carry(early_exit_carry),
+    .exit_valid(hit_exit_valid),
+    .exit_carry(hit_exit_carry),
     .touch_valid(touch_valid),
     .touch_set(touch_set),
     .touch_way(touch_way),
@@ -355,8 +351,6 @@ module argus_pdc (
     .resolving_seq(resolving_seq),
     .resolving_redirect(resolving_redirect),
     .resolving_confirm(resolving_confirm),
-    .resolving_crossing(resolving_crossing),
-    .resolving_position(resolving_position),
     .entry_carry_confirmed(entry_carry_confirmed),
     .entry_entry_ok(entry_entry_ok),
     .entry_crossing(entry_crossing),
@@ -411,7 +405,7 @@ module argus_pdc (
     .result_pop(result_pop),
     .line_data(line_data),
     .line_accept(line_accept),
-    .fr_head(fr_data[111:0]),
+    .fr_bytes(fr_data[367:0]),
     .entry_seq(entry_seq),
     .entry_resolved(entry_resolved),
     .entry_hit(entry_hit),
@@ -475,7 +469,6 @@ module argus_pdc (
     .line_tail(line_tail),
     .release_block(release_block),
     .line_data(line_data),
-    .fr_head(fr_data[111:0]),
     .entry_seq(entry_seq),
     .entry_resolved(entry_resolved),
     .entry_hit(entry_hit),
@@ -483,17 +476,12 @@ module argus_pdc (
     .entry_crossing(entry_crossing),
     .entry_cross_position(entry_cross_position),
     .entry_mode(entry_mode),
-    .resolving_index(resolving_index),
-    .resolving_crossing(resolving_crossing),
-    .resolving_position(resolving_position),
     .pending(pending),
     .pending_decoded(pending_decoded),
     .pending_block(pending_block),
     .pending_position(pending_position),
     .hit_exit_valid(hit_exit_valid),
     .hit_exit_carry(hit_exit_carry),
-    .early_exit_valid(early_exit_valid),
-    .early_exit_carry(early_exit_carry),
     .pending_done(pending_done),
     .pending_carry(pending_carry)
   );

@@ -8,7 +8,6 @@ module pdc_stitcher (
   input      [3:0]    line_tail,
   input      [3:0]    release_block,
   input      [2047:0] line_data,
-  input      [111:0]  fr_head,
 
   input      [7:0]    entry_seq,
   input      [7:0]    entry_resolved,
@@ -17,9 +16,6 @@ module pdc_stitcher (
   input      [7:0]    entry_crossing,
   input      [31:0]   entry_cross_position,
   input      [15:0]   entry_mode,
-  input      [2:0]    resolving_index,
-  input               resolving_crossing,
-  input      [3:0]    resolving_position,
 
   input               pending,
   input               pending_decoded,
@@ -28,8 +24,6 @@ module pdc_stitcher (
 
   output     [3:0]    hit_exit_valid,
   output     [59:0]   hit_exit_carry,
-  output     [3:0]    early_exit_valid,
-  output     [59:0]   early_exit_carry,
   output reg          pending_done,
   output reg [14:0]   pending_carry
 );
@@ -37,9 +31,6 @@ module pdc_stitcher (
   wire [3:0] lines_held = line_tail - release_block;
   reg  [3:0] exit_valid;
   reg  [3:0] exit_issued;
-  reg  [3:0] early_valid;
-  reg  [3:0] early_issued;
-  reg  [14:0] early_carry [0:3];
 
   // pending request
   // A hit block is served by its precompute when one is under way, and by
@@ -101,113 +92,6 @@ module pdc_stitcher (
     else
       issue = 1'b0;
   end
-
-  // fast hit precompute
-  // A crossing hit's exit carry is also found on the edge after the next
-  // line arrives, so that the window sequencer knows whether it confirms the
-  // sequential hit behind it before that hit's second window is due. The hit
-  // comes from the hit register as it resolves, or from its entry, the next
-  // line's first bytes from the port on the edge that accepts it, and the
-  // first half of a length decoder of its own works in the same cycle. Only
-  // the way select reads this early carry; the merge stage takes the carry
-  // of the precompute above as before, since a confirmed hit that left two
-  // edges earlier would give a miss right behind it a bound one edge before
-  // the sequencer can align it when the lines come one edge after lookup.
-  wire [2:0] resolving_offset = resolving_index - release_block[2:0];
-  wire [3:0] resolving_block = release_block + {1'b0, resolving_offset};
-  wire [3:0] resolving_next = resolving_block + 4'd1;
-  wire       resolving_ready = resolving_crossing & ((resolving_block - release_block) < lines_held)
-                             & (((resolving_next - release_block) < lines_held) | (line_accept & (line_tail == resolving_next)))
-                             & entry_seq[resolving_next[2:0]]
-                             & ~early_valid[resolving_block[1:0]] & ~early_issued[resolving_block[1:0]];
-  wire [2:0] arriving_ready;
-
-  generate
-    for (i = 0; i < 3; i = i + 1) begin : g_arriving
-      wire [3:0] block = release_block + i;
-      wire [3:0] next = block + 4'd1;
-      wire [2:0] index = block[2:0];
-      assign arriving_ready[i] = line_accept & (line_tail == next) & ((block - release_block) < lines_held) & entry_seq[next[2:0]]
-                               & entry_resolved[index] & entry_hit[index] & ~entry_cancel[index] & entry_crossing[index]
-                               & ~early_valid[block[1:0]] & ~early_issued[block[1:0]];
-    end
-  endgenerate
-
-  reg       fast_issue;
-  reg [3:0] fast_block;
-  reg [3:0] fast_position;
-
-  always @(*) begin
-    fast_issue = 1'b1;
-    fast_block = resolving_block;
-    fast_position = resolving_position;
-    if (resolving_ready) begin
-      fast_block = resolving_block;
-      fast_position = resolving_position;
-    end
-    else if (arriving_ready[0]) begin
-      fast_block = candidate_block[0];
-      fast_position = entry_cross_position[4*candidate_block[0][2:0] +: 4];
-    end
-    else if (arriving_ready[1]) begin
-      fast_block = candidate_block[1];
-      fast_position = entry_cross_position[4*candidate_block[1][2:0] +: 4];
-    end
-    else if (arriving_ready[2]) begin
-      fast_block = candidate_block[2];
-      fast_position = entry_cross_position[4*candidate_block[2][2:0] +: 4];
-    end
-    else
-      fast_issue = 1'b0;
-  end
-
-  wire [3:0]   fast_next = fast_block + 4'd1;
-  wire         fast_arriving = line_accept & (line_tail == fast_next);
-  wire [511:0] fast_line = line_data[512*fast_block[1:0] +: 512];
-  wire [111:0] fast_next_head = fast_arriving ? fr_head : line_data[512*fast_next[1:0] +: 112];
-  wire [223:0] fast_joined = {fast_next_head, fast_line[511:400]};
-  wire [119:0] fast_bytes = fast_joined[8*fast_position +: 120];
-
-  wire fast_decode_clock;
-
-  pdc_clock_gate u_fast_gate (
-    .clock(clk),
-    .enable(fast_issue),
-    .scan_enable(scan_en),
-    .gated_clock(fast_decode_clock)
-  );
-
-  wire [3:0] fast_length;
-
-  pdc_length_decoder u_fast_decoder (
-    .clk(fast_decode_clock),
-    .bytes_in(fast_bytes),
-    .mode(entry_mode[2*fast_block[2:0] +: 2]),
-    .length(fast_length)
-  );
-
-  reg        fast_valid;
-  reg [3:0]  fast_complete_block;
-  reg [3:0]  fast_held;
-
-  always @(posedge fast_decode_clock) begin
-    fast_complete_block <= fast_block;
-    fast_held <= 4'd14 - fast_position;
-  end
-
-  reg [14:0] fast_carry;
-  reg [4:0]  fast_sum;
-  integer    f;
-
-  always @(*) begin
-    fast_carry = 15'd0;
-    for (f = 1; f < 15; f = f + 1) begin
-      fast_sum = {1'b0, fast_held} + f[4:0];
-      fast_carry[f] = (fast_held != 4'd0) & ~fast_sum[4] & (fast_length == fast_sum[3:0]);
-    end
-  end
-
-  wire fast_exit = fast_valid & ((fast_complete_block - release_block) < lines_held);
 
   // request register
   wire select_clock;
@@ -308,10 +192,8 @@ module pdc_stitcher (
       select_valid <= 1'b0;
       window_valid <= 1'b0;
       complete_valid <= 1'b0;
-      fast_valid <= 1'b0;
     end
     else begin
-      fast_valid <= fast_issue;
       select_valid <= issue;
       window_valid <= select_valid;
       complete_valid <= window_valid;
@@ -354,27 +236,17 @@ module pdc_stitcher (
     if (!rst_n) begin
       exit_valid <= 4'd0;
       exit_issued <= 4'd0;
-      early_valid <= 4'd0;
-      early_issued <= 4'd0;
       pending_issued <= 1'b0;
       pending_done <= 1'b0;
     end
     else begin
       if (issue & ~issue_pending)
         exit_issued[issue_block[1:0]] <= 1'b1;
-      if (fast_issue)
-        early_issued[fast_block[1:0]] <= 1'b1;
       if (complete_exit)
         exit_valid[complete_block[1:0]] <= 1'b1;
-      if (complete_exit)
-        early_valid[complete_block[1:0]] <= 1'b1;
-      if (fast_exit)
-        early_valid[fast_complete_block[1:0]] <= 1'b1;
       if (line_accept) begin
         exit_valid[line_accept_slot] <= 1'b0;
         exit_issued[line_accept_slot] <= 1'b0;
-        early_valid[line_accept_slot] <= 1'b0;
-        early_issued[line_accept_slot] <= 1'b0;
       end
 
       if (~pending) begin
@@ -393,10 +265,6 @@ module pdc_stitcher (
   always @(posedge clk) begin
     if (complete_exit)
       exit_carry[complete_block[1:0]] <= carry_select;
-    if (complete_exit)
-      early_carry[complete_block[1:0]] <= carry_select;
-    if (fast_exit)
-      early_carry[fast_complete_block[1:0]] <= fast_carry;
     if (pending_complete | pending_hit_complete)
       pending_carry <= carry_select;
     else if (pending_hit_ready)
@@ -405,7 +273,5 @@ module pdc_stitcher (
 
   assign hit_exit_valid = exit_valid;
   assign hit_exit_carry = {exit_carry[3], exit_carry[2], exit_carry[1], exit_carry[0]};
-  assign early_exit_valid = early_valid;
-  assign early_exit_carry = {early_carry[3], early_carry[2], early_carry[1], early_carry[0]};
 
 endmodule

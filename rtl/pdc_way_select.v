@@ -32,8 +32,8 @@ module pdc_way_select (
   input               head_window,
   input      [14:0]   head_carry,
   input               head_carry_known,
-  input      [3:0]    early_exit_valid,
-  input      [59:0]   early_exit_carry,
+  input      [3:0]    exit_valid,
+  input      [59:0]   exit_carry,
 
   output              touch_valid,
   output     [7:0]    touch_set,
@@ -58,8 +58,6 @@ module pdc_way_select (
   output              resolving_seq,
   output              resolving_redirect,
   output              resolving_confirm,
-  output              resolving_crossing,
-  output     [3:0]    resolving_position,
   output     [7:0]    entry_carry_confirmed,
   output     [119:0]  entry_entry_ok,
   output     [7:0]    entry_crossing,
@@ -301,17 +299,17 @@ module pdc_way_select (
       // it, and expected from the stitcher's precompute when that hit
       // crosses into it. A sequential hit counts as confirmed only where one
       // of them confirms it.
-      wire [14:0] exit_carry = early_exit_carry[15*((e + 3) % 4) +: 15];
+      wire [14:0] prev_carry = exit_carry[15*((e + 3) % 4) +: 15];
       assign prev_exit_zero[e] = (head_index != e) & entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
                                & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
                                & ~entry_crossing[(e + 7) % 8];
       assign prev_exit_known[e] = entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
                                 & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
-                                & entry_crossing[(e + 7) % 8] & early_exit_valid[(e + 3) % 4];
+                                & entry_crossing[(e + 7) % 8] & exit_valid[(e + 3) % 4];
       assign head_known[e] = (head_index == e) & ~head_window & head_carry_known;
-      assign entry_carry_confirmed[e] = seq & ((prev_exit_zero[e] & ok[0]) | (prev_exit_known[e] & (|(exit_carry & ok)))
+      assign entry_carry_confirmed[e] = seq & ((prev_exit_zero[e] & ok[0]) | (prev_exit_known[e] & (|(prev_carry & ok)))
                                              | (head_known[e] & (|(head_carry & ok))));
-      assign hit_confirmed[e] = (prev_exit_zero[e] & entry_ok[0]) | (prev_exit_known[e] & (|(exit_carry & entry_ok)))
+      assign hit_confirmed[e] = (prev_exit_zero[e] & entry_ok[0]) | (prev_exit_known[e] & (|(prev_carry & entry_ok)))
                               | (head_known[e] & (|(head_carry & entry_ok)));
       assign entry_entry_ok[15*e+14:15*e] = ok;
       assign entry_crossing[e] = crossing;
@@ -332,7 +330,5 @@ module pdc_way_select (
   assign resolving_seq = resolving & entry_seq[hit_index] & hit_confirmed[hit_index];
   assign resolving_redirect = resolving & ~entry_seq[hit_index];
   assign resolving_confirm = redirect_confirm;
-  assign resolving_crossing = resolving & ~hit_marks[127];
-  assign resolving_position = cross_position;
 
 endmodule

@@ -13,7 +13,7 @@ module pdc_window_seq (
 
   input      [2047:0] line_data,
   input               line_accept,
-  input      [111:0]  fr_head,
+  input      [367:0]  fr_bytes,
   input      [7:0]    entry_seq,
   input      [7:0]    entry_resolved,
   input      [7:0]    entry_hit,
@@ -63,6 +63,11 @@ module pdc_window_seq (
   wire [2:0] index = block[2:0];
   wire [3:0] next_block = block + 4'd1;
   wire       present = (block != line_tail) & ~catch_up;
+  // A first window is also aligned on the edge that accepts its line, from
+  // the port, so that a sequential hit whose carry is not yet known can be
+  // decoded without delaying the line behind it.
+  wire       tail_first = (block == line_tail) & ~window;
+  wire       arriving = line_accept & tail_first & ~catch_up;
   wire       next_present = next_block != line_tail;
 
   reg  [7:0] force_decode;
@@ -94,7 +99,7 @@ module pdc_window_seq (
   reg [1:0]  queue_count;
   wire       advance = ~(valid_result & (queue_count == 2'd2));
   wire       skip = ~window & skippable;
-  wire       align = advance & present & ~skip;
+  wire       align = advance & (present | arriving) & ~skip;
 
   // A hit whose first window was aligned before it was resolved has its
   // second window passed over once it is resolved, on that edge or later,
@@ -104,7 +109,8 @@ module pdc_window_seq (
   // redirect hit's confirmation latest, so that term enters last, and the
   // pass-over selects only between values prepared for both cases, in the
   // last mux ahead of each register.
-  wire       skip_base = window & next_present & (lead < LEAD);
+  wire       next_arriving = line_accept & (line_tail == next_block);
+  wire       skip_base = window & (next_present | next_arriving) & (lead < LEAD);
   wire       resolving_here = resolving_index == index;
   wire       skip_early = skip_base & (skippable | (resolving_here & resolving_seq));
   wire       skip_late = skip_base & resolving_here & resolving_redirect;
@@ -121,7 +127,7 @@ module pdc_window_seq (
     else begin
       if (replay | catch_up)
         position <= head_position;
-      else if (advance & present)
+      else if (advance & (present | arriving))
         position <= (skip | skip_second) ? {next_block, skip_second} : position + 5'd1;
 
       if (replay) begin
@@ -154,10 +160,11 @@ module pdc_window_seq (
 
   // The next line may arrive on the very edge that aligns the second window,
   // so its first bytes are taken from the port to keep the look-ahead.
-  wire         next_arriving = line_accept & (line_tail == next_block);
-  wire [111:0] lookahead_bytes = next_present ? next_line[111:0] : fr_head;
-  wire [367:0] current_bytes = window ? {lookahead_bytes, line[511:256]} : line[367:0];
-  wire [367:0] aligned_bytes = skip_second ? next_line[367:0] : current_bytes;
+  wire [111:0] lookahead_bytes = next_present ? next_line[111:0] : fr_bytes[111:0];
+  wire [367:0] first_bytes = tail_first ? fr_bytes : line[367:0];
+  wire [367:0] current_bytes = window ? {lookahead_bytes, line[511:256]} : first_bytes;
+  wire [367:0] next_first = next_present ? next_line[367:0] : fr_bytes;
+  wire [367:0] aligned_bytes = skip_second ? next_first : current_bytes;
 
   wire window_clock;
 

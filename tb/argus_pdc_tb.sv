@@ -2210,6 +2210,7 @@ module argus_pdc_tb;
     logic [31:0] later [16];
     logic [31:0] line;
     logic [1:0] mode;
+    int refill_entry;
     if (flip_bit == 32) report("parity case: +tag_flip inverts the valid bit, which leaves no parity error");
     line = flip_line;
     mode = random_below(4);
@@ -2218,7 +2219,8 @@ module argus_pdc_tb;
     wait_empty("fill before the parity error");
     if (cycle >= flip_edge - 2) report($sformatf("bench fault: the parity case filled its block by edge %0d, not before the flip at edge %0d", cycle, flip_edge));
     while (cycle < flip_edge + 2) @(core_drive);
-    probe(nop_block(line, mode, random_below(64), 0, 0, -1, 0), PROBE_MISS);
+    refill_entry = random_below(64);
+    probe(nop_block(line, mode, refill_entry, 0, 0, -1, 0), PROBE_MISS);
     wait_empty("refill after the parity error");
     read_counters(middle);
     parity_expected++;
@@ -2228,7 +2230,8 @@ module argus_pdc_tb;
     if (middle[7] - earlier[7] != 2 || middle[8] != earlier[8])
       report($sformatf("parity error: FILLS and FILL_DROPS grew by %0d and %0d, expected 2 (the fill and the refill) and 0",
                        middle[7] - earlier[7], middle[8] - earlier[8]));
-    probe(nop_block(line, mode, random_below(64), 0, 0, -1, 0), PROBE_HIT);
+    // at or above the refill's entry, so that the stored marks confirm the hit
+    probe(nop_block(line, mode, refill_entry + random_below(64 - refill_entry), 0, 0, -1, 0), PROBE_HIT);
     read_counters(later);
     if (later[5] - middle[5] != 1 || later[10] != middle[10])
       report($sformatf("after the parity error: HITS and PARITY grew by %0d and %0d, expected 1 and 0",
