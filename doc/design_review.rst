@@ -104,11 +104,12 @@ names are runs of the testbench (``+test=NAME``).
        also leaves by its fetch return + 6, with each fetch return one to
        three edges after its lookup. A sequential hit is passed over only
        where the carry into it confirms it: known in the merge stage,
-       expected as byte 0 behind a hit that does not cross, or expected from
-       the stitcher's early precompute of a crossing hit's exit, ready on
-       the edge after the next line arrives. Behind a miss, or before that
-       carry is ready, the hit is decoded as a miss would be, so a refuted
-       hit leaves within the miss and stitch bounds. A hit that a snoop
+       expected as byte 0 behind a hit that does not cross, or found by the
+       stitcher's hit precompute of a crossing hit's exit. Behind a miss, or
+       before that carry is found, the hit is decoded as a miss would be, so
+       a refuted hit leaves within the miss and stitch bounds; a first window
+       is aligned from the port on the edge that accepts its line, which
+       keeps the line behind such a hit on time. A hit that a snoop
        cancels after its second window was passed over is decoded again
        behind a flush: in ``test=latency``, a snoop after the third of three
        lookups takes the snooped line's second window at edge 16 against 10.

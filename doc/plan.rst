@@ -114,8 +114,7 @@ Units and pipeline
      - ``pdc_stitcher``
      - Holds up to 14 bytes of a crossing instruction with their partial
        decode, and completes its length. Finds the exit carry of a crossing
-       hit from its stored start, for the merge stage, and again early with
-       a length decoder of its own, for the window sequencer.
+       hit from its stored start, for the merge stage and the way select.
    * - Merge and output
      - ``pdc_merge``, ``pdc_output``
      - Carry loop, hit confirmation and entry mask, held and skid windows,
@@ -167,24 +166,29 @@ register just after that edge.
      - Stage
    * - 0
      - The fetch return is accepted into the line queue with its attributes
-       and its no-fill bit.
+       and its no-fill bit. When the window sequencer is waiting for the
+       line, its first window is aligned on the same edge, from the port.
    * - 1
-     - A window is aligned with the 14 bytes that follow it. The look-ahead
-       bytes come from the next queued line when that line is there.
+     - Length decode, first half, into the decoder's internal register. The
+       second window is aligned with the 14 bytes that follow it; the
+       look-ahead bytes come from the next queued line when that line is
+       there, and from the port when it arrives on this edge.
    * - 2
-     - Length decode, first half, into the decoder's internal register.
-   * - 3
      - The lengths of all 32 positions are at the resolver input.
-   * - 4
+   * - 3
      - The resolver's middle register.
-   * - 5
+   * - 4
      - The resolver output, with the start marks and the exit for each of the
        16 entries.
-   * - 6
+   * - 5
      - The merge stage selects by the carry and confirms or refutes a hit,
        and the first window enters the output register.
-   * - 7
+   * - 6
      - The second window of the line enters the output register.
+
+A line that the sequencer reaches after its fetch return has its first window
+aligned from the queue on a later edge, and each later stage follows one edge
+after the alignment, as in the table.
 
 A hit line goes from alignment to the merge stage without waiting for the
 decoders, so its first window can leave two edges after its fetch return is
@@ -197,16 +201,18 @@ do not depend on the carry and run ahead into a result queue of two windows.
 A hit whose line is queued before its lookup is resolved has its first window
 aligned. If the hit is resolved by the edge that would align its second
 window, at that edge or before it, the next line's first window is aligned
-instead. A sequential hit counts as resolved there, and is passed over, only
-where the carry into it, known or expected, confirms it: the merge stage gives
-the carry into its head block, behind a hit of the line before that does not
-cross into it the carry is byte 0, and behind one that crosses into it the
-stitcher's fast precompute gives that hit's exit on the edge after the next
-line is queued. Where no carry is known yet, behind a miss or behind a
-crossing hit whose next line has just arrived, or where the carry refutes
-the hit, both of its windows are decoded as a miss's. The first window of a miss behind hits thus enters the output
-register at edge 6 from its fetch return, or just after the window ahead of
-it if that is later. A miss that
+instead, from the port when that line arrives on the same edge. A sequential
+hit counts as resolved there, and is passed over, only where the carry into
+it, known or expected, confirms it: the merge stage gives the carry into its
+head block, behind a hit of the line before that does not cross into it the
+carry is byte 0, and behind one that crosses into it the stitcher's hit
+precompute gives that hit's exit. Where no carry is known yet, behind a miss
+or behind a crossing hit whose exit is still being found, or where the carry
+refutes the hit, both of its windows are decoded as a miss's, so a refuted
+hit needs no second decode. The two alignments from the port make up the
+cycle that decoding such a hit costs the line behind it. The first window of
+a miss behind hits thus enters the output register by edge 6 from its fetch
+return, or just after the window ahead of it if that is later. A miss that
 follows hits costs no cycle when its line is queued six cycles (three lines)
 before its first window is due. The four-line queue allows this while the
 instruction cache keeps three lines ahead of decode.
@@ -580,15 +586,8 @@ the next fetch return.
 A hit line's crossing instruction starts at the last start of its stored
 marks, so the stitcher finds its length, and the carry into the next line,
 as soon as both lines are queued, before the hit's second window merges (the
-hit precompute). A second length decoder finds the same carry on the edge
-after the next line's fetch return is accepted: it takes the hit from the hit
-register as it resolves, or from its entry, and the next line's first 14
-bytes from the port on the edge that accepts them. Only the window sequencer
-uses this early carry, to confirm or refute the sequential hit behind before
-that hit's second window is due; the merge stage keeps the carry of the hit
-precompute, since a confirmed hit that left earlier would give a miss right
-behind it an own bound that the sequencer cannot meet when each line comes
-one edge after its lookup.
+hit precompute). The way select reads the same carry, so that the window
+sequencer passes over the sequential hit behind once that carry confirms it.
 
 When the next line is already queued, the look-ahead bytes resolve the
 crossing instruction and nothing is held. If that queued line answers a
