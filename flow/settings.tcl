@@ -188,6 +188,9 @@ set clock_early_limit 50
 # and no clock pin below a swapped buffer may pass this slew at SS (ps);
 # run 09's clock pins read 1.16 times their TT slew at SS, and TT allows 60
 set clock_balance_slew 69
+# port registers further than this from their clock's mean are moved (% of
+# the period); sign-off allows 5%, and 4.5% is 50 ps on clk_core
+set clock_port_margin 4.5
 
 # views
 # The hand-off views add the typical corner. No stage reads this section.
