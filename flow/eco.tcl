@@ -2239,6 +2239,60 @@ if {$trial} {
     exit
 }
 
+# Changed nets to the router
+# The incremental global router reroutes a changed net only where the grid
+# cells of its pins differ from those that it knew when the net first
+# changed. Any other changed net, such as a signal whose new loads moved
+# behind a kept start buffer, keeps the route that it had, and a net of the
+# start database has none in this session: the router takes out its wire
+# and leaves it without a route (_000140_ in run 30's ECO 2 trial). The
+# repair then stops on RSZ-0074 where a load shares the driver's grid cell
+# (run 29, at _008236_). Each changed net is therefore handed to the router
+# as a new net with the same name, pins and wire, which it always routes.
+proc renew_net {net} {
+    set name [$net getName]
+    set renewed [odb::dbNet_create $::block [unique_name net ${name}_renewed]]
+    $renewed setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $renewed setNonDefaultRule [$net getNonDefaultRule]
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $renewed
+        $inst setDoNotTouch $inst_held
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $renewed
+    }
+    # The wire goes along, so that the router frees its tracks when it
+    # routes the net.
+    if {[$net getWire] ne "NULL"} {
+        [$net getWire] attach $renewed
+    }
+    odb::dbNet_destroy $net
+    if {![$renewed rename $name]} {
+        error "net $name lost its name when it was renewed for the router"
+    }
+    $renewed setDoNotTouch $held
+    return $renewed
+}
+set renewed_nets 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} {
+        continue
+    }
+    renew_net $net
+    incr renewed_nets
+}
+puts "changed nets renewed for the incremental global route: $renewed_nets"
+
 # Sizing
 # The new cells come at the netlist's sizes and drive wires that synthesis
 # never saw. They are repaired on global-route parasitics, as in the flow's
@@ -2340,8 +2394,53 @@ puts "through the new cells before repair: setup and hold [slack_through $added_
 puts "slack before repair, unchanged nets extracted and changed nets on global-route parasitics:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Repair on global routes
+# The resizer builds a changed net's tree from its global route and stops on
+# RSZ-0074 where the route misses a pin. The net that it names is renewed in
+# an incremental global route of its own, and the repair runs again. A net
+# named twice, or a fourth such net, stops the stage.
+set reroute_limit 3
+set repair_runs 0
+proc repair_with_reroutes {command} {
+    set rerouted {}
+    while 1 {
+        set log $::out/repair_[incr ::repair_runs].log
+        if {![catch {tee -file $log $command} message]} {
+            return $rerouted
+        }
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {![string match *RSZ-0074* $message] || ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $text -> name]} {
+            error $message
+        }
+        if {$name in $rerouted} {
+            error "[lindex $command 0]: RSZ-0074 again on net $name, which was routed again"
+        }
+        if {[llength $rerouted] >= $::reroute_limit} {
+            error "[lindex $command 0]: RSZ-0074 on net $name, over the limit of $::reroute_limit nets routed\
+                again[expr {[llength $rerouted] ? " ($rerouted)" : ""}]"
+        }
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "RSZ-0074 names net $name, which the database does not have"
+        }
+        lappend rerouted $name
+        puts "[lindex $command 0]: net $name has no global route to every pin, renewed and routed again\
+            ([llength $rerouted] of at most $::reroute_limit)"
+        global_route -start_incremental
+        renew_net $net
+        global_route -end_incremental -congestion_iterations $::eco_congestion_iterations -allow_congestion
+        estimate_parasitics -global_routing
+        foreach corner $::corners {
+            read_spef -corner $corner $::out/unchanged.spef
+        }
+    }
+}
+set rerouted_in_repair [repair_with_reroutes repair_design]
+lappend rerouted_in_repair {*}[repair_with_reroutes [list repair_timing -setup -setup_margin $setup_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]]
 
 # Hold is worked with scan_en free and the flow's delay cells, as in the
 # flow's own stages, on the paths through new cells (below): first by
@@ -2772,7 +2871,8 @@ if {$kept_size} {
     foreach corner $corners {
         read_spef -corner $corner $out/unchanged.spef
     }
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    lappend rerouted_in_repair {*}[repair_with_reroutes [list repair_timing -setup -setup_margin $setup_margin \
+        -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]]
     foreach inst [$block getInsts] {
         if {![dict exists $held_before inst:[$inst getName]]} {
             $inst setDoNotTouch 0
@@ -2956,6 +3056,7 @@ if {$stop_before_route} {
     }
     set_case_analysis 0 [get_ports $scan_enable_port]
     puts "stop before detailed routing: [llength $unrouted] nets to route"
+    puts "nets renewed after RSZ-0074 in the repair: [llength $rerouted_in_repair] $rerouted_in_repair"
     puts "through the new cells: setup and hold [slack_through $added_cells] ps"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
@@ -3311,6 +3412,7 @@ lappend lines "instances entered again in the name lookup: [llength $relinked] $
 lappend lines "routed nets near the changes left regular for detailed routing: $near"
 lappend lines "wires taken out: [llength $unrouted]"
 lappend lines "nets rerouted: $rerouted"
+lappend lines "changed nets renewed for the global route: $renewed_nets, and after RSZ-0074 in the repair: [llength $rerouted_in_repair] $rerouted_in_repair"
 lappend lines "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
 lappend lines "router markers left: $route_markers"
 lappend lines "nets without a wire after routing: [llength $open_nets] $open_nets"

@@ -67,3 +67,6 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27c,2026-12-25,b72cba9,A0 from a clean build folder and sign-off,+5.0,0,+5.1,0 overflow,0 markers,11371,"all three repairs, the third with its late select in the last mux: make build/final/argus_pdc.gds in a copy of the checkout at b72cba9 (8 threads, 12 for routing), 71,351 cells in synthesis; placement -66.6 ps (22 endpoints, output stage), tree +14.3 ps, global route -27.9 ps, route 5,995 s (0 markers) -5.1 ps, 11 flavor swaps; make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF FAIL (26 passed; clocks: port skew 58.8 ps at dc_addr[7]_reg, clock pin slew 79.1 ps at dc_end[26]_reg); IR 1.00/1.16%; 81.10 mW; SLVT 0.2%; ECO levels not laid out"
 28,2026-12-25,2254154,A0 to the tree stage (stopped),-46.4,-69.3,,,,,"first form of the window-sequencer mend with kept fill nets: make build/final/argus_pdc.gds in a copy of the checkout (8 threads), 71,569 cells in synthesis; placement -95.5 ps on the AHB paths (ideal clocks) and -31.8 ps at u_window_seq.window_bytes[344] through the per-entry hit resolution; tree -46.4 ps at the tag SRAM write data; stopped; its tree database served three ECO 2 trials: 403, 163 and 28 cells added"
 29,2026-12-25,85cc552,A0 from a clean build folder and sign-off,+14.0,0,+0.7,0 overflow,0 markers,11366,"present RTL, flow files of 1d4a1fc: make build/final/argus_pdc.gds (8 threads, 12 for routing), 71,303 cells in synthesis; placement core -16.8 ps, tree -45.7 ps (snoop_addr), global route -12.5 ps, route 5,190 s (0 markers) +14.4 ps; make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF OPEN (26 passed; clocks: port skew 60.2 ps at snoop_addr[30], late, clock pin slew 71.6 ps at u_resolver.exit_q[64]); IR 0.90/1.97%; 81.21 mW; SLVT 0.2%; ECO 2 stage stopped in its repair (RSZ-0074) after adding 339 cells"
+30,2026-12-25,c8c4608,A0 to detailed placement (stopped),-1267.4,-152660.2,,,,,"window-sequencer mend with the stitcher's fast precompute: make build/final/argus_pdc.gds in a copy of the checkout (8 threads), 75,377 cells in synthesis (16,801.3 um2 of cells and SRAMs), starting utilization 47.87%; placement -1,267.4 ps from fr_valid through the issue select and byte shift into u_stitcher.u_fast_decoder; stopped, the fast precompute removed in dccc67c"
+30p,2026-12-25,c8c4608,ECO 2 trials at global route on run 30's placed database,,,,0 overflow,,,"a far load of each of 60 nets taken off and put back in one incremental global route, 3 threads: route guides on 0 of the 40 nets left as they were and on 20 of the 20 renewed; repair_design stopped on RSZ-0074 at each of the 3 unrenewed nets with a load in the driver's grid cell; the stage's guard renewed two of them in turn and the repair passed"
+30q,2026-12-25,c8c4608 + eco/eco2.patch,ECO 2 stage (ECO_STOP=route) on the chain stage of the same placed database,-4135.8,,,0 overflow,,,"no clock tree, placement estimates for the unchanged nets, 3 threads; copy 34 cells added, 27 removed; before the mend 131 of the 132 changed nets rerouted, _000140_ (back on its start pins once a new input moved behind the kept buffer place15184) left without a route, repair_design passed; with the mend all 132 renewed and rerouted, repair_design passed (4 buffers on 2 nets); with two nets left stale on purpose, RSZ-0074 at _000969_, renewed and routed again by the guard, repair_design passed; run stopped in repair_timing, on 18,438 endpoints failing from the untreed clocks"
