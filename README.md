@@ -12,7 +12,7 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 29, on the present RTL,
+The picture is the routed A0 database of run 31, on the present RTL,
 without the M1, M2, M8 and M9 grid: the SRAM row in the north of the west
 leg, with signal routing over it on M5 to M7, the logic along the lower leg,
 the sparser region kept for the late changes at the east end, and the ITLB
@@ -23,37 +23,57 @@ RTL of release 1.1, drawn the same way by scripts/layout_image.tcl
 
 ## Status
 
-**The RTL carries five repairs made after release 1.1, and so far only A0
-is laid out on it (run 29, runs/22_window_seq_second_part.rst). That A0 is
-not signed off: its sign-off gives SIGNOFF OPEN, with the clocks check
-failing under its pending row. ECO 2 and B0 are not laid out on the present
+**The RTL carries six repairs made after release 1.1, the last of them the
+window sequencer's third mend (commit dccc67c,
+runs/23_window_seq_third_part.rst). A0 is laid out on it (run 31), and its
+whole sign-off gives SIGNOFF FAIL on a stale copy of the testbench only;
+the four checks that read it pass when run again with the present one. ECO 2 and B0 are not laid out on the present
 RTL.** Releases 1.0 (a7751a3, tag `release-1.0`) and 1.1 (73b6ed3, tag
 `release-1.1`, run 25, runs/19_release.rst) stay as tagged, on the RTL of
 commit e93143e. In release 1.1 A0 was signed off and ECO 2 and B0 were not.
 
-- **A0, run 29**: `make build/final/argus_pdc.gds`, then `make signoff-a0
-  SIGNOFF_ARGS=--record`, in a copy of the checkout at 85cc552 (flow files
-  of 1d4a1fc) with an empty build folder. SIGNOFF OPEN (26 passed; open:
-  clocks). The clocks check failed on two items, both in signoff/pending:
-  port skew 60.2 ps at SS at `u_lookup.snoop_addr[30]_reg`, late against
-  the mean (limit 55.5 ps; 22 of 3,082 port registers over at SS, 30 at
-  TT, 38 at FF), and a clock pin slew of 71.6 ps at TT at
-  `u_resolver.exit_q[64]_reg` (limit 60 ps, 1 of 11,477 pins). Slack (36
-  items; setup +14.0 ps, hold +0.7 ps), electrical, routing, DRC, LVS, IR
-  drop, power, bench, coverage, mutants, equivalence, RTL comparison and
-  gate simulation passed. Run 27c's two failing clock pins, which hung on
-  trunk nets of the tree, are gone: the tree stage now moves such
-  registers to a leaf (`flow/clock_trunks.tcl`). `make check-layout`, `make
-  check-clocks`, `make scan-sim` and `make xcheck` pass.
-- **ECO 2 and B0** are not laid out on the present RTL. Run 29's ECO 2
-  stage copied its logic with 339 cells added and 77 removed, within the
-  specification's 400 (run 27c's A0 took 414 before repair), and then
-  stopped in its repair step with RSZ-0074, a global route that reached
-  one of the two pins of a net whose pins the copy step changed (open, in
-  signoff/pending). The ECO figures in the table and the ECO rows of
-  signoff/pending are run 25's, on the RTL of release 1.1. Their SLVT share
-  is not measured: `make signoff` runs `make check-layout` on each ECO
-  level's final database, and that check fails above 25%.
+- **A0, run 31**: `make build/final/argus_pdc.gds`, then `make signoff-a0
+  SIGNOFF_ARGS=--record`, in a copy of the checkout with the RTL of dccc67c
+  and the balance stage of 3c8fa09, from an empty build folder. 72,918
+  cells in synthesis; detailed routing 7,471 s, 0 markers. The whole
+  sign-off ran on the layout, but its copy of the testbench was that of
+  f5d700c, whose parity probe could draw an offset below the
+  refill's entry and call the refuted hit a hit; bench, coverage, mutants
+  and gate simulation failed on that one probe ("hit latency: lookup
+  accepted at edge 708, windows left at edges 714 and 715"). They were run
+  again with the present testbench on the same RTL and netlists (`signoff
+  run --only bench,coverage,mutants` and `--only gatesim`, each with its own
+  --out) and passed: bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gate
+  simulation 24 of 24. Every other check passed in the whole run: clocks
+  (16 of 16; the balance stage read a port skew of 30.1 ps and a worst clock
+  pin slew of 52.4 ps at SS), slack (36 of 36), electrical, routing, DRC,
+  LVS, IR drop, power, equivalence, RTL comparison, crossings, SDC,
+  constrained and exceptions. The whole run's verdict: SIGNOFF FAIL (23 passed; failed: bench,
+  coverage, gatesim; open: mutants), so it recorded no figures. Power 81.51
+  mW, IR drop 1.16% (worst rail). `make check-layout` (SLVT 112
+  of 80,186 cells, 0.1%; utilization open, below), `make scan-sim` and
+  `make xcheck` pass.
+- **Starting utilization** is 47.13% of the frozen L core, against the
+  plan's 46% and the floorplan check's tolerance of 1 point: the mend adds
+  1,607 cells (port multiplexers ahead of the window register and the way
+  select's confirmation terms), and the outline is fixed at RTL freeze. The
+  miss is listed in signoff/pending, and the floorplan check reports it as
+  open.
+- **ECO 2 and B0** are not laid out on the present RTL, so their sign-off,
+  SLVT share and B0's views on it are not measured. The ECO stage's stop
+  in run 29 (RSZ-0074: the incremental global router does not route a
+  changed net whose pins end in the grid cells where they began) is mended
+  in commit 9d45e45: every changed net goes to the router as a new net, and
+  a net that RSZ-0074 still names is routed again before the repair runs
+  again (runs/24_eco_stale_global_routes.rst). On run 31's A0 the ECO 2
+  stage ran to its global route (`ECO_STOP=route`, 4 threads): it added
+  337 cells and removed 76, within the specification's 400, renewed 771
+  changed nets, met no RSZ-0074, and read setup +118.9 ps and hold -32.3
+  ps through the new cells on global-route estimates (at the tag SRAMs'
+  data inputs). Its detailed routing, marker repair, extraction and
+  sign-off, and all of B0, were not run. The ECO figures
+  in the table and the ECO rows of signoff/pending are run 25's, on the RTL
+  of release 1.1.
 - Routing markers of run 25's ECO levels: each one left lies between a net
   that a marker repair rerouted and a net that it held as a special net,
   whose end-of-line and corner rules the router does not check. Four kinds
@@ -66,37 +86,38 @@ commit e93143e. In release 1.1 A0 was signed off and ECO 2 and B0 were not.
   check's one survivor in control logic, `rtl/pdc_merge.v` line 344
   (`accept_index == index` stuck at 0 in `u_merge.seq_same`), has no test
   that kills it (runs/22_window_seq_second_part.rst).
-- CI: `.ci/run` in a clean clone of 6568e78 passed 9 of 9 steps in about 1,445 s,
-  beside run 29's detailed routing. Later commits change documents, run
-  records, signoff/pending and the picture only.
-- runs/signoff.csv: A0's rows are run 29's; the ECO 2 and B0 rows are run
-  25r's, on the RTL of release 1.1.
+- CI: `.ci/run` in a clean clone of 9d45e45 passed 9 of 9 steps in 1,766 s
+  (THREADS=3, beside run 31's detailed routing). Later commits change
+  documents, run records, signoff/pending and the picture only.
+- runs/signoff.csv: A0's rows are still run 29's, since run 31's whole
+  sign-off failed and recorded nothing; the ECO 2 and B0 rows are run 25r's,
+  on the RTL of release 1.1.
 
-| Target | Specification | A0 (run 29, 85cc552, present RTL; SIGNOFF OPEN on clocks) | ECO 2 (run 25, 5a2846d, RTL of release 1.1; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
+| Target | Specification | A0 (run 31, RTL of dccc67c; SIGNOFF FAIL on a stale testbench copy; its checks pass again with the present one) | ECO 2 (run 25, 5a2846d, RTL of release 1.1; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
 |---|---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +14.0 ps | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
-| Hold | 8 ps uncertainty, both corners, both modes | +0.7 ps (FF) | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
-| Port skew | within 55.5 ps of the mean | 60.2 ps at SS at `u_lookup.snoop_addr[30]_reg`, late; 22 of 3,082 port registers over at SS, 30 at TT, 38 at FF (open) | clocks pass | clocks pass |
-| Clock-pin slew | 60 ps at TT | 71.6 ps at TT at `u_resolver.exit_q[64]_reg`, 1 of 11,477 pins over (open) | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 332.4 ps at SS (spread 88.0 ps), fabric 328.0 ps; +4.6 ps at SS and -7.2 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +23.6 ps (func, `u_fill.read_pointer_reg` to `fill_way[3]_reg`) | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
+| Hold | 8 ps uncertainty, both corners, both modes | +1.9 ps (FF, func) | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
+| Port skew | within 55.5 ps of the mean | clocks pass (balance stage: 30.1 ps at SS at `u_lookup.snoop_addr[11]_reg`) | clocks pass | clocks pass |
+| Clock-pin slew | 60 ps at TT | clocks pass (balance stage: worst 52.4 ps at SS) | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 328.4 ps at SS (spread 65.7 ps), fabric 317.9 ps; +5.7 ps at SS and -1.7 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
 | Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
 | Window rate | 100 windows per 100 cycles | 100.00 | 100.00 (bench) | 100.00 on the B0 sources (bench) |
 | Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 | as A0 |
-| Miss latency | 6 cycles | first window 6, second 7 (bench `test=latency`) | as A0 | as A0 |
-| Coverage | 90% of lines and branches | pass (coverage) | 100% and 100% | pass (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | pass (mutants, 100% and 95%); one survivor in control logic, `rtl/pdc_merge.v` line 344 | 100%, 95% in control | pass (mutants) |
-| Gate simulation, equivalence, RTL comparison, crossings | pass | pass | pass on the layout netlist | gatesim, equiv, crossings pass, rtl pass |
-| Cells | about 50,000 planned, 100,000 ceiling | 71,303 in synthesis at W = 32; 11,366.1 um² of cells placed | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
+| Miss latency | 6 cycles | first window 5, second 6 (bench `test=latency`) | as A0 on the RTL of release 1.1: first window 6, second 7 | as ECO 2 |
+| Coverage | 90% of lines and branches | pass (coverage, run again with the present testbench) | 100% and 100% | pass (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | pass (mutants, run again with the present testbench); run 29's survivor in control logic, `rtl/pdc_merge.v` line 344, has no test | 100%, 95% in control | pass (mutants) |
+| Gate simulation, equivalence, RTL comparison, crossings | pass | pass (gate simulation 24 of 24, run again with the present testbench) | pass on the layout netlist | gatesim, equiv, crossings pass, rtl pass |
+| Cells | about 50,000 planned, 100,000 ceiling | 72,918 in synthesis at W = 32; 80,186 counted by `make check-layout` on the final database | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
 | ECO cells | at most 400 added or moved per ECO | - | 400 added (28 by repair), 275 removed, 0 moved, 73 resized, 1,943 nets rerouted (sign-off's counts) | 272 added (261 copied, with 42 inverters into A0 port chains; 11 by repair), 33 removed, 0 moved, 72 resized, 1,217 nets rerouted (sign-off's counts) |
 | Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline ([frozen]) | same outline ([frozen]) |
-| SLVT | at most 25% of cells | 0.2% (126 of 78,738) (`make check-layout`) | not measured | not measured |
-| Starting utilization | 46% | 46.77% (`make check-layout`) | - | - |
+| SLVT | at most 25% of cells | 0.1% (112 of 80,186) (`make check-layout`) | not measured | not measured |
+| Starting utilization | 46% | 47.13% (`make check-layout`; open, listed in signoff/pending: 1 point of tolerance, the outline fixed at RTL freeze) | - | - |
 | ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 ; shifted through (`make check-layout`, `make scan-sim`) | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
 | Routing | M1-M7 for signals, no fault | 0 router markers; routing passes | stage router 0 markers; after the marker repair, sign-off 1 corner-spacing marker on M4 (open; run 23: 2, run 22: 9 at three places) | stage router 0 markers; after the marker repair, sign-off 3 corner-spacing markers, one of them ECO 2's (open; run 22: 16 at five places) |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 0 markers, LVS pass | DRC 1 marker, M2.S.6 (open; run 22: 6), LVS pass |
 | Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (electrical) | pass (electrical) |
-| Power | workload activity, SRAMs at 5 and 2 mW | 81.21 mW at TT | 80.97 mW | 81.04 mW |
-| Static IR drop | 3% per rail | 0.90% VDD, 1.97% VSS | 1.16% (worst rail) | 1.16% (worst rail) |
+| Power | workload activity, SRAMs at 5 and 2 mW | 81.51 mW at TT | 80.97 mW | 81.04 mW |
+| Static IR drop | 3% per rail | 1.16% (worst rail) | 1.16% (worst rail) | 1.16% (worst rail) |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 no lower level whose views could disagree with the block's own timing.
@@ -104,10 +125,11 @@ no lower level whose views could disagree with the block's own timing.
 ## RTL freeze
 
 The RTL was frozen at commit e93143e, which releases 1.0 and 1.1 carry.
-Five repairs of faults seen at the ports followed, each with a bench case
+Six repairs of faults seen at the ports followed, each with a bench case
 that fails without it (commits 2a2312f, c216f6d and b72cba9,
 runs/21_rtl_repairs.rst; 6065bef and 85cc552,
-runs/22_window_seq_second_part.rst). Later RTL changes need a reason from a report, a
+runs/22_window_seq_second_part.rst; dccc67c,
+runs/23_window_seq_third_part.rst). Later RTL changes need a reason from a report, a
 review finding or a failing test. The frozen outline is a bounding
 box of 276.048 by 184.680 um (50,980.5 um² of die), less the ITLB quarter from
 (138.024, 92.340) to (276.048, 184.680) um; the derivation is in the plan,
