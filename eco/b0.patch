@@ -95,10 +95,10 @@ index d72bc48..ce15b8a 100644
 +            windows.append(Window(first_send.address, block.mode, first_send.data, crossing, 0, True))
 +    return windows
 diff --git a/rtl/argus_pdc.v b/rtl/argus_pdc.v
-index c5ed126..091381e 100644
+index b91fe9e..bc954a5 100644
 --- a/rtl/argus_pdc.v
 +++ b/rtl/argus_pdc.v
-@@ -173,6 +173,7 @@ module argus_pdc (
+@@ -169,6 +169,7 @@ module argus_pdc (
    wire         output_ready;
    wire         output_released;
    wire         output_empty;
@@ -106,7 +106,7 @@ index c5ed126..091381e 100644
    wire         hold;
    wire         event_refuted;
    wire         event_stitch_wait;
-@@ -210,6 +211,10 @@ module argus_pdc (
+@@ -206,6 +207,10 @@ module argus_pdc (
  
    wire pipeline_empty = (accept_block == release_block) & output_empty & fill_empty;
  
@@ -117,7 +117,7 @@ index c5ed126..091381e 100644
    // core reset
    // The pin's reset is registered once, so that it has a whole cycle to reach
    // the core logic. The ready, valid and snoop registers at the ports take
-@@ -245,10 +250,10 @@ module argus_pdc (
+@@ -241,10 +246,10 @@ module argus_pdc (
      .event_parity(event_parity),
      .event_page_stitch(event_page_stitch),
      .event_window(event_window),
@@ -130,7 +130,7 @@ index c5ed126..091381e 100644
      .status_empty(pipeline_empty),
      .enable(enable),
      .fill_block(fill_block),
-@@ -596,6 +601,7 @@ module argus_pdc (
+@@ -584,6 +589,7 @@ module argus_pdc (
      .output_ready(output_ready),
      .output_released(output_released),
      .output_empty(output_empty),
@@ -285,7 +285,7 @@ index af20605..29d439d 100644
 +
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
-index 25d0394..30aad94 100644
+index e62a84e..29b1a6c 100644
 --- a/tb/argus_pdc_tb.sv
 +++ b/tb/argus_pdc_tb.sv
 @@ -142,7 +142,12 @@ module argus_pdc_tb;
@@ -461,7 +461,7 @@ index 25d0394..30aad94 100644
      if (bounded && (issued[serial + 1].appear_first > t + (second_hits ? 5 : 6) || issued[serial + 1].appear_second > t + (second_hits ? 6 : 7)))
        report($sformatf("%s: the block after the stitch (hit %0d) left its windows after edges %0d and %0d, its fetch return was accepted at %0d (bound +%0d, +%0d)",
                         what, second_hits, issued[serial + 1].appear_first, issued[serial + 1].appear_second, t,
-@@ -1602,7 +1666,8 @@ module argus_pdc_tb;
+@@ -1667,7 +1731,8 @@ module argus_pdc_tb;
      if (later[7] - earlier[7] != 10) report($sformatf("latency probes: FILLS grew by %0d, expected 10", later[7] - earlier[7]));
      if (later[8] - earlier[8] != 0) report($sformatf("latency probes: FILL_DROPS grew by %0d, expected 0", later[8] - earlier[8]));
  
@@ -471,7 +471,7 @@ index 25d0394..30aad94 100644
      read_counters(earlier);
      hold_total = 0;
      @(core_drive);
-@@ -1614,8 +1679,12 @@ module argus_pdc_tb;
+@@ -1679,8 +1744,12 @@ module argus_pdc_tb;
        send_lookup(first);
        held = issued.size() - 1;
        repeat (24) @(core_drive);
@@ -485,7 +485,7 @@ index 25d0394..30aad94 100644
        read_register(STATUS, data);
        if (data[1] !== 1'b1) report($sformatf("stitch case %0d: STATUS[1] reads 0 while a window is held", i));
        @(core_drive);
-@@ -1627,12 +1696,12 @@ module argus_pdc_tb;
+@@ -1692,12 +1761,12 @@ module argus_pdc_tb;
        end
        if (i == 1) send_lookup(nop_block(fresh_line(99), mode, random_below(64), 0, 0, -1, 0));
        drain();
@@ -502,7 +502,7 @@ index 25d0394..30aad94 100644
        repeat (8) @(core_drive);
      end
      read_counters(later);
-@@ -1694,6 +1763,8 @@ module argus_pdc_tb;
+@@ -1759,6 +1828,8 @@ module argus_pdc_tb;
      read_counters(later);
      if (later[5] - earlier[5] != 4 || later[14] - earlier[14] != 4)
        report($sformatf("refuted cases: HITS and REFUTED grew by %0d and %0d, expected 4 and 4", later[5] - earlier[5], later[14] - earlier[14]));
@@ -511,7 +511,7 @@ index 25d0394..30aad94 100644
      $display("note: hit windows left by t0 + %0d and t0 + %0d, miss windows by t0 + %0d and t0 + %0d", hit_worst[0], hit_worst[1], miss_worst[0], miss_worst[1]);
  
      // a sequential hit refuted by its carry from an empty pipeline or behind the hit of its predecessor, with or
-@@ -1739,6 +1810,273 @@ module argus_pdc_tb;
+@@ -1813,6 +1884,273 @@ module argus_pdc_tb;
      for (int snoop = 0; snoop <= 3; snoop++) refuted_behind_hit(snoop, 1, 1, 1, $sformatf("sequential hit behind a hit, snoop %0d", snoop));
    endtask
  
@@ -785,7 +785,7 @@ index 25d0394..30aad94 100644
    // replacement reference: a 3-bit tree per set and the block in each way
    bit tree_root [256];
    bit tree_left [256];
-@@ -3221,6 +3559,7 @@ module argus_pdc_tb;
+@@ -3298,6 +3636,7 @@ module argus_pdc_tb;
      rate = (span > 0) ? 100.0 * windows_in_span / span : 0.0;
      $display("note: %0d lookups, %0d windows, %0d stitch-wait cycles, %0d stalled returns snooped (%0d without a stall)",
               issued.size(), windows_total, stitch_wait_counted, stall_true, stall_fallback);
@@ -794,7 +794,7 @@ index 25d0394..30aad94 100644
        $display("FIGURE window_rate_pct %0.2f", rate);
        if (windows_in_span != span) report($sformatf("workload: %0d windows in %0d cycles outside stitch waits, expected one window per cycle", windows_in_span, span));
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index ec07bcd..883aad8 100644
+index abae6f4..eabaf0f 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -135,6 +135,12 @@ Crossings counts blocks whose last instruction continues into the next block. Pa
@@ -810,16 +810,16 @@ index ec07bcd..883aad8 100644
  Testbench faults
  ----------------
  
-@@ -161,4 +167,9 @@ fill_block_every_fill    ahb          Blocks that are no page stitch, looked up
- fill_block_no_reset      ahb          CTRL reads 5 in the first fabric cycle after a fabric reset.
- fill_block_at_load       ahb          The fill block acts with the value that the core saw when the fill entered the
-                                       fill register.
-+second_send_ends         page_stitch  The second send of a window at a page end repeats the end marks of the first
-+                                      send.
-+page_end_held            latency      The window with the crossing start in the last line of a page waits for the
-+                                      next line instead of leaving at once.
-+page_end_always_twice    latency      A window at a page end whose next line is already queued is sent twice.
- ======================== ============ =================================================================================
+@@ -163,4 +169,9 @@ fill_block_every_fill        ahb          Blocks that are no page stitch, looked
+ fill_block_no_reset          ahb          CTRL reads 5 in the first fabric cycle after a fabric reset.
+ fill_block_at_load           ahb          The fill block acts with the value that the core saw when the fill entered the
+                                           fill register.
++second_send_ends             page_stitch  The second send of a window at a page end repeats the end marks of the first
++                                          send.
++page_end_held                latency      The window with the crossing start in the last line of a page waits for the
++                                          next line instead of leaving at once.
++page_end_always_twice        latency      A window at a page end whose next line is already queued is sent twice.
+ ============================ ============ =================================================================================
 diff --git a/tests/cases/bench/page_end_always_twice.patch b/tests/cases/bench/page_end_always_twice.patch
 new file mode 100644
 index 0000000..e966035

@@ -28,7 +28,7 @@ index 8c2dc90..d72bc48 100644
 +def fill_blocked(marks, control):
 +    return marks.page_stitched and bool(control & CTRL_FILL_BLOCK)
 diff --git a/rtl/argus_pdc.v b/rtl/argus_pdc.v
-index 34b37cb..c5ed126 100644
+index d4877d5..b91fe9e 100644
 --- a/rtl/argus_pdc.v
 +++ b/rtl/argus_pdc.v
 @@ -53,6 +53,7 @@ module argus_pdc (
@@ -39,7 +39,7 @@ index 34b37cb..c5ed126 100644
    wire flush_start;
  
    // lookup stage
-@@ -250,6 +251,7 @@ module argus_pdc (
+@@ -246,6 +247,7 @@ module argus_pdc (
      .status_held(hold),
      .status_empty(pipeline_empty),
      .enable(enable),
@@ -47,7 +47,7 @@ index 34b37cb..c5ed126 100644
      .flush_start(flush_start)
    );
  
-@@ -609,6 +611,7 @@ module argus_pdc (
+@@ -597,6 +599,7 @@ module argus_pdc (
      .rst_n(core_reset_n),
      .scan_en(scan_en),
      .enable(enable),
@@ -150,7 +150,7 @@ index 0f6e87b..4d5d812 100644
  
  endmodule
 diff --git a/tb/argus_pdc_tb.sv b/tb/argus_pdc_tb.sv
-index 16be559..25d0394 100644
+index a5930f0..e62a84e 100644
 --- a/tb/argus_pdc_tb.sv
 +++ b/tb/argus_pdc_tb.sv
 @@ -1009,12 +1009,17 @@ module argus_pdc_tb;
@@ -208,7 +208,7 @@ index 16be559..25d0394 100644
        else if (ahb_background && random_below(100) < 40) random_access();
        else @(fabric_drive);
      end
-@@ -2328,7 +2333,7 @@ module argus_pdc_tb;
+@@ -2405,7 +2410,7 @@ module argus_pdc_tb;
  
      // control bits
      write_register(CTRL, 32'hFFFF_FFFC);
@@ -217,7 +217,7 @@ index 16be559..25d0394 100644
      write_register(CTRL, 32'hFFFF_FFF9);
      expect_read(CTRL, 32'h1, "CTRL unused bits");
      ahb_acquire();
-@@ -2520,6 +2525,356 @@ module argus_pdc_tb;
+@@ -2597,6 +2602,356 @@ module argus_pdc_tb;
      drain();
    endtask
  
@@ -574,7 +574,7 @@ index 16be559..25d0394 100644
    // a snoop at each distance behind a line, then the line with new bytes
    task automatic run_snoop_races();
      logic [31:0] line;
-@@ -2722,7 +3077,7 @@ module argus_pdc_tb;
+@@ -2799,7 +3154,7 @@ module argus_pdc_tb;
      // fabric reset with traffic running
      fork
        for (int i = 0; i < 6; i++) send_lookup(nop_block(fresh_line(40 + i), random_below(4), random_below(64), 0, 0, -1, 0));
@@ -583,7 +583,7 @@ index 16be559..25d0394 100644
      join
      drain();
    endtask
-@@ -2844,7 +3199,10 @@ module argus_pdc_tb;
+@@ -2921,7 +3276,10 @@ module argus_pdc_tb;
      case (test_name)
        "latency": run_latency();
        "fills": run_fills();
@@ -596,19 +596,19 @@ index 16be559..25d0394 100644
          wait_walk_done();
          run_records(case_name, 0);
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 5cbecb5..ec07bcd 100644
+index c2e77ca..abae6f4 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -156,4 +156,9 @@ hits_decoded             latency      A miss behind a confirmed hit with a cross
-                                       *t* + 6.
- refill_into_victim       fills        The testbench expects the refill after a parity error in the parity bit to
-                                       replace the victim. The victim's block still hits.
-+fill_block_every_fill    ahb          Blocks that are no page stitch, looked up with the fill block set, are not
-+                                      filled.
-+fill_block_no_reset      ahb          CTRL reads 5 in the first fabric cycle after a fabric reset.
-+fill_block_at_load       ahb          The fill block acts with the value that the core saw when the fill entered the
-+                                      fill register.
- ======================== ============ =================================================================================
+@@ -158,4 +158,9 @@ refill_into_victim           fills        The testbench expects the refill after
+                                           replace the victim. The victim's block still hits.
+ refuted_predecessor_trusted  latency      The second of two sequential hits refuted by their carry leaves a window six
+                                           edges after its bound.
++fill_block_every_fill        ahb          Blocks that are no page stitch, looked up with the fill block set, are not
++                                          filled.
++fill_block_no_reset          ahb          CTRL reads 5 in the first fabric cycle after a fabric reset.
++fill_block_at_load           ahb          The fill block acts with the value that the core saw when the fill entered the
++                                          fill register.
+ ============================ ============ =================================================================================
 diff --git a/tests/cases/bench/fill_block_at_load.patch b/tests/cases/bench/fill_block_at_load.patch
 new file mode 100644
 index 0000000..c81478e

@@ -205,6 +205,8 @@ module pdc_way_select (
   wire [7:0] prev_exit_known;
   wire [7:0] head_known;
   wire [7:0] hit_confirmed;
+  wire [7:0] seq_confirmed_of;
+  wire [7:0] prev_marks_right;
   genvar e;
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry
@@ -217,6 +219,7 @@ module pdc_way_select (
       reg         hit;
       reg         cancel;
       reg         confirm;
+      reg         seq_confirmed;
       reg [14:0]  ok;
       reg         crossing;
       reg [3:0]   position;
@@ -264,6 +267,7 @@ module pdc_way_select (
           cancel <= 1'b0;
           hit <= 1'b0;
           seq <= 1'b0;
+          seq_confirmed <= 1'b0;
         end
         else if (record_write) begin
           resolved <= 1'b0;
@@ -271,12 +275,16 @@ module pdc_way_select (
           cancel <= 1'b0;
           hit <= 1'b0;
           seq <= accept_seq;
+          seq_confirmed <= 1'b0;
         end
         else begin
           if (result_write) begin
             resolved <= 1'b1;
             hit <= hit_found;
+            seq_confirmed <= seq & hit_found & hit_confirmed[e];
           end
+          else if (entry_carry_confirmed[e])
+            seq_confirmed <= 1'b1;
           if (flush_start | compared)
             no_fill <= 1'b1;
           if (compared & compare_snoop)
@@ -293,18 +301,22 @@ module pdc_way_select (
       assign entry_hit[e] = hit;
       assign entry_cancel[e] = cancel;
       assign entry_confirm[e] = confirm;
+      assign seq_confirmed_of[e] = seq_confirmed;
       // The carry into a sequential block is known ahead of the merge stage
       // when the block is the merge head at its first window, expected as
       // byte 0 when the block before it is a hit that does not cross into
       // it, and expected from the stitcher's precompute when that hit
       // crosses into it. A sequential hit counts as confirmed only where one
-      // of them confirms it.
+      // of them confirms it. The hit before it counts only where its stored
+      // marks are its decoded ones: a confirmed redirect hit, or a sequential
+      // hit whose own carry confirmed it (seq_confirmed, held in a flop so
+      // that no entry's term reads another's in the same cycle).
       wire [14:0] prev_carry = exit_carry[15*((e + 3) % 4) +: 15];
+      assign prev_marks_right[e] = (entry_confirm[(e + 7) % 8] & ~entry_seq[(e + 7) % 8]) | seq_confirmed_of[(e + 7) % 8];
       assign prev_exit_zero[e] = (head_index != e) & entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
-                               & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
-                               & ~entry_crossing[(e + 7) % 8];
+                               & ~entry_cancel[(e + 7) % 8] & prev_marks_right[e] & ~entry_crossing[(e + 7) % 8];
       assign prev_exit_known[e] = entry_resolved[(e + 7) % 8] & entry_hit[(e + 7) % 8]
-                                & ~entry_cancel[(e + 7) % 8] & (entry_confirm[(e + 7) % 8] | entry_seq[(e + 7) % 8])
+                                & ~entry_cancel[(e + 7) % 8] & prev_marks_right[e]
                                 & entry_crossing[(e + 7) % 8] & exit_valid[(e + 3) % 4];
       assign head_known[e] = (head_index == e) & ~head_window & head_carry_known;
       assign entry_carry_confirmed[e] = seq & ((prev_exit_zero[e] & ok[0]) | (prev_exit_known[e] & (|(prev_carry & ok)))

@@ -1559,6 +1559,71 @@ module argus_pdc_tb;
     repeat (8) @(core_drive);
   endtask
 
+  // Three consecutive lines in 64-bit mode, each sequential hit refuted by its carry. M is 90 throughout, new or
+  // cached from entry 0. P is 90 and then 04 (add al, imm8), cached from entry 2, so that its stored block ends at
+  // byte 63; from carry 0 its last add crosses into E. E is 04 and then 90, cached from entry 0, with no start at
+  // byte 1, where that carry puts its first start. follow new lines come behind E, and each fetch return of the row
+  // comes lag edges after its lookup.
+  task automatic refuted_pair_row(input bit cached, input int follow, input int lag, input string what);
+    block_t blocks [5];
+    block_t stored;
+    logic [31:0] earlier [16];
+    logic [31:0] later [16];
+    logic [31:0] line;
+    string kinds;
+    int serial;
+    int count;
+    line = fresh_line(120 + 4 * random_below(8));
+    count = 3 + follow;
+    blocks[0] = nop_block(line, 2'b10, 0, 0, 0, -1, 0);
+    if (cached) probe(blocks[0], 0);
+
+    stored = nop_block(line + 1, 2'b10, 2, 0, 0, -1, 0);
+    for (int i = 1; i < 64; i++) stored.data[8*i +: 8] = 8'h04;
+    stored.starts = '0;
+    stored.ends = '0;
+    for (int i = 2; i < 64; i += 2) begin
+      stored.starts[i] = 1'b1;
+      stored.ends[i + 1] = 1'b1;
+    end
+    probe(stored, 0);
+    blocks[1] = stored;
+    blocks[1].offset = 0;
+    blocks[1].seq = 1;
+    blocks[1].flags = 8'd1;
+    blocks[1].starts = '0;
+    blocks[1].ends = '0;
+    blocks[1].starts[0] = 1'b1;
+    blocks[1].ends[0] = 1'b1;
+    for (int i = 1; i < 64; i += 2) begin
+      blocks[1].starts[i] = 1'b1;
+      if (i > 1) blocks[1].ends[i - 1] = 1'b1;
+    end
+
+    stored = nop_block(line + 2, 2'b10, 0, 0, 0, -1, 0);
+    stored.data[7:0] = 8'h04;
+    stored.starts[1] = 1'b0;
+    stored.ends[0] = 1'b0;
+    probe(stored, 0);
+    blocks[2] = nop_block(line + 2, 2'b10, 0, 1, 1, -1, 0);
+    blocks[2].data[7:0] = 8'h04;
+
+    for (int i = 3; i < count; i++) blocks[i] = nop_block(fresh_line(121 + 4 * random_below(8) + i), 2'b10, 0, 0, 0, -1, 0);
+    for (int i = 0; i < count; i++) blocks[i].return_lag = lag;
+    read_counters(earlier);
+    serial = issued.size();
+    for (int i = 0; i < count; i++) send_lookup(blocks[i]);
+    drain();
+    read_counters(later);
+    if (later[5] - earlier[5] != 2 + cached || later[6] - earlier[6] != follow + !cached || later[14] - earlier[14] != 2)
+      report($sformatf("%s: HITS, MISSES and REFUTED grew by %0d, %0d and %0d, expected %0d, %0d and 2", what,
+                       later[5] - earlier[5], later[6] - earlier[6], later[14] - earlier[14], 2 + cached, follow + !cached));
+    kinds = cached ? "HRR" : "MRR";
+    for (int i = 3; i < count; i++) kinds = {kinds, "M"};
+    check_row(serial, kinds, what);
+    repeat (8) @(core_drive);
+  endtask
+
   // latency, cache hits and stitch holds, each alone in the pipeline
   task automatic run_latency();
     logic [31:0] earlier [16];
@@ -1727,6 +1792,15 @@ module argus_pdc_tb;
                           $sformatf("refuted sequential hit behind a crossing hit, %0d new lines, fetch return +%0d", follow, lag));
         unknown_carry_row(1, 1, 3, follow, lag,
                           $sformatf("confirmed sequential hit behind a crossing hit, %0d new lines, fetch return +%0d", follow, lag));
+      end
+    end
+
+    // two sequential hits in a row, each refuted by its carry, behind a miss or a hit, with none to two new lines
+    // behind them
+    for (int lag = 1; lag <= 3; lag++) begin
+      for (int follow = 0; follow <= 2; follow++) begin
+        refuted_pair_row(0, follow, lag, $sformatf("two refuted sequential hits behind a miss, %0d new lines, fetch return +%0d", follow, lag));
+        refuted_pair_row(1, follow, lag, $sformatf("two refuted sequential hits behind a hit, %0d new lines, fetch return +%0d", follow, lag));
       end
     end
 
