@@ -84,16 +84,22 @@ proc abc_constraints {target driver load} {
 
 # logic
 libcache -scl -disable
-set script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,-D,$synth_period_ps;&put;buffer,-c;topo;upsize,-c,-D,$synth_period_ps;dnsize,-c,-D,$synth_period_ps;stime,-p"
+# ABC buffers the decoder and resolver only. The rest has its wide nets
+# buffered in placement on real wire loads, since ABC sizes its buffers for
+# no wire and they took 3,000 cells of the starting utilization.
+set mapping "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,-D,$synth_period_ps;&put"
+set sizing "topo;upsize,-c,-D,$synth_period_ps;dnsize,-c,-D,$synth_period_ps;stime,-p"
+set fast_script "$mapping;buffer,-c;$sizing"
+set base_script "$mapping;$sizing"
 set fast_lib [merge_liberty $out/$synth_fast_vt.lib [lsearch -all -inline -not $fast_libs *SEQ*]]
 set fast_driver [string map [list _R _$vt_suffix($synth_fast_vt)] $synth_driver]
 set fast_constraints [abc_constraints $out/$synth_fast_vt.constr $fast_driver $synth_load_ff]
 foreach pattern $fast_modules {
-    abc -script $script -liberty $fast_lib -constr $fast_constraints {*}$dont_use_args $pattern
+    abc -script $fast_script -liberty $fast_lib -constr $fast_constraints {*}$dont_use_args $pattern
 }
 set base_lib [merge_liberty $out/$synth_base_vt.lib [lsearch -all -inline -not $base_libs *SEQ*]]
 set base_constraints [abc_constraints $out/$synth_base_vt.constr $synth_driver $synth_load_ff]
-abc -script $script -liberty $base_lib -constr $base_constraints {*}$dont_use_args $design
+abc -script $base_script -liberty $base_lib -constr $base_constraints {*}$dont_use_args $design
 
 # one flat netlist
 foreach pattern $fast_modules {
