@@ -105,8 +105,10 @@ names are runs of the testbench (``+test=NAME``).
        three edges after its lookup. A sequential hit is passed over only
        where the carry into it confirms it: known in the merge stage,
        expected as byte 0 behind a hit that does not cross, or found by the
-       stitcher's hit precompute of a crossing hit's exit. Behind a miss, or
-       before that carry is found, the hit is decoded as a miss would be, so
+       stitcher's hit precompute of a crossing hit's exit. That hit counts
+       only as a confirmed redirect hit or as a sequential hit that its own
+       carry confirmed. Behind a miss or a refuted hit, or before that carry
+       is found, the hit is decoded as a miss would be, so
        a refuted hit leaves within the miss and stitch bounds; a first window
        is aligned from the port on the edge that accepts its line, which
        keeps the line behind such a hit on time. A hit that a snoop
@@ -115,9 +117,10 @@ names are runs of the testbench (``+test=NAME``).
        lookups takes the snooped line's second window at edge 16 against 10.
      - ``test=workload``, ``test=latency`` (rows of one to five hits and one
        to three misses, plain and sequential, a refuted sequential hit
-       behind a hit, and a sequential hit refuted behind a miss or refuted
-       or confirmed behind a crossing hit with up to two new lines behind,
-       each with fetch returns one to three edges after their lookups)
+       behind a hit, a sequential hit refuted behind a miss or refuted or
+       confirmed behind a crossing hit, and two sequential hits refuted in
+       turn behind a miss or a hit, with up to two new lines behind, each
+       with fetch returns one to three edges after their lookups)
    * - R12
      - A fabric tree of 100 to 150 ps against a core tree of about 300 ps
        needs about 170 ps of hold delay on every crossing bit.

@@ -206,10 +206,13 @@ hit counts as resolved there, and is passed over, only where the carry into
 it, known or expected, confirms it: the merge stage gives the carry into its
 head block, behind a hit of the line before that does not cross into it the
 carry is byte 0, and behind one that crosses into it the stitcher's hit
-precompute gives that hit's exit. Where no carry is known yet, behind a miss
-or behind a crossing hit whose exit is still being found, or where the carry
-refutes the hit, both of its windows are decoded as a miss's, so a refuted
-hit needs no second decode. The two alignments from the port make up the
+precompute gives that hit's exit. The hit before counts only where its
+stored marks are its decoded ones, as a confirmed redirect hit or a
+sequential hit that its own carry confirmed, since the marks of a refuted
+hit come from decoding. Where no carry is known yet, behind a miss, behind a
+refuted hit or behind a crossing hit whose exit is still being found, or
+where the carry refutes the hit, both of its windows are decoded as a
+miss's, so a refuted hit needs no second decode. The two alignments from the port make up the
 cycle that decoding such a hit costs the line behind it. The first window of
 a miss behind hits thus enters the output register by edge 6 from its fetch
 return, or just after the window ahead of it if that is later. A miss that
