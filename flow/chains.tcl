@@ -4,14 +4,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # scan flip-flops
-set scan_masters [lmap {flop scan} $scan_swap {set scan}]
+# Placement's repair sizes a flip-flop with a wide load up to SDFHx4, which
+# has no plain twin in the scan swap, so every SDF master counts here.
 set flops {}
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    foreach scan $scan_masters {
-        if {[string match $scan\_* $name]} {
-            lappend flops $inst
-        }
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+        lappend flops $inst
     }
 }
 puts "[llength $flops] scan flip-flops"

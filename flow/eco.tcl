@@ -106,6 +106,10 @@ proc filter_spef {from to keep} {
 # cell classes
 proc cell_family {master} {
     if {[regexp {^(.*?)(x[0-9]+(p[0-9]+)?|xp[0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> family]} {
+        # synthesis maps a wide inverter to the clock inverter
+        if {$family eq "CKINVDC"} {
+            return INV
+        }
         return $family
     }
     return $master

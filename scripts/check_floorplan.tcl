@@ -393,18 +393,16 @@ set loose 0
 set stitched 0
 foreach inst [$scan_block getInsts] {
     set name [[$inst getMaster] getName]
-    foreach {flop twin} $scan_swap {
-        if {[string match $flop\_* $name]} {
-            incr plain
+    if {[regexp {^DFF} $name]} {
+        incr plain
+    }
+    if {[regexp {^SDF} $name]} {
+        lappend flops $inst
+        if {[source_of [$inst findITerm SE]] ne $scan_enable_port} {
+            incr loose
         }
-        if {[string match $twin\_* $name]} {
-            lappend flops $inst
-            if {[source_of [$inst findITerm SE]] ne $scan_enable_port} {
-                incr loose
-            }
-            if {[source_of [$inst findITerm SI]] ne [source_of [$inst findITerm D]]} {
-                incr stitched
-            }
+        if {[source_of [$inst findITerm SI]] ne [source_of [$inst findITerm D]]} {
+            incr stitched
         }
     }
 }
