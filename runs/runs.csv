@@ -71,3 +71,6 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 30p,2026-12-25,c8c4608,ECO 2 trials at global route on run 30's placed database,,,,0 overflow,,,"a far load of each of 60 nets taken off and put back in one incremental global route, 3 threads: route guides on 0 of the 40 nets left as they were and on 20 of the 20 renewed; repair_design stopped on RSZ-0074 at each of the 3 unrenewed nets with a load in the driver's grid cell; the stage's guard renewed two of them in turn and the repair passed"
 30q,2026-12-25,c8c4608 + eco/eco2.patch,ECO 2 stage (ECO_STOP=route) on the chain stage of the same placed database,-4135.8,,,0 overflow,,,"no clock tree, placement estimates for the unchanged nets, 3 threads; copy 34 cells added, 27 removed; before the mend 131 of the 132 changed nets rerouted, _000140_ (back on its start pins once a new input moved behind the kept buffer place15184) left without a route, repair_design passed; with the mend all 132 renewed and rerouted, repair_design passed (4 buffers on 2 nets); with two nets left stale on purpose, RSZ-0074 at _000969_, renewed and routed again by the guard, repair_design passed; run stopped in repair_timing, on 18,438 endpoints failing from the untreed clocks"
 31,2026-12-25,dccc67c,A0 from a clean build folder and sign-off,+23.6,0,+1.9,0 overflow,0 markers,11483,"window sequencer's third mend, balance stage of 3c8fa09: make build/final/argus_pdc.gds (8 threads, 12 for routing), 72,918 cells in synthesis, starting utilization 47.13% (open); placement core -15.5 ps, tree +10.5 ps, global route +10.9 ps, route 7,471 s (0 markers) +23.6 ps; balance: port skew 30.1 ps, worst clock pin slew 52.4 ps at SS; make signoff-a0 SIGNOFF_ARGS=--record: SIGNOFF FAIL (23 passed) on a copy of f5d700c's testbench (bench, coverage, gatesim failed and mutants open on the parity probe); run again with the present testbench: bench 16/16, coverage 3/3, mutants 2/2, gatesim 24/24; clocks pass; IR 1.16%; 81.51 mW; SLVT 0.1%; ECO 2 stage to global route (ECO_STOP=route): 337 cells added, 76 removed, no RSZ-0074"
+32,2026-12-26,b4d5359,A0 from a clean build folder,+16.3,0,+7.9,0 overflow,0 markers,,"way-select mend of 116dda0, ABC buffers only in the LVT decoder and resolver: 69,654 cells and 16,322.6 um2 in synthesis, starting utilization 46.57%; placement -72.5 ps (window_bytes select behind placement's buffers), tree +5.0 ps, global route +11.0 ps, route 2,816 s (0 markers); make check-layout: scan_chains failed, 43 flip-flops sized up to SDFHx4 by placement's repair left out of every chain; ECO 2 stage stopped at once on CKINVDCx16 (no logic model); 93 minutes to GDS at 8 threads, 12 for routing"
+32b,2026-12-26,116dda0,detailed placement,-50.3,-566,,,,,"run 32's RTL with the ABC script as before, 4 threads beside run 32: starting utilization 47.15%; stopped after placement"
+32t,2026-12-26,8307a66 + eco/eco2.patch,ECO 2 stage (ECO_STOP=route) on run 32's A0,,,,0 overflow,,,"4 threads beside run 33's routing: 32 cells added, 18 removed, 90 changed nets renewed, no RSZ-0074; through the new cells after repair setup +28.6 ps, hold +36.9 ps"
