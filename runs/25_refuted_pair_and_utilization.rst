@@ -250,3 +250,66 @@ ones included, and left no marker.
 112 of 79,792 cells (0.1%); the floorplan and scan targets are met, 16
 chains of 11,486 flip-flops (the new ``fill_block`` flip-flop in the
 fabric chain, 40 long).
+
+Sign-off of run 33's A0
+-----------------------
+
+The first whole run, ``make signoff-a0 SIGNOFF_ARGS=--record``, failed one
+item of the clocks check::
+
+    FAIL  clocks       14 of 16 items passed, 2032 s
+            fail slew/func/TT: 67.593 ps (at most 60), g_position[7].u_decoder.address_form[1].rm[0]_reg/CLK; 2 of 11485 pins over
+
+That is the leaf that the balance stage read at 76.6 ps at SS. It was
+stopped in its routing check, and the miss was listed in signoff/pending.
+``signoff run signoff/argus_pdc.toml --record`` then gave::
+
+    SIGNOFF OPEN argus_pdc (not signed off): 26 passed; open: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 31
+     - Run 33
+   * - Setup, func, SS
+     - +23.6 ps
+     - +16.3 ps, ``u_way_select.hit_marks[10]_reg`` to
+       ``u_window_seq.window_bytes[200]_reg``
+   * - Hold, FF
+     - +1.9 ps
+     - +7.9 ps
+   * - Core port skew, SS
+     - 30.1 ps
+     - 41.6 ps at ``u_lookup.snoop_addr[25]_reg``
+   * - Clock pin slew, TT
+     - pass
+     - 67.6 ps on 2 pins (open)
+   * - Power, TT
+     - 81.51 mW
+     - 81.74 mW
+   * - IR drop, VDD and VSS
+     - 1.16% (worst)
+     - 0.75% and 1.16%
+   * - Mutants, all and control
+     - pass
+     - 29 of 30 and 19 of 20
+   * - Coverage, lines and branches
+     - pass
+     - 743 of 743 and 355 of 355
+
+``make check-layout``, ``make check-clocks`` (crossing registers -5.6 ps at
+SS and -15.9 ps at FF), ``make scan-sim`` and ``make xcheck`` pass on the
+final database. The ECO 2 sign-off was started beside the first A0 run.
+Together they left less than 1 GB of memory, since each sign-off holds about
+12 GB in its own process and up to 10 GB more in its tools, so the ECO 2
+run was stopped. It has not run again.
+
+Not run
+-------
+
+The B0 stage on run 33's ECO 2 did not run, so B0's layout on the present
+RTL, its sign-off, its SLVT share, its views and its picture are not
+measured. A larger driver or a split of the slow decoder leaf was not
+tried. The 5 markers that the ECO 2 marker repair's own check keeps have
+not been judged by sign-off.

@@ -74,3 +74,4 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32,2026-12-26,b4d5359,A0 from a clean build folder,+16.3,0,+7.9,0 overflow,0 markers,,"way-select mend of 116dda0, ABC buffers only in the LVT decoder and resolver: 69,654 cells and 16,322.6 um2 in synthesis, starting utilization 46.57%; placement -72.5 ps (window_bytes select behind placement's buffers), tree +5.0 ps, global route +11.0 ps, route 2,816 s (0 markers); make check-layout: scan_chains failed, 43 flip-flops sized up to SDFHx4 by placement's repair left out of every chain; ECO 2 stage stopped at once on CKINVDCx16 (no logic model); 93 minutes to GDS at 8 threads, 12 for routing"
 32b,2026-12-26,116dda0,detailed placement,-50.3,-566,,,,,"run 32's RTL with the ABC script as before, 4 threads beside run 32: starting utilization 47.15%; stopped after placement"
 32t,2026-12-26,8307a66 + eco/eco2.patch,ECO 2 stage (ECO_STOP=route) on run 32's A0,,,,0 overflow,,,"4 threads beside run 33's routing: 32 cells added, 18 removed, 90 changed nets renewed, no RSZ-0074; through the new cells after repair setup +28.6 ps, hold +36.9 ps"
+33,2026-12-26,8307a66,A0 from the chain stage on and sign-off; ECO 2 stage,+16.3,0,+7.9,0 overflow,0 markers,11524,"run 32's placed database, every SDF flip-flop in the chains (11,485): tree +5.0 ps, global route +10.1 ps, route 3,117 s (0 markers); balance: port skew 41.6 ps, worst clock pin slew 76.6 ps at SS; signoff run --record: SIGNOFF OPEN (26 passed; open: clocks, slew 67.6 ps at TT on 2 pins); 81.74 mW; IR 1.16%; SLVT 0.1%; ECO 2 stage: 37 cells added, 18 removed, 0 moved, router 0 markers, setup +16.6 ps, hold +7.6 ps, marker repair's check 5 markers, SLVT 0.1%; ECO 2 sign-off stopped for memory; B0 not run"

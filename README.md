@@ -12,72 +12,62 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 31, on the present RTL,
-without the M1, M2, M8 and M9 grid: the SRAM row in the north of the west
-leg, with signal routing over it on M5 to M7, the logic along the lower leg,
-the sparser region kept for the late changes at the east end, and the ITLB
-quarter in the northeast left empty. doc/layout_eco2.png and
-doc/layout_b0.png are the routed ECO 2 and B0 databases of run 24, on the
-RTL of release 1.1, drawn the same way by scripts/layout_image.tcl
+The picture is the routed A0 database of run 33, without the M1, M2, M8 and
+M9 grid: the SRAM row in the north of the west leg, with signal routing over
+it on M5 to M7, the logic along the lower leg, the sparser region kept for
+the late changes at the east end, and the ITLB quarter in the northeast left
+empty. doc/layout_eco2.png is the routed ECO 2 database of run 33 and
+doc/layout_b0.png the routed B0 database of run 24, on the RTL of release
+1.1, drawn the same way by scripts/layout_image.tcl
 (`IMAGE_STAGE=eco2/final` and `IMAGE_STAGE=b0/final`).
 
 ## Status
 
-**The RTL carries six repairs made after release 1.1, the last of them the
-window sequencer's third mend (commit dccc67c,
-runs/23_window_seq_third_part.rst). A0 is laid out on it (run 31), and its
-whole sign-off gives SIGNOFF FAIL on a stale copy of the testbench only;
-the four checks that read it pass when run again with the present one. ECO 2 and B0 are not laid out on the present
-RTL.** Releases 1.0 (a7751a3, tag `release-1.0`) and 1.1 (73b6ed3, tag
-`release-1.1`, run 25, runs/19_release.rst) stay as tagged, on the RTL of
-commit e93143e. In release 1.1 A0 was signed off and ECO 2 and B0 were not.
+**The RTL carries seven repairs made after release 1.1, the last of them
+the way select's mend for two sequential hits refuted in turn (commit
+116dda0, runs/25_refuted_pair_and_utilization.rst). A0 and ECO 2 are laid
+out on it (run 33). A0's sign-off gives SIGNOFF OPEN, with the clock pin slew
+open. ECO 2 is not signed off: its layout meets its own checks, and its
+sign-off was stopped. B0 is
+not laid out on the present RTL: its last layout is run 25's, on the RTL of
+release 1.1, which hangs after a short `lk_end`.** Releases 1.0 (a7751a3,
+tag `release-1.0`) and 1.1 (73b6ed3, tag `release-1.1`, run 25,
+runs/19_release.rst) stay as tagged, on the RTL of commit e93143e.
 
-- **A0, run 31**: `make build/final/argus_pdc.gds`, then `make signoff-a0
-  SIGNOFF_ARGS=--record`, in a copy of the checkout with the RTL of dccc67c
-  and the balance stage of 3c8fa09, from an empty build folder. 72,918
-  cells in synthesis; detailed routing 7,471 s, 0 markers. The whole
-  sign-off ran on the layout, but its copy of the testbench was that of
-  f5d700c, whose parity probe could draw an offset below the
-  refill's entry and call the refuted hit a hit; bench, coverage, mutants
-  and gate simulation failed on that one probe ("hit latency: lookup
-  accepted at edge 708, windows left at edges 714 and 715"). They were run
-  again with the present testbench on the same RTL and netlists (`signoff
-  run --only bench,coverage,mutants` and `--only gatesim`, each with its own
-  --out) and passed: bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gate
-  simulation 24 of 24. Every other check passed in the whole run: clocks
-  (16 of 16; the balance stage read a port skew of 30.1 ps and a worst clock
-  pin slew of 52.4 ps at SS), slack (36 of 36), electrical, routing, DRC,
-  LVS, IR drop, power, equivalence, RTL comparison, crossings, SDC,
-  constrained and exceptions. The whole run's verdict: SIGNOFF FAIL (23 passed; failed: bench,
-  coverage, gatesim; open: mutants), so it recorded no figures. Power 81.51
-  mW, IR drop 1.16% (worst rail). `make check-layout` (SLVT 112
-  of 80,186 cells, 0.1%; utilization open, below), `make scan-sim` and
-  `make xcheck` pass.
-- **Starting utilization** is 47.13% of the frozen L core, against the
-  plan's 46% and the floorplan check's tolerance of 1 point: the mend adds
-  1,607 cells (port multiplexers ahead of the window register and the way
-  select's confirmation terms), and the outline is fixed at RTL freeze. The
-  miss is listed in signoff/pending, and the floorplan check reports it as
-  open.
-- **ECO 2 and B0** are not laid out on the present RTL, so their sign-off,
-  SLVT share and B0's views on it are not measured. The ECO stage's stop
-  in run 29 (RSZ-0074: the incremental global router does not route a
-  changed net whose pins end in the grid cells where they began) is mended
-  in commit 9d45e45: every changed net goes to the router as a new net, and
-  a net that RSZ-0074 still names is routed again before the repair runs
-  again (runs/24_eco_stale_global_routes.rst). On run 31's A0 the ECO 2
-  stage ran to its global route (`ECO_STOP=route`, 4 threads): it added
-  337 cells and removed 76, within the specification's 400, renewed 771
-  changed nets, met no RSZ-0074, and read setup +118.9 ps and hold -32.3
-  ps through the new cells on global-route estimates (at the tag SRAMs'
-  data inputs). Its detailed routing, marker repair, extraction and
-  sign-off, and all of B0, were not run. The ECO figures
-  in the table and the ECO rows of signoff/pending are run 25's, on the RTL
-  of release 1.1.
-- Routing markers of run 25's ECO levels: each one left lies between a net
-  that a marker repair rerouted and a net that it held as a special net,
-  whose end-of-line and corner rules the router does not check. Four kinds
-  of repair were tried (runs 12 to 26b, runs/20_ci_and_line_end_guards.rst).
+- **A0, run 33**: `make build/final/argus_pdc.gds` in a copy of the
+  checkout at b4d5359 from an empty build folder (run 32), then again from
+  the chain stage on with commit 8307a66, which takes every SDF flip-flop
+  into the chains, at 8 threads and 12 for routing. 69,654 cells in
+  synthesis, starting utilization 46.57%, detailed routing 3,117 s with 0
+  markers. `signoff run signoff/argus_pdc.toml --record` gives SIGNOFF
+  OPEN (26 passed; open: clocks) and recorded its figures. The open item is
+  the clock pin slew, 67.6 ps at TT against 60 on 2 of 11,485 pins, listed
+  in signoff/pending: one BUFx12f leaf drives 24 decoder flip-flops over
+  112 um. Setup +16.3 ps (SS), hold +7.9 ps (FF), core port skew 41.6 ps
+  at SS. `make check-layout`, `make check-clocks`, `make scan-sim` and
+  `make xcheck` pass. The first whole run, `make signoff-a0`, met the same
+  figures, failed on the slew before the row was listed, and was stopped in
+  its routing check.
+- **ECO 2, run 33**: `make build/eco2/final/argus_pdc.gds` on run 33's A0.
+  37 cells added (32 copied, 5 by repair), 18 removed, 0 moved, 2 resized.
+  The router left no marker. Setup +16.6 ps and hold +7.6 ps on the
+  stage's extracted parasitics. The marker repair's check found 5 markers
+  between a rerouted and a held net after its best round. `make
+  check-layout` (SLVT 112 of 79,792 cells, 0.1%), `make scan-sim` and `make
+  xcheck` pass on it. Its sign-off was started beside A0's and stopped,
+  since the two together left less than 1 GB of the machine's memory, so
+  its rows in runs/signoff.csv are still run 25r's, on the RTL of release
+  1.1.
+- **B0**: the stage on run 33's ECO 2 has not run, so B0's layout on the
+  present RTL, its sign-off, its SLVT share and its views are not measured.
+  The B0 figures below are run 25's. An ECO stage takes about 95 minutes
+  at 12 threads (run 33's ECO 2: 41 minutes to the routed database and 56
+  for the marker repair), and a sign-off about 35 minutes; a sign-off beside
+  an ECO stage's detailed routing (34 GB) runs out of memory.
+- Routing markers of the ECO levels: each one left lies between a net that
+  a marker repair rerouted and a net that it held as a special net, whose
+  end-of-line and corner rules the router does not check. Four kinds of
+  repair were tried (runs 12 to 26b, runs/20_ci_and_line_end_guards.rst).
 - Weaknesses found by reading or by the bench, none simulated to a failure:
   a fill granted in the cycle between a parity-error miss and its scrub
   could be written invalid by the scrub (runs/21_rtl_repairs.rst); a hit
@@ -86,38 +76,37 @@ commit e93143e. In release 1.1 A0 was signed off and ECO 2 and B0 were not.
   check's one survivor in control logic, `rtl/pdc_merge.v` line 344
   (`accept_index == index` stuck at 0 in `u_merge.seq_same`), has no test
   that kills it (runs/22_window_seq_second_part.rst).
-- CI: `.ci/run` in a clean clone of 9d45e45 passed 9 of 9 steps in 1,766 s
-  (THREADS=3, beside run 31's detailed routing). Later commits change
-  documents, run records, signoff/pending and the picture only.
-- runs/signoff.csv: A0's rows are still run 29's, since run 31's whole
-  sign-off failed and recorded nothing; the ECO 2 and B0 rows are run 25r's,
-  on the RTL of release 1.1.
+- CI: `.ci/run` in a clean clone of 6450cc3 passed 9 of 9 steps in 1,398 s
+  (THREADS=3, beside run 33's A0 sign-off). Later commits change documents,
+  run records, signoff/pending and the pictures only.
+- runs/signoff.csv: A0's rows are run 33's; the ECO 2 and B0 rows are run
+  25r's, on the RTL of release 1.1.
 
-| Target | Specification | A0 (run 31, RTL of dccc67c; SIGNOFF FAIL on a stale testbench copy; its checks pass again with the present one) | ECO 2 (run 25, 5a2846d, RTL of release 1.1; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
+| Target | Specification | A0 (run 33, RTL of 116dda0) | ECO 2 (run 33, on run 33's A0; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
 |---|---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +23.6 ps (func, `u_fill.read_pointer_reg` to `fill_way[3]_reg`) | +5.7 ps | +5.0 ps (run 22: -7.3 ps) |
-| Hold | 8 ps uncertainty, both corners, both modes | +1.9 ps (FF, func) | +2.6 ps (run 24: +1.4 ps; run 22: -2.4 ps) | +2.4 ps (run 24: -0.4 ps at one endpoint; run 22: -2.7 ps) |
-| Port skew | within 55.5 ps of the mean | clocks pass (balance stage: 30.1 ps at SS at `u_lookup.snoop_addr[11]_reg`) | clocks pass | clocks pass |
-| Clock-pin slew | 60 ps at TT | clocks pass (balance stage: worst 52.4 ps at SS) | clocks pass | clocks pass (run 22: 60.3 ps at one pin) |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 328.4 ps at SS (spread 65.7 ps), fabric 317.9 ps; +5.7 ps at SS and -1.7 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
-| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
-| Window rate | 100 windows per 100 cycles | 100.00 | 100.00 (bench) | 100.00 on the B0 sources (bench) |
-| Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 | as A0 |
-| Miss latency | 6 cycles | first window 5, second 6 (bench `test=latency`) | as A0 on the RTL of release 1.1: first window 6, second 7 | as ECO 2 |
-| Coverage | 90% of lines and branches | pass (coverage, run again with the present testbench) | 100% and 100% | pass (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | pass (mutants, run again with the present testbench); run 29's survivor in control logic, `rtl/pdc_merge.v` line 344, has no test | 100%, 95% in control | pass (mutants) |
-| Gate simulation, equivalence, RTL comparison, crossings | pass | pass (gate simulation 24 of 24, run again with the present testbench) | pass on the layout netlist | gatesim, equiv, crossings pass, rtl pass |
-| Cells | about 50,000 planned, 100,000 ceiling | 72,918 in synthesis at W = 32; 80,186 counted by `make check-layout` on the final database | 70,321 in synthesis; 11,251.4 um² | 70,422 in synthesis; 11,273.4 um² |
-| ECO cells | at most 400 added or moved per ECO | - | 400 added (28 by repair), 275 removed, 0 moved, 73 resized, 1,943 nets rerouted (sign-off's counts) | 272 added (261 copied, with 42 inverters into A0 port chains; 11 by repair), 33 removed, 0 moved, 72 resized, 1,217 nets rerouted (sign-off's counts) |
-| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline ([frozen]) | same outline ([frozen]) |
-| SLVT | at most 25% of cells | 0.1% (112 of 80,186) (`make check-layout`) | not measured | not measured |
-| Starting utilization | 46% | 47.13% (`make check-layout`; open, listed in signoff/pending: 1 point of tolerance, the outline fixed at RTL freeze) | - | - |
-| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 762 or 763 and one fabric chain of 39 ; shifted through (`make check-layout`, `make scan-sim`) | pins frozen; chains shifted through (`make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
-| Routing | M1-M7 for signals, no fault | 0 router markers; routing passes | stage router 0 markers; after the marker repair, sign-off 1 corner-spacing marker on M4 (open; run 23: 2, run 22: 9 at three places) | stage router 0 markers; after the marker repair, sign-off 3 corner-spacing markers, one of them ECO 2's (open; run 22: 16 at five places) |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | DRC 0 markers, LVS pass | DRC 1 marker, M2.S.6 (open; run 22: 6), LVS pass |
-| Slew, capacitance | the cells' Liberty limits | pass (electrical) | pass (electrical) | pass (electrical) |
-| Power | workload activity, SRAMs at 5 and 2 mW | 81.51 mW at TT | 80.97 mW | 81.04 mW |
-| Static IR drop | 3% per rail | 1.16% (worst rail) | 1.16% (worst rail) | 1.16% (worst rail) |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +16.3 ps (func, SS, `u_way_select.hit_marks[10]_reg` to `u_window_seq.window_bytes[200]_reg`) | +16.6 ps (stage, extracted) | +5.0 ps |
+| Hold | 8 ps uncertainty, both corners, both modes | +7.9 ps (FF, func and shift) | +7.6 ps (stage, extracted) | +2.4 ps |
+| Port skew | within 55.5 ps of the mean | 41.6 ps at SS at `u_lookup.snoop_addr[25]_reg` (clocks) | frozen from A0 | clocks pass |
+| Clock-pin slew | 60 ps at TT | 67.6 ps at TT on 2 of 11,485 pins (open, listed in signoff/pending) | frozen from A0 | clocks pass |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 336.3 ps at SS (spread 79.5 ps), fabric 338.5 ps; -5.6 ps at SS and -15.9 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
+| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | not signed off | sdc, constrained, exceptions pass |
+| Window rate | 100 windows per 100 cycles | 100.00 (bench) | 100.00 on the ECO 2 sources (bench) | 100.00 on the B0 sources of the present RTL (bench) |
+| Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 (bench) | as A0 on the present RTL (bench) |
+| Miss latency | 6 cycles | first window 5, second 6 (bench `test=latency`) | as A0 (bench) | as A0 on the present RTL (bench) |
+| Coverage | 90% of lines and branches | 100% of 743 lines and 100% of 355 branches | not signed off | pass (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% in control (19 of 20); the survivor in control logic, `rtl/pdc_merge.v` line 344, has no test | not signed off | pass (mutants) |
+| Gate simulation, equivalence, RTL comparison, crossings | pass | gate simulation 24 of 24, equivalence, RTL comparison and crossings pass | not signed off | gatesim, equiv, crossings pass, rtl pass |
+| Cells | about 50,000 planned, 100,000 ceiling | 69,654 in synthesis at W = 32; 79,773 counted by `make check-layout` on the final database | 79,792 counted by `make check-layout` | 70,422 in synthesis; 11,273.4 um² |
+| ECO cells | at most 400 added or moved per ECO | - | 37 added (5 by repair), 18 removed, 0 moved, 2 resized (the stage's counts) | 272 added (11 by repair), 33 removed, 0 moved, 72 resized (sign-off's counts) |
+| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline | same outline ([frozen]) |
+| SLVT | at most 25% of cells | 0.1% (111 of 79,773) (`make check-layout`) | 0.1% (112 of 79,792) (`make check-layout`) | not measured |
+| Starting utilization | 46% | 46.57% (`make check-layout`) | - | - |
+| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 763 or 764 and one fabric chain of 39; shifted through (`make check-layout`, `make scan-sim`) | met; the new flip-flop in the fabric chain (40); shifted through (`make check-layout`, `make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
+| Routing | M1-M7 for signals, no fault | 0 router markers; routing passes (0 opens, 0 shorts, 0 violations) | stage router 0 markers; the marker repair's check 5 markers between a rerouted and a held net (not signed off) | after the marker repair, sign-off 3 corner-spacing markers (open) |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | not signed off | DRC 1 marker, M2.S.6 (open), LVS pass |
+| Slew, capacitance | the cells' Liberty limits | pass (electrical) | not signed off | pass (electrical) |
+| Power | workload activity, SRAMs at 5 and 2 mW | 81.74 mW at TT | not signed off | 81.04 mW |
+| Static IR drop | 3% per rail | 1.16% (VSS; VDD 0.75%) | not signed off | 1.16% (worst rail) |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 no lower level whose views could disagree with the block's own timing.
@@ -125,12 +114,13 @@ no lower level whose views could disagree with the block's own timing.
 ## RTL freeze
 
 The RTL was frozen at commit e93143e, which releases 1.0 and 1.1 carry.
-Six repairs of faults seen at the ports followed, each with a bench case
+Seven repairs of faults seen at the ports followed, each with a bench case
 that fails without it (commits 2a2312f, c216f6d and b72cba9,
 runs/21_rtl_repairs.rst; 6065bef and 85cc552,
 runs/22_window_seq_second_part.rst; dccc67c,
-runs/23_window_seq_third_part.rst). Later RTL changes need a reason from a report, a
-review finding or a failing test. The frozen outline is a bounding
+runs/23_window_seq_third_part.rst; 116dda0,
+runs/25_refuted_pair_and_utilization.rst). Later RTL changes need a reason
+from a report, a review finding or a failing test. The frozen outline is a bounding
 box of 276.048 by 184.680 um (50,980.5 um² of die), less the ITLB quarter from
 (138.024, 92.340) to (276.048, 184.680) um; the derivation is in the plan,
 section Outline size.
@@ -152,11 +142,11 @@ a run can fail to start with 'Text file busy'. That happened once, in CI on
 check's 'run' item. `scripts/mutants_open.py` fails `make ci` and `make
 signoff` if the mutants check is open for any other reason (and is seen to
 fail on a broken copy of the report in every CI run), and `make
-bench-faults`, five faults put into the bench each of which must fail its
+bench-faults`, six faults put into the bench each of which must fail its
 run, stands in for the mutant score when the row is used. Where the check
-runs, its score is judged as before. The check was run again and ran without that fault in
-CI on 6568e78 and in run 29's sign-off; the row stays, since the race
-depends on the order of the check's threads.
+runs, its score is judged as before. The check ran without that fault in
+CI on 6568e78 and 0890de5 and in the sign-offs of runs 29 and 33; the row
+stays, since the race depends on the order of the check's threads.
 
 ## Use
 
