@@ -141,6 +141,103 @@ if {![llength $core_side] || ![llength $fabric_side]} {
         $fabric_mean [llength $fabric_side] $core_mean [llength $core_side] $difference $crossing_limit_ps]
 }
 
+# slew on the clock paths
+# The constraints hold every pin of the clock network, from each clock port
+# through the tree's buffers, inverters and gates to the clock pins of the
+# registers and SRAMs, to set_max_transition -clock_path at every corner.
+# The timer checks no pin of an ideal clock and gives a propagated clock's
+# pins the data-path limit, so the limit binds nowhere in the flow's own slew
+# reports and repairs once the trees are built; this item reads each pin's
+# slew.
+set sdc [open constraints/$design.func.sdc]
+set limit ""
+foreach line [split [read $sdc] "\n"] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\s} $line -> value]} {
+        set limit $value
+    }
+}
+close $sdc
+proc clock_network_pins {} {
+    set pins {}
+    set frontier {}
+    foreach port {clk_core clk_fabric} {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        lappend frontier [get_nets [$net getName]]
+    }
+    set seen {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen [get_full_name $net]]} {
+                continue
+            }
+            dict set seen [get_full_name $net] 1
+            foreach pin [get_pins -quiet -of_objects $net] {
+                dict set pins [get_full_name $pin] $pin
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+                    continue
+                }
+                # a clock gate passes the clock from its CLK pin only
+                if {[string match ICG* $master] && [get_property $pin lib_pin_name] ne "CLK"} {
+                    continue
+                }
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    set below [get_nets -quiet -of_objects $output]
+                    if {[llength $below]} {
+                        lappend next $below
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $pins
+}
+if {$limit eq ""} {
+    verdict clock_path_slew 0 "no set_max_transition -clock_path found in constraints/$design.func.sdc"
+} else {
+    set over {}
+    set unread {}
+    set worst 0.0
+    set worst_pin ""
+    set pins [clock_network_pins]
+    dict for {name pin} $pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            lappend unread $name
+            continue
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+        if {$slew > $limit} {
+            lappend over [list $slew $name]
+        }
+    }
+    set report [open $out/clock_path_slew_$corner.rpt w]
+    puts $report "slew_ps\tpin (over the limit of $limit ps)"
+    foreach entry [lsort -real -decreasing -index 0 $over] {
+        puts $report [format "%.1f\t%s" {*}$entry]
+    }
+    close $report
+    if {[dict size $pins] < 2 || [llength $unread]} {
+        verdict clock_path_slew 0 "[llength $unread] of [dict size $pins] clock network pins have no slew, for example [lrange $unread 0 2]"
+    } else {
+        set detail [format "worst %.1f ps at %s, limit %s ps; %d of %d clock network pins over" \
+            $worst $worst_pin $limit [llength $over] [dict size $pins]]
+        if {[llength $over]} {
+            append detail " (list in $out/clock_path_slew_$corner.rpt)"
+        }
+        verdict clock_path_slew [expr {![llength $over]}] $detail
+    }
+}
+
 if {$failures} {
     puts "$failures of the clock checks failed at the $corner corner"
     exit 1
