@@ -82,10 +82,10 @@ build/scan/$(DESIGN).odb: build/pdn/$(DESIGN).odb
 build/global_place/$(DESIGN).odb: build/scan/$(DESIGN).odb
 build/place/$(DESIGN).odb: build/global_place/$(DESIGN).odb
 build/chains/$(DESIGN).odb: build/place/$(DESIGN).odb
-build/cts/$(DESIGN).odb: build/chains/$(DESIGN).odb flow/clock_trunks.tcl
+build/cts/$(DESIGN).odb: build/chains/$(DESIGN).odb flow/clock_trunks.tcl flow/clock_split.tcl flow/clock_nets.tcl
 build/global_route/$(DESIGN).odb: build/cts/$(DESIGN).odb
 build/route/$(DESIGN).odb: build/global_route/$(DESIGN).odb
-build/repair/$(DESIGN).odb: build/route/$(DESIGN).odb flow/flavors.tcl
+build/repair/$(DESIGN).odb: build/route/$(DESIGN).odb flow/flavors.tcl flow/clock_nets.tcl
 build/balance/$(DESIGN).odb: build/repair/$(DESIGN).odb
 build/final/$(DESIGN).odb: build/balance/$(DESIGN).odb
 
@@ -289,14 +289,17 @@ views-a0: $(call view_files,build/views)
 views-b0: $(call view_files,build/b0/views)
 views: views-a0 views-b0
 
-# clock trees after clock-tree synthesis, one corner a session
+# clock trees after clock-tree synthesis, one corner a session: the slow and
+# fast corners that the flow times, and the typical one for the clock-path
+# slew limit, which holds at every corner
 CLOCKS_DATABASE ?= build/final/$(DESIGN).odb
+CLOCKS_DIR ?= build/clocks
 check-clocks: | $(CLOCKS_DATABASE)
-	@mkdir -p build/clocks; \
+	@mkdir -p $(CLOCKS_DIR); \
 	failed=0; \
-	for corner in slow fast; do \
-		DATABASE=$(CLOCKS_DATABASE) CORNER=$$corner THREADS=$(THREADS) openroad -no_init -exit scripts/check_clocks.tcl > build/clocks/$$corner.log 2>&1 || failed=1; \
-		grep -E '^(PASS|FAIL) ' build/clocks/$$corner.log || { tail -n 20 build/clocks/$$corner.log; failed=1; }; \
+	for corner in slow typical fast; do \
+		DATABASE=$(CLOCKS_DATABASE) CORNER=$$corner OUT=$(CLOCKS_DIR) THREADS=$(THREADS) openroad -no_init -exit scripts/check_clocks.tcl > $(CLOCKS_DIR)/$$corner.log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL) ' $(CLOCKS_DIR)/$$corner.log || { tail -n 20 $(CLOCKS_DIR)/$$corner.log; failed=1; }; \
 	done; \
 	exit $$failed
 
@@ -355,15 +358,17 @@ signoff-a0: build/final/$(DESIGN).gds
 	done; \
 	exit $$failed
 
-# An ECO level's own checks are the floorplan, scan and SLVT targets on its
-# final database, the scan shift of its netlist and chains and the
-# four-state check of its patched RTL.
+# An ECO level's own checks are the floorplan, scan and SLVT targets and the
+# clock trees on its final database, the scan shift of its netlist and
+# chains and the four-state check of its patched RTL.
 define level_signoff
 signoff-$(1): build/$(1)/final/$(DESIGN).gds
 	@failed=0; \
 	signoff run signoff/$(DESIGN)_$(1).toml $$(SIGNOFF_ARGS) || failed=1; \
 	python3 scripts/mutants_open.py build/signoff/$(DESIGN)_$(1)/report.json || failed=1; \
 	$$(MAKE) --no-print-directory check-layout CHECK_LAYOUT_DB=build/$(1)/final/$(DESIGN).odb || failed=1; \
+	$$(MAKE) --no-print-directory check-clocks THREADS=$$(THREADS) CLOCKS_DATABASE=build/$(1)/final/$(DESIGN).odb \
+		CLOCKS_DIR=build/$(1)/clocks || failed=1; \
 	$$(MAKE) --no-print-directory scan-sim THREADS=$$(THREADS) SCAN_SIM_DB=build/$(1)/final/$(DESIGN).odb \
 		SCAN_SIM_CHAINS=build/$(1)/final/chains.txt SCAN_SIM_DIR=build/$(1)/scan_sim || failed=1; \
 	$$(MAKE) --no-print-directory xcheck XCHECK_RTL="$$$$(echo build/$(1)/src/rtl/*.v)" \

@@ -119,6 +119,10 @@ source flow/clock_trunks.tcl
 # between the domains see both clocks within the plan's 30 ps.
 set ::clock_tree_built 1
 read_constraints
+
+# nets of the trees over the clock-path slew (flow/clock_split.tcl)
+source flow/clock_split.tcl
+
 estimate_parasitics -placement
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 set root [[$block findBTerm clk_fabric] getBBox]

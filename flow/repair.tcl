@@ -37,6 +37,21 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[
         lappend drivers [get_full_name [get_cells -of_objects $driver]]
     }
 }
+# and the driver of each clock net whose pins see more than clock_route_slew,
+# since the timer does not hold a propagated clock to the constraints'
+# clock-path limit (flow/clock_split.tcl)
+source flow/clock_nets.tcl
+set clock_drivers 0
+foreach net [clock_tree_nets] {
+    if {[clock_net_worst_slew $net] <= $clock_route_slew} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        incr clock_drivers
+    }
+}
+puts "$clock_drivers clock net drivers over $clock_route_slew ps at their pins"
 foreach name [lsort -unique $drivers] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {

@@ -150,6 +150,19 @@ set clock_cluster_diameter 30
 # driver stands within this distance (um), half a cluster's diameter.
 set clock_trunk_reach 15
 set clock_leaf_slew 65
+# Every pin of the trees, buffer inputs too, is held to the constraints'
+# clock-path slew of 75 ps at each corner. The tree stage mends a net whose
+# pins see more than clock_split_slew at SS on placement parasitics (ps),
+# or clock_leaf_slew where it reaches register clock pins, in up to
+# clock_split_rounds rounds (flow/clock_split.tcl); placement parasitics
+# read higher than routed ones on these nets. A single-pin net whose driver
+# is as large as it goes gets a clock_split_buffer midway.
+set clock_split_slew 70
+set clock_split_rounds 6
+set clock_split_buffer BUFx12f_ASAP7_75t_L
+# Routed, the repair stage gives the driver of a clock net whose pins see
+# more than this at SS (ps) a faster flavor.
+set clock_route_slew 70
 set clock_balance_limit 24
 # Delay cells for hold repair: a direct QN-to-SI hop took up to five BUFx2
 # in run 07 (5,298 of its 8,783 hold buffers).

@@ -157,10 +157,10 @@ stays, since the race depends on the order of the check's threads.
 | `make final gds` | Scan chains, clock trees, global and detailed routing, the repair by flavor swaps, fill and the GDS |
 | `make eco2-source`, `make b0-source` | The ECO 2 and B0 sources: copies of the RTL, testbench and model with the patches in `eco/` |
 | `make eco2`, `make b0` | The ECO layout stage on the level below's final database: extraction of that database in a session of its own (flow/eco_extract.tcl), copy of the changed logic (with the register renames of `eco/LEVEL.renames`), sizing and hold work with the unchanged nets on their extracted parasitics, placement, routing of the changed nets, flavor swaps on extracted parasitics, then in make steps of their own the repair of the router's markers between new wires and held nets (flow/eco_fix.sh) and the last setup flavor rounds and the level's database and DEF (flow/eco_finish.tcl), GDS and the level's [frozen] table |
-| `make signoff` | Every level: the flow to A0's GDS, then each ECO stage on the level below, with `signoff run` and the project's own checks on each level (check-layout, check-clocks, scan-sim and xcheck on A0; check-layout, scan-sim and xcheck on each ECO level); one step at a time, for memory, each level's sign-off output in `build/logs/signoff-LEVEL.log`; outside CI |
+| `make signoff` | Every level: the flow to A0's GDS, then each ECO stage on the level below, with `signoff run` and the project's own checks on each level (check-layout, check-clocks, scan-sim and xcheck on each level); one step at a time, for memory, each level's sign-off output in `build/logs/signoff-LEVEL.log`; outside CI |
 | `make views` | Hand-off views of A0 and B0 (`make views-a0`, `make views-b0`): LEF, Liberty and SPEF at three corners, netlists, SDC of both modes, pin order and GDS |
 | `make check-floorplan`, `make check-layout` | Floorplan, scan and SLVT targets on the placed or a final database (`CHECK_LAYOUT_DB` names an ECO level's) |
-| `make check-clocks` | Insertion delay of both trees and their difference at the registers that cross between the clocks |
+| `make check-clocks` | At SS, TT and FF, one corner a session: insertion delay of both trees, their difference at the registers that cross between the clocks, and the slew at every pin of the clock network against the constraints' clock-path limit (`CLOCKS_DATABASE` names an ECO level's database) |
 | `make hold-buffers` | The final database's hold buffers, counted by the pin that they delay |
 | `make pin-order` | Copies the floorplan's pin order to `doc/argus_pdc.pin_order.txt`, which integration builds to |
 | `make congestion` | The global route's congestion map, read at the inside corner |
