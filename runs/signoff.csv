@@ -1,18 +1,18 @@
 name,figure,value
 argus_pdc,bench_cycles,6433
 argus_pdc,bench_window_rate_pct,100
-argus_pdc,cell_area_um2,11524.5
+argus_pdc,cell_area_um2,11520.5
 argus_pdc,core_area_um2,49990
 argus_pdc,die_area_um2,50980.5
 argus_pdc,excepted_endpoints,0
 argus_pdc,exceptions,2
-argus_pdc,hold_slack_ns,0.007887
+argus_pdc,hold_slack_ns,0.006264
 argus_pdc,period_ns,1.111
-argus_pdc,power_mw,81.7371
-argus_pdc,setup_slack_ns,0.016288
+argus_pdc,power_mw,81.78
+argus_pdc,setup_slack_ns,0.01809
 argus_pdc,synth_cells,69646
 argus_pdc,timed_endpoints,47744
-argus_pdc,wire_length_um,648424
+argus_pdc,wire_length_um,648910
 argus_pdc_b0,bench_cycles,6433
 argus_pdc_b0,bench_window_rate_pct,100
 argus_pdc_b0,cell_area_um2,11273.4
