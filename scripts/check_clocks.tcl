@@ -157,44 +157,15 @@ foreach line [split [read $sdc] "\n"] {
     }
 }
 close $sdc
+# the nets of both trees as the flow reads them (flow/clock_nets.tcl), and
+# every pin on them
+source flow/clock_nets.tcl
 proc clock_network_pins {} {
     set pins {}
-    set frontier {}
-    foreach port {clk_core clk_fabric} {
-        set net [[[ord::get_db_block] findBTerm $port] getNet]
-        lappend frontier [get_nets [$net getName]]
-    }
-    set seen {}
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            if {[dict exists $seen [get_full_name $net]]} {
-                continue
-            }
-            dict set seen [get_full_name $net] 1
-            foreach pin [get_pins -quiet -of_objects $net] {
-                dict set pins [get_full_name $pin] $pin
-                if {[get_property $pin direction] ne "input"} {
-                    continue
-                }
-                set cell [get_cells -of_objects $pin]
-                set master [get_property $cell ref_name]
-                if {![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
-                    continue
-                }
-                # a clock gate passes the clock from its CLK pin only
-                if {[string match ICG* $master] && [get_property $pin lib_pin_name] ne "CLK"} {
-                    continue
-                }
-                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                    set below [get_nets -quiet -of_objects $output]
-                    if {[llength $below]} {
-                        lappend next $below
-                    }
-                }
-            }
+    foreach net [clock_tree_nets] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            dict set pins [get_full_name $pin] $pin
         }
-        set frontier $next
     }
     return $pins
 }
