@@ -149,3 +149,26 @@ fails the crossing item (+231.7 ps), and the new ``weak_leaf_driver``, which
 gives the clock buffer with the most clock pins below it a BUFx2, fails
 ``clock_path_slew`` ("worst 84.3 ps at u_lru.g_set[142].right_bit_reg/CLK,
 limit 75 ps; 26 of 13317 clock network pins over"), as each must.
+
+Run 34: ECO 2 stops in detailed routing
+---------------------------------------
+
+``make build/eco2/final/argus_pdc.gds`` on run 34's A0, at 12 threads. The
+copy step added 32 cells and removed 18, the repair 6 more cells, and 114
+nets went to the router, with 69,946 routed nets held as special nets and
+10,981 near the changes left regular. 42 minutes into the stage the router
+stopped in its second optimization iteration::
+
+    [ERROR DRT-1231] Pin u_way_select.g_entry\[6\].hit_reg/SE does not have access point
+    Error: eco.tcl, 3162 DRT-1231 names no routed net that could be taken out: net12739
+
+``net12739`` is the scan-enable net that takes the new flip-flop
+``fill_block_reg``, one of the 114 nets that the stage routes, so the
+stage's guard, which frees the held nets that the message names, had
+nothing to free. A trial guard that also freed the held nets at the pins of
+``hit_reg`` and of the cells within a micron of it freed three
+(``_010727_``, ``_015084_``, ``_029352_``), and the router stopped on the
+same pin again, in the same iteration. The trial guard is not kept. ECO 2
+is therefore not laid out on run 34's A0, and B0, which starts from ECO 2,
+did not run. Not tried: routing the renewed nets with the pin's cell
+moved, or with every wire destroyed and the guides kept.

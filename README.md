@@ -12,62 +12,111 @@ L-shaped outline beside the ITLB, and has an AHB-Lite register port on the
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A0 database of run 33, without the M1, M2, M8 and
+The picture is the routed A0 database of run 34, without the M1, M2, M8 and
 M9 grid: the SRAM row in the north of the west leg, with signal routing over
 it on M5 to M7, the logic along the lower leg, the sparser region kept for
 the late changes at the east end, and the ITLB quarter in the northeast left
-empty. doc/layout_eco2.png is the routed ECO 2 database of run 33 and
+empty. doc/layout_eco2.png is the routed ECO 2 database of run 33, on run
+33's A0, and
 doc/layout_b0.png the routed B0 database of run 24, on the RTL of release
 1.1, drawn the same way by scripts/layout_image.tcl
 (`IMAGE_STAGE=eco2/final` and `IMAGE_STAGE=b0/final`).
 
 ## Status
 
-**The RTL carries seven repairs made after release 1.1, the last of them
-the way select's mend for two sequential hits refuted in turn (commit
-116dda0, runs/25_refuted_pair_and_utilization.rst). A0 and ECO 2 are laid
-out on it (run 33). A0's sign-off gives SIGNOFF OPEN, with the clock pin slew
-open. ECO 2 is not signed off: its layout meets its own checks, and its
-sign-off was stopped. B0 is
-not laid out on the present RTL: its last layout is run 25's, on the RTL of
-release 1.1, which hangs after a short `lk_end`.** Releases 1.0 (a7751a3,
-tag `release-1.0`) and 1.1 (73b6ed3, tag `release-1.1`, run 25,
-runs/19_release.rst) stay as tagged, on the RTL of commit e93143e.
+**A0 is laid out on the present RTL (run 34, runs/26_clock_path_slew.rst),
+with every pin of the clock trees within the constraints' clock-path slew
+limit. ECO 2's stage on it stops in detailed routing, so ECO 2 and B0 are
+not laid out on the present A0.**
+Releases 1.0 (a7751a3, tag `release-1.0`) and 1.1 (73b6ed3, tag
+`release-1.1`, run 25, runs/19_release.rst) stay as tagged, on the RTL of
+commit e93143e.
 
-- **A0, run 33**: `make build/final/argus_pdc.gds` in a copy of the
-  checkout at b4d5359 from an empty build folder (run 32), then again from
-  the chain stage on with commit 8307a66, which takes every SDF flip-flop
-  into the chains, at 8 threads and 12 for routing. 69,654 cells in
-  synthesis, starting utilization 46.57%, detailed routing 3,117 s with 0
-  markers. `signoff run signoff/argus_pdc.toml --record` gives SIGNOFF
-  OPEN (26 passed; open: clocks) and recorded its figures. The open item is
-  the clock pin slew, 67.6 ps at TT against 60 on 2 of 11,485 pins, listed
-  in signoff/pending: one BUFx12f leaf drives 24 decoder flip-flops over
-  112 um. Setup +16.3 ps (SS), hold +7.9 ps (FF), core port skew 41.6 ps
-  at SS. `make check-layout`, `make check-clocks`, `make scan-sim` and
-  `make xcheck` pass. The first whole run, `make signoff-a0`, met the same
-  figures, failed on the slew before the row was listed, and was stopped in
-  its routing check.
-- **ECO 2, run 33**: `make build/eco2/final/argus_pdc.gds` on run 33's A0.
-  37 cells added (32 copied, 5 by repair), 18 removed, 0 moved, 2 resized.
-  The router left no marker. Setup +16.6 ps and hold +7.6 ps on the
-  stage's extracted parasitics. The marker repair's check found 5 markers
-  between a rerouted and a held net after its best round. `make
-  check-layout` (SLVT 112 of 79,792 cells, 0.1%), `make scan-sim` and `make
-  xcheck` pass on it. Its sign-off was started beside A0's and stopped,
-  since the two together left less than 1 GB of the machine's memory, so
-  its rows in runs/signoff.csv are still run 25r's, on the RTL of release
-  1.1.
-- **B0**: the stage on run 33's ECO 2 has not run, so B0's layout on the
-  present RTL, its sign-off, its SLVT share and its views are not measured.
-  The B0 figures below are run 25's. An ECO stage takes about 95 minutes
-  at 12 threads (run 33's ECO 2: 41 minutes to the routed database and 56
-  for the marker repair), and a sign-off about 35 minutes; a sign-off beside
-  an ECO stage's detailed routing (34 GB) runs out of memory.
+- **A0, run 34**: `make build/final/argus_pdc.gds` from an empty build
+  folder, at 8 threads and 12 for routing: 69,654 cells in synthesis,
+  starting utilization 46.57%, detailed routing 3,160 s with 0 markers.
+  `signoff run signoff/argus_pdc.toml --record` recorded its figures in
+  runs/signoff.csv with 27 checks passed and one failed, clocks, on its
+  pending row for the clock pin slew alone, under which nothing failed any
+  more (48.4 ps at TT against 60); the row is removed, and the run was not
+  repeated without it. Setup +18.1 ps (SS), hold +6.3 ps (FF), core port
+  skew 35.8 ps at SS. `make check-layout`, `make check-clocks` (clock-path
+  slew 70.7 ps at SS against 75), `make scan-sim` and `make xcheck` pass.
+- **ECO 2, run 34**: `make build/eco2/final/argus_pdc.gds` on run 34's A0
+  copied the changed logic (32 cells added, 18 removed, 6 by repair), sent
+  114 nets to the router, and stopped 42 minutes in on DRT-1231, a pin without an
+  access point, at `u_way_select.g_entry[6].hit_reg/SE`. That pin is on the
+  scan-enable net that takes the new flip-flop, which the stage itself
+  routes, so its guard, which frees held nets named in the message, frees
+  nothing. A wider guard, tried once, freed the three held nets around the
+  pin and stopped on the same pin; it is not kept. `make signoff` therefore
+  runs A0's sign-off and reports ECO 2 and B0 as having no layout. ECO 2's last
+  layout is run 33's, on run 33's A0.
+- **B0**: starts from ECO 2 and has not run, so B0's layout on the present
+  RTL, its sign-off, its SLVT share, its clock-path slew and its views are
+  not measured. The B0 figures below are run 25's. An ECO
+  stage takes about 95 minutes at 12 threads and a sign-off about 35; a
+  sign-off beside an ECO stage's detailed routing (about 32 GB) runs out of
+  memory.
 - Routing markers of the ECO levels: each one left lies between a net that
   a marker repair rerouted and a net that it held as a special net, whose
-  end-of-line and corner rules the router does not check. Four kinds of
-  repair were tried (runs 12 to 26b, runs/20_ci_and_line_end_guards.rst).
+  end-of-line and corner rules the router does not check
+  (runs/20_ci_and_line_end_guards.rst).
+- CI: `.ci/run` in a clean clone of aeeb75d passed 9 of 9 steps in 1,235 s
+  (THREADS=4, beside run 34's ECO 2 stage). Later commits change documents,
+  run records and signoff/pending only.
+- runs/signoff.csv: A0's rows are run 34's; ECO 2's and B0's are run 25r's,
+  on the RTL of release 1.1, so their record items fail until each level is
+  signed off again.
+
+| Target | Specification | A0 (run 34, RTL of 116dda0) | ECO 2 (run 34, on run 34's A0; routing stopped, not laid out) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
+| --- | --- | --- | --- | --- |
+| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +18.1 ps (func, SS, `u_way_select.hit_entry[3]_reg` to `u_window_seq.window_bytes[200]_reg`) | - | +5.0 ps |
+| Hold | 8 ps uncertainty, both corners, both modes | +6.3 ps (FF, func and shift) | - | +2.4 ps |
+| Port skew | within 55.5 ps of the mean | 35.8 ps at SS at `dc_addr[19]_reg` (clocks) | - | clocks pass |
+| Clock-pin slew | 60 ps at TT | 48.4 ps at TT at `dc_bytes[143]_reg` (clocks) | - | clocks pass |
+| Clock-path slew | 75 ps at every pin of the clock networks, every corner (constraints) | 70.7 ps at SS, 64.6 ps at TT, 62.5 ps at FF at `clkbuf_leaf_11_u_output.skid_clock/A` (`make check-clocks`) | - | not measured |
+| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 351.8 ps at SS (spread 72.0 ps), fabric 364.0 ps; -2.1 ps at SS, -9.8 ps at TT and -16.5 ps at FF at the crossing registers (`make check-clocks`) | - | frozen from A0 |
+| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | - | sdc, constrained, exceptions pass |
+| Window rate | 100 windows per 100 cycles | 100.00 (bench) | 100.00 on the ECO 2 sources (bench) | 100.00 on the B0 sources of the present RTL (bench) |
+| Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 (bench) | as A0 on the present RTL (bench) |
+| Miss latency | 6 cycles | first window 5, second 6 (bench `test=latency`) | as A0 (bench) | as A0 on the present RTL (bench) |
+| Coverage | 90% of lines and branches | 100% of 743 lines and 100% of 355 branches | - | pass (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% in control (19 of 20); the survivor in control logic, `rtl/pdc_merge.v` line 344, has no test | - | pass (mutants) |
+| Gate simulation, equivalence, RTL comparison, crossings | pass | gate simulation 24 of 24, equivalence, RTL comparison and crossings pass | - | gatesim, equiv, crossings pass, rtl pass |
+| Cells | about 50,000 planned, 100,000 ceiling | 69,654 in synthesis at W = 32; 79,739 counted by `make check-layout` on the final database | - | 70,422 in synthesis; 11,273.4 um² |
+| ECO cells | at most 400 added or moved per ECO | - | 32 added, 18 removed and 6 by repair before routing stopped (the stage's counts) | 272 added (11 by repair), 33 removed, 0 moved, 72 resized (sign-off's counts) |
+| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline | same outline ([frozen]) |
+| SLVT | at most 25% of cells | 0.2% (120 of 79,739) (`make check-layout`) | - | not measured |
+| Starting utilization | 46% | 46.57% (`make check-layout`) | - | - |
+| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 763 or 764 and one fabric chain of 39; shifted through (`make check-layout`, `make scan-sim`) | - | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
+| Routing | M1-M7 for signals, no fault | 0 router markers; routing passes (0 opens, 0 shorts, 0 violations) | - | after the marker repair, sign-off 3 corner-spacing markers (open) |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | - | DRC 1 marker, M2.S.6 (open), LVS pass |
+| Slew, capacitance | the cells' Liberty limits | pass (electrical) | - | pass (electrical) |
+| Power | workload activity, SRAMs at 5 and 2 mW | 81.78 mW at TT | - | 81.04 mW |
+| Static IR drop | 3% per rail | 1.16% (VSS; VDD 0.82%) | - | 1.16% (worst rail) |
+
+The level is flat, so flat timing across a hierarchy does not apply: there is
+no lower level whose views could disagree with the block's own timing.
+
+## Known issues
+
+These break the kit's rules or the project's own limits, or are not yet
+measured, where `signoff` 1.6d does not show it; each is named as sign-off
+names it.
+
+- A0 (run 34): none. The clock-network pins read at most 70.7 ps at SS,
+  64.6 ps at TT and 62.5 ps at FF against 75 (`make check-clocks`), where
+  the A0 of b16908d had 20 pins over at SS, up to 118.1 ps at
+  `clkbuf_leaf_1_clk_core_regs/A`.
+- `argus_pdc_eco2:electrical:slew/*`, `argus_pdc_eco2:clocks:slew/*` and
+  `argus_pdc_eco2:record:cell_area_um2`: not measured on the present A0,
+  since ECO 2's stage stops in detailed routing (DRT-1231 at
+  `u_way_select.g_entry[6].hit_reg/SE`). On b16908d's A0 (run 33's ECO 2)
+  the clock pin slew read 67.6 ps at TT on 2 of 11,486 pins against 60 and
+  the cell area 11,527 um² against the 11,251 recorded in run 25r.
+- `argus_pdc_b0:electrical:slew/*` and `argus_pdc_b0:clocks:slew/*`: not
+  measured, since B0 starts from ECO 2 and did not run.
 - Weaknesses found by reading or by the bench, none simulated to a failure:
   a fill granted in the cycle between a parity-error miss and its scrub
   could be written invalid by the scrub (runs/21_rtl_repairs.rst); a hit
@@ -76,40 +125,6 @@ runs/19_release.rst) stay as tagged, on the RTL of commit e93143e.
   check's one survivor in control logic, `rtl/pdc_merge.v` line 344
   (`accept_index == index` stuck at 0 in `u_merge.seq_same`), has no test
   that kills it (runs/22_window_seq_second_part.rst).
-- CI: `.ci/run` in a clean clone of 6450cc3 passed 9 of 9 steps in 1,398 s
-  (THREADS=3, beside run 33's A0 sign-off). Later commits change documents,
-  run records, signoff/pending and the pictures only.
-- runs/signoff.csv: A0's rows are run 33's; the ECO 2 and B0 rows are run
-  25r's, on the RTL of release 1.1.
-
-| Target | Specification | A0 (run 33, RTL of 116dda0) | ECO 2 (run 33, on run 33's A0; not signed off) | B0 (run 25, 5a2846d, RTL of release 1.1; not signed off) |
-|---|---|---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0.63 V, 100 C | +16.3 ps (func, SS, `u_way_select.hit_marks[10]_reg` to `u_window_seq.window_bytes[200]_reg`) | +16.6 ps (stage, extracted) | +5.0 ps |
-| Hold | 8 ps uncertainty, both corners, both modes | +7.9 ps (FF, func and shift) | +7.6 ps (stage, extracted) | +2.4 ps |
-| Port skew | within 55.5 ps of the mean | 41.6 ps at SS at `u_lookup.snoop_addr[25]_reg` (clocks) | frozen from A0 | clocks pass |
-| Clock-pin slew | 60 ps at TT | 67.6 ps at TT on 2 of 11,485 pins (open, listed in signoff/pending) | frozen from A0 | clocks pass |
-| Clock trees | fabric tree within 30 ps of the core tree at the crossing registers | core 336.3 ps at SS (spread 79.5 ps), fabric 338.5 ps; -5.6 ps at SS and -15.9 ps at FF at the crossing registers (`make check-clocks`) | frozen from A0 | frozen from A0 |
-| Uncertainty, derates, port budgets, drivers and loads | as the specification's limits | sdc, constrained, exceptions pass | not signed off | sdc, constrained, exceptions pass |
-| Window rate | 100 windows per 100 cycles | 100.00 (bench) | 100.00 on the ECO 2 sources (bench) | 100.00 on the B0 sources of the present RTL (bench) |
-| Hit latency | 5 cycles | first window 4, second 5 (bench `test=latency`) | as A0 (bench) | as A0 on the present RTL (bench) |
-| Miss latency | 6 cycles | first window 5, second 6 (bench `test=latency`) | as A0 (bench) | as A0 on the present RTL (bench) |
-| Coverage | 90% of lines and branches | 100% of 743 lines and 100% of 355 branches | not signed off | pass (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% in control (19 of 20); the survivor in control logic, `rtl/pdc_merge.v` line 344, has no test | not signed off | pass (mutants) |
-| Gate simulation, equivalence, RTL comparison, crossings | pass | gate simulation 24 of 24, equivalence, RTL comparison and crossings pass | not signed off | gatesim, equiv, crossings pass, rtl pass |
-| Cells | about 50,000 planned, 100,000 ceiling | 69,654 in synthesis at W = 32; 79,773 counted by `make check-layout` on the final database | 79,792 counted by `make check-layout` | 70,422 in synthesis; 11,273.4 um² |
-| ECO cells | at most 400 added or moved per ECO | - | 37 added (5 by repair), 18 removed, 0 moved, 2 resized (the stage's counts) | 272 added (11 by repair), 33 removed, 0 moved, 72 resized (sign-off's counts) |
-| Die | L outline frozen at RTL freeze | 50,980.5 um² (276.048 by 184.680 um less the ITLB quarter) | same outline | same outline ([frozen]) |
-| SLVT | at most 25% of cells | 0.1% (111 of 79,773) (`make check-layout`) | 0.1% (112 of 79,792) (`make check-layout`) | not measured |
-| Starting utilization | 46% | 46.57% (`make check-layout`) | - | - |
-| ITLB quarter, pin sides and order, macro orientation, scan chains | as the plan | met; 15 core chains of 763 or 764 and one fabric chain of 39; shifted through (`make check-layout`, `make scan-sim`) | met; the new flip-flop in the fabric chain (40); shifted through (`make check-layout`, `make scan-sim`) | pins frozen; both new flip-flops in chain 2; chains shifted through (`make scan-sim`) |
-| Routing | M1-M7 for signals, no fault | 0 router markers; routing passes (0 opens, 0 shorts, 0 violations) | stage router 0 markers; the marker repair's check 5 markers between a rerouted and a held net (not signed off) | after the marker repair, sign-off 3 corner-spacing markers (open) |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | not signed off | DRC 1 marker, M2.S.6 (open), LVS pass |
-| Slew, capacitance | the cells' Liberty limits | pass (electrical) | not signed off | pass (electrical) |
-| Power | workload activity, SRAMs at 5 and 2 mW | 81.74 mW at TT | not signed off | 81.04 mW |
-| Static IR drop | 3% per rail | 1.16% (VSS; VDD 0.75%) | not signed off | 1.16% (worst rail) |
-
-The level is flat, so flat timing across a hierarchy does not apply: there is
-no lower level whose views could disagree with the block's own timing.
 
 ## RTL freeze
 
@@ -147,6 +162,16 @@ run, stands in for the mutant score when the row is used. Where the check
 runs, its score is judged as before. The check ran without that fault in
 CI on 6568e78 and 0890de5 and in the sign-offs of runs 29 and 33; the row
 stays, since the race depends on the order of the check's threads.
+
+The constraints hold every pin of the clock networks, buffer inputs as well
+as clock pins, to 75 ps at every corner (`set_max_transition -clock_path`).
+`signoff` 1.6d's electrical check judges those pins against the cells'
+Liberty limit of 320 ps, and the timer that the flow uses does the same once
+a clock is propagated, so neither shows that limit on a built tree. `make
+check-clocks` reads the slew at every pin of both clock networks at SS, TT
+and FF against it and fails on any pin over, and `make signoff` runs it on
+each level; a miss is listed under Known issues by the name that sign-off's
+electrical check gives it.
 
 ## Use
 
