@@ -76,4 +76,4 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32t,2026-12-26,8307a66 + eco/eco2.patch,ECO 2 stage (ECO_STOP=route) on run 32's A0,,,,0 overflow,,,"4 threads beside run 33's routing: 32 cells added, 18 removed, 90 changed nets renewed, no RSZ-0074; through the new cells after repair setup +28.6 ps, hold +36.9 ps"
 33,2026-12-26,8307a66,A0 from the chain stage on and sign-off; ECO 2 stage,+16.3,0,+7.9,0 overflow,0 markers,11524,"run 32's placed database, every SDF flip-flop in the chains (11,485): tree +5.0 ps, global route +10.1 ps, route 3,117 s (0 markers); balance: port skew 41.6 ps, worst clock pin slew 76.6 ps at SS; signoff run --record: SIGNOFF OPEN (26 passed; open: clocks, slew 67.6 ps at TT on 2 pins); 81.74 mW; IR 1.16%; SLVT 0.1%; ECO 2 stage: 37 cells added, 18 removed, 0 moved, router 0 markers, setup +16.6 ps, hold +7.6 ps, marker repair's check 5 markers, SLVT 0.1%; ECO 2 sign-off stopped for memory; B0 not run"
 34b,2026-12-27,b16908d,tree stage on run 34's placed database,,,,,,,"the tree stage of b16908d's flow at 8 threads beside run 34, for the new clock_path_slew item of make check-clocks: FAIL at SS on placement parasitics, 144.3 ps at clkbuf_leaf_1_clk_core_regs/A on the clk_core tree's last-level net of 18 buffers over 81 by 94 um, 26 of 13,303 clock network pins over 75 ps"
-34,2026-12-27,789acb8,A0 from an empty build folder and sign-off; ECO 2 stage,+18.1,0,+6.3,0 overflow,0 markers,11521,"tree stage mends the clock-path slew (18 mends: 3 midway buffers, 10 larger drivers, 5 clones): tree -5.0 ps, global route +10.0 ps, route 3,160 s (0 markers); balance: port skew 35.8 ps, worst register clock pin slew 60.4 ps at SS; signoff run --record: 27 passed, clocks failed only on its pending row for the clock pin slew, under which nothing failed (48.4 ps at TT); 81.78 mW; IR 1.16%; make check-clocks: clock-path slew 70.7 ps at SS, 64.6 at TT, 62.5 at FF; SLVT 0.2%; ECO 2 stage: 32 cells added, 18 removed, 6 by repair, 114 nets routed; detailed routing stopped on DRT-1231 at u_way_select.g_entry[6].hit_reg/SE (a routed net), twice, the second time with a trial guard that freed 3 held nets around the pin; B0 not run"
+34,2026-12-27,789acb8,A0 from an empty build folder and sign-off; ECO 2 stage,+18.1,0,+6.3,0 overflow,0 markers,11521,"tree stage mends the clock-path slew (18 mends: 3 midway buffers, 10 larger drivers, 5 clones): tree -5.0 ps, global route +10.0 ps, route 3,160 s (0 markers); balance: port skew 35.8 ps, worst register clock pin slew 60.4 ps at SS; signoff run --record: 27 passed, clocks failed only on its pending row for the clock pin slew, under which nothing failed (48.4 ps at TT); again without the row: SIGNOFF PASS (29 passed); 81.78 mW; IR 1.16%; make check-clocks: clock-path slew 70.7 ps at SS, 64.6 at TT, 62.5 at FF; SLVT 0.2%; ECO 2 stage: 32 cells added, 18 removed, 6 by repair, 114 nets routed; detailed routing stopped on DRT-1231 at u_way_select.g_entry[6].hit_reg/SE (a routed net), twice, the second time with a trial guard that freed 3 held nets around the pin; B0 not run"
