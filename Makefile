@@ -413,7 +413,6 @@ eco_start_b0 := build/eco2/final/$(DESIGN).odb
 eco_chains_b0 := build/eco2/final/chains.txt
 eco_synth := $(foreach level,$(eco_levels),build/$(level)/synth/$(DESIGN).v)
 eco_routed := $(foreach level,$(eco_levels),build/$(level)/final/unextracted.odb)
-eco_fixed := $(foreach level,$(eco_levels),build/$(level)/final/routed.odb)
 eco_final := $(foreach level,$(eco_levels),build/$(level)/final/$(DESIGN).odb)
 eco_gds := $(foreach level,$(eco_levels),build/$(level)/final/$(DESIGN).gds)
 
@@ -441,7 +440,7 @@ $(eco_synth): build/%/synth/$(DESIGN).v: flow/synth.tcl build/settings/synth.tcl
 # (unextracted.odb), the extracted parasitics and its flavor swaps;
 # flow/eco_finish.tcl, a step of its own, writes the level's database and
 # DEF from them, so that a change to it does not route the level again.
-$(eco_routed): build/%/final/unextracted.odb: build/%/synth/$(DESIGN).v flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/flavors.tcl flow/session.tcl flow/settings.tcl $(SDC)
+$(eco_routed): build/%/final/unextracted.odb: build/%/synth/$(DESIGN).v flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/flavors.tcl flow/session.tcl flow/settings.tcl $(SDC)
 	@mkdir -p $(@D)
 	@start=$$SECONDS; \
 	ECO_START=$(eco_start_$*) ECO_START_SPEF=$(@D)/start.spef THREADS=$(ROUTE_THREADS) \
@@ -450,14 +449,7 @@ $(eco_routed): build/%/final/unextracted.odb: build/%/synth/$(DESIGN).v flow/eco
 		openroad -no_init -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }; \
 	echo "$* eco $$((SECONDS - start)) s" > $(@D)/runtime.txt; cat $(@D)/runtime.txt
 
-# flow/eco_fix.sh finds the markers between the stage's new wires and the
-# nets that it held, which its router does not see, and routes them again.
-$(eco_fixed): build/%/final/routed.odb: build/%/final/unextracted.odb flow/eco_fix.sh flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_guard.tcl flow/session.tcl flow/settings.tcl
-	@start=$$SECONDS; \
-	flow/eco_fix.sh $(@D) $(ROUTE_THREADS) > $(@D)/fix.log 2>&1 || { tail -n 30 $(@D)/fix.log; exit 1; }; \
-	cat $(@D)/fix.rpt; echo "$* fix $$((SECONDS - start)) s" >> $(@D)/runtime.txt
-
-$(eco_final): build/%/final/$(DESIGN).odb: build/%/final/routed.odb flow/eco_finish.tcl flow/flavors.tcl flow/session.tcl flow/settings.tcl
+$(eco_final): build/%/final/$(DESIGN).odb: build/%/final/unextracted.odb flow/eco_finish.tcl flow/flavors.tcl flow/session.tcl flow/settings.tcl
 	ECO_OUT=$(@D) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco_finish.tcl > $(@D)/finish.log 2>&1 || { tail -n 30 $(@D)/finish.log; exit 1; }
 
 # Each level's GDS is streamed from its own routed DEF, as the final stage's

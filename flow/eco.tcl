@@ -27,7 +27,7 @@ read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source flow/eco_hold.tcl
+source flow/eco_route.tcl
 
 # The start database's wires, extracted as sign-off extracts them by
 # flow/eco_extract.tcl in a session of its own, give the parasitics of every
@@ -3020,10 +3020,10 @@ if {[llength $added_cells] + [llength $moved] > $cell_limit} {
     puts "OVER THE LIMIT: [llength $added_cells] cells added and [llength $moved] moved, over $cell_limit"
 }
 
-# Routing
+# Global routing
 # A net whose pins changed, or whose cells moved or took another size, loses
-# its wire. Every other wire stays as it was routed, also at a cell that only
-# took another flavor.
+# its wire and gets new guides. Every other net keeps the guides of the start
+# database, also at a cell that only took another flavor.
 set changed_cells {}
 foreach name $moved {
     dict set changed_cells $name 1
@@ -3072,20 +3072,26 @@ if {$stop_before_route} {
     exit
 }
 
-hold_for_routing {}
-
-# The pin access catalog is emptied (clear_access, flow/eco_hold.tcl); a
-# trial empties it too before it writes.
-clear_access
-
-# Detailed routing can stop on a pin without an access point (DRT-1231).
-# The nets at the pins that it names lose their wires too, and the router
-# runs again.
-# The changed nets converge in a few iterations.
-set eco_route_iterations 16
-proc route_design {} {
-    detailed_route -output_drc $::out/drc.rpt -droute_end_iter $::eco_route_iterations -verbose 1
+# Detailed routing
+# Every other wire goes too, and each net is routed again on its guides. The
+# router's pin access checks each kind of cell at one of its instances and
+# gives the access points found there to every instance of the kind, so
+# routed nets held around that instance as special nets take access points
+# away from the kind's pins everywhere, and a kept wire that reaches such a
+# pin stops the router on DRT-1231. With no wire left, the router finds
+# access as the start database's routing did.
+set kept_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {![llength [$net getGuides]]} {
+        error "net [$net getName] has a wire and no route guides"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr kept_wires
 }
+puts "wires of $kept_wires unchanged nets taken out, their guides kept"
 
 proc peak_memory {} {
     set channel [open /proc/self/status]
@@ -3094,78 +3100,12 @@ proc peak_memory {} {
     format "%.1f GB" [expr {$kilobytes / 1048576.0}]
 }
 
-# Markers that the router leaves after its last iteration are reported and
-# stay. Freeing the held nets that they name for another run in this session
-# did not work in run 12: with their wires taken out and no guides the
-# router left them unrouted (a clock leaf among them), and freed with their
-# wires and either their global-route guides or guides over their own shapes
-# it stopped on DRT-0218. The router keeps its design from its first run in
-# a session, so markers are mended by flow/eco_fix.tcl in sessions of their
-# own, on the written database. Only a pin without an access point
-# (DRT-1231) frees nets here.
-
+clear_access
 set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-    file delete $out/drc.rpt
-    if {![catch {tee -file $out/route_$attempt.log route_design} message]} {
-        set message ""
-        set lines [marker_lines $out/drc.rpt]
-        if {![llength $lines]} {
-            break
-        }
-        # A held net freed for another run stops the router on DRT-0218
-        # (guide not connected to the design), with its global-route guides
-        # and with guides over its own shapes alike (run 12), so markers
-        # among held nets are reported and stay.
-        puts "detailed routing left [llength $lines] markers; held nets are not freed for them"
-        break
-    } else {
-        if {$message ne "DRT-1231" || $attempt == 3} {
-            error "detailed routing stopped: $message"
-        }
-        set channel [open $out/route_$attempt.log]
-        set lines [lsearch -all -inline [split [read $channel] "\n"] "*DRT-1231*"]
-        close $channel
-    }
-    set nets {}
-    foreach word [regexp -all -inline {[^\s()]+} [join $lines " "]] {
-        # the router's marker report names its sources as net:NAME or inst:NAME
-        regsub {^(net|inst|iterm|bterm):} [string trimright $word ".,:"] {} word
-        if {[set net [$block findNet $word]] ne "NULL"} {
-            lappend nets $net
-        }
-        if {[set iterm [$block findITerm $word]] ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-        if {[set inst [$block findInst $word]] ne "NULL"} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                    lappend nets [$iterm getNet]
-                }
-            }
-        }
-    }
-    set names [lsort -unique [lmap net $nets {$net getName}]]
-    set released [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
-    if {![llength $released]} {
-        if {$message eq "DRT-1231"} {
-            error "DRT-1231 names no routed net that could be taken out: $names"
-        }
-        puts "no held net to take out among: $names"
-        break
-    }
-    foreach name $released {
-        release_net $name
-        lappend unrouted $name
-    }
-    puts "run $attempt: [llength $released] held nets freed at the markers: $released"
-}
+tee -file $out/route.log {detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1}
 set route_seconds [expr {[clock seconds] - $route_start}]
 set route_markers [llength [marker_lines $out/drc.rpt]]
-foreach name [dict keys $held] {
-    release_net $name
-}
-puts "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
+puts "detailed routing: $route_seconds s, $route_markers markers, peak resident memory of the session [peak_memory]"
 # A net with pins on two or more cells and no wire is open.
 set open_nets {}
 foreach net [$block getNets] {
@@ -3327,20 +3267,14 @@ write_db $out/unextracted.odb
 # own.)
 # Nets rerouted, counted before the extraction, which rewrites every wire.
 set rerouted 0
-set rerouted_names {}
 foreach net [$block getNets] {
     set wire [$net getWire]
     set print [expr {$wire eq "NULL" ? "" : [wire_print $wire]}]
     set before [expr {[dict exists $start_wires [$net getName]] ? [dict get $start_wires [$net getName]] : ""}]
     if {$print ne $before} {
         incr rerouted
-        lappend rerouted_names [$net getName]
     }
 }
-# the nets whose wires changed, for flow/eco_fix.tcl
-set channel [open $out/rerouted.txt w]
-puts -nonewline $channel [join [lmap name $rerouted_names {string cat $name "\n"}] ""]
-close $channel
 source flow/flavors.tcl
 read_routed_parasitics $out/$design.spef
 puts "on extracted parasitics before flavor swaps:"
@@ -3413,11 +3347,10 @@ foreach line $buffers_delayed {
 lappend lines "slack on extracted parasitics before flavor swaps: setup and hold $routed_before_swaps ps"
 lappend lines "cells swapped to another flavor after routing: [llength $flavor_swaps] (swaps.txt)"
 lappend lines "instances entered again in the name lookup: [llength $relinked] $relinked"
-lappend lines "routed nets near the changes left regular for detailed routing: $near"
-lappend lines "wires taken out: [llength $unrouted]"
+lappend lines "wires taken out: [llength $unrouted] changed nets before the global route, $kept_wires other nets before detailed routing"
 lappend lines "nets rerouted: $rerouted"
 lappend lines "changed nets renewed for the global route: $renewed_nets, and after RSZ-0074 in the repair: [llength $rerouted_in_repair] $rerouted_in_repair"
-lappend lines "detailed routing: $route_seconds s in $attempt runs, peak resident memory of the session [peak_memory]"
+lappend lines "detailed routing: $route_seconds s, peak resident memory of the session [peak_memory]"
 lappend lines "router markers left: $route_markers"
 lappend lines "nets without a wire after routing: [llength $open_nets] $open_nets"
 lappend lines {*}$joined

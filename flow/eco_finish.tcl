@@ -1,6 +1,5 @@
 # Writes an ECO level's database: the routed database that the ECO stage
-# wrote before its extraction, as flow/eco_fix.sh left it (routed.odb),
-# with the flavor swaps that it then made on extracted parasitics
+# wrote before its extraction (unextracted.odb), with the flavor swaps that it then made on extracted parasitics
 # (swaps.txt, one "instance from to" line each). The extraction rewrites
 # every wire (run 16), and the next ECO stage starts from this database, so
 # the swaps are applied here, in a session of its own. A flavor swap keeps
@@ -8,7 +7,7 @@
 # is streamed, is written from the same database.
 source flow/session.tcl
 set out $::env(ECO_OUT)
-read_db $out/routed.odb
+read_db $out/unextracted.odb
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {

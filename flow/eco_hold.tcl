@@ -1,5 +1,7 @@
-# Routed nets held for the detailed routing of an ECO stage, sourced by
-# flow/eco.tcl and flow/eco_fix.tcl (each sets ::block and ::dbu first).
+# Routed nets held for the detailed routing of a marker repair, sourced by
+# flow/eco_fix.tcl (which sets ::block and ::dbu first). Held wires are fixed
+# shapes to the router's pin access, which can then stop on DRT-1231 where a
+# kept wire reaches a pin (flow/eco.tcl, Detailed routing).
 #
 # The detailed router's first pass visits every region of the die that holds
 # a regular net, routed or not, which on this block was projected at over an
@@ -7,54 +9,12 @@
 # its wire's shapes as special wires and its own wire set aside, and the
 # router then works only where a net lost its wire. Afterwards every such net
 # gets its wire back.
+source flow/eco_route.tcl
+
 set held {}
 set path_iterator [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-
-# The start database keeps the pin access points of its own routing, and the
-# new cells have none. With that mix the router crashes when it writes its
-# access points back (in dbITerm::setAccessPoint), so the whole catalog is
-# emptied before detailed routing, and the router finds access afresh for
-# the cells of the nets that it routes. No shape changes. A database written
-# with the mix cannot be read again (an assertion on a pin's index in odb).
-proc clear_access {} {
-    set access_slots 0
-    set masters {}
-    foreach inst [$::block getInsts] {
-        set access_slots [expr {max($access_slots, [$inst getPinAccessIdx] + 1)}]
-        $inst setPinAccessIdx -1
-        dict set masters [$inst getMaster] 1
-    }
-    foreach master [dict keys $masters] {
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                for {set slot 0} {$slot < $access_slots} {incr slot} {
-                    $mpin clearPinAccess $slot
-                }
-            }
-        }
-    }
-    foreach point [$::block getAccessPoints] {
-        odb::dbAccessPoint_destroy $point
-    }
-}
-
-# A short print of a wire, to tell a rerouted net
-proc wire_print {wire} {
-    set count [$wire count]
-    set print $count
-    foreach index [list 0 [expr {$count / 3}] [expr {2 * $count / 3}] [expr {$count - 1}]] {
-        lappend print [$wire getData $index]
-    }
-    return $print
-}
-
-proc overlaps {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
-}
 
 proc hold_net {net} {
     set wire [$net getWire]
@@ -228,16 +188,6 @@ proc hold_for_routing {regular_names {near_boxes {}}} {
         $::near routed nets near the changes and $::named_regular nets named at markers left regular"
 }
 
-# The lines of a router's marker report that name the marker's sources
-proc marker_lines {file} {
-    if {![file exists $file]} {
-        return {}
-    }
-    set channel [open $file]
-    set lines [lsearch -all -inline [split [read $channel] "\n"] "*srcs:*"]
-    close $channel
-    return $lines
-}
 # The routed nets that the marker report names (net:NAME, or the nets at
 # the pins of inst:NAME and iterm:NAME)
 proc marker_nets {file} {
