@@ -3073,13 +3073,13 @@ if {$stop_before_route} {
 }
 
 # Detailed routing
-# Every other wire goes too, and each net is routed again on its guides. The
-# router's pin access checks each kind of cell at one of its instances and
-# gives the access points found there to every instance of the kind, so
-# routed nets held around that instance as special nets take access points
-# away from the kind's pins everywhere, and a kept wire that reaches such a
-# pin stops the router on DRT-1231. With no wire left, the router finds
-# access as the start database's routing did.
+# Every other wire goes too, and each net is routed again on its guides. In
+# each routing window the router takes the end of a kept wire that lies on a
+# pin of its net as that pin's connection, and stops on DRT-1231 when none
+# of the pin's access points lies inside the window, as where a start wire
+# ends on a pin's metal at a window edge beside the access point that it
+# was routed to. Held as special nets, kept wires are also fixed shapes to
+# the pin access of the cells around them.
 set kept_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {

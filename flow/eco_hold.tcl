@@ -1,7 +1,6 @@
 # Routed nets held for the detailed routing of a marker repair, sourced by
-# flow/eco_fix.tcl (which sets ::block and ::dbu first). Held wires are fixed
-# shapes to the router's pin access, which can then stop on DRT-1231 where a
-# kept wire reaches a pin (flow/eco.tcl, Detailed routing).
+# flow/eco_fix.tcl (which sets ::block and ::dbu first). The ECO stage keeps
+# no wire for its router (flow/eco.tcl, Detailed routing).
 #
 # The detailed router's first pass visits every region of the die that holds
 # a regular net, routed or not, which on this block was projected at over an
