@@ -3100,9 +3100,13 @@ proc peak_memory {} {
     format "%.1f GB" [expr {$kilobytes / 1048576.0}]
 }
 
+proc route_design {} {
+    detailed_route -output_drc $::out/drc.rpt -droute_end_iter $::route_iterations -verbose 1
+}
+
 clear_access
 set route_start [clock seconds]
-tee -file $out/route.log {detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1}
+tee -file $out/route.log route_design
 set route_seconds [expr {[clock seconds] - $route_start}]
 set route_markers [llength [marker_lines $out/drc.rpt]]
 puts "detailed routing: $route_seconds s, $route_markers markers, peak resident memory of the session [peak_memory]"
