@@ -165,10 +165,11 @@ stopped in its second optimization iteration::
     [ERROR DRT-1231] Pin u_way_select.g_entry\[6\].hit_reg/SE does not have access point
     Error: eco.tcl, 3162 DRT-1231 names no routed net that could be taken out: net12739
 
-``net12739`` is the scan-enable net that takes the new flip-flop
-``fill_block_reg``, one of the 114 nets that the stage routes, so the
-stage's guard, which frees the held nets that the message names, had
-nothing to free. A trial guard that also freed the held nets at the pins of
+``net12739`` is ``hit_reg``'s scan-enable net, a routed net near the
+changes that the stage left regular with its A0 wire (the new flip-flop
+``fill_block_reg`` is on ``net12863``), so the stage's guard, which frees
+the held nets that the message names, had nothing to free. The cause is in
+runs/27_eco_reroute.rst. A trial guard that also freed the held nets at the pins of
 ``hit_reg`` and of the cells within a micron of it freed three
 (``_010727_``, ``_015084_``, ``_029352_``), and the router stopped on the
 same pin again, in the same iteration. The trial guard is not kept. ECO 2

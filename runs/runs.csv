@@ -77,3 +77,5 @@ run,date,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 33,2026-12-26,8307a66,A0 from the chain stage on and sign-off; ECO 2 stage,+16.3,0,+7.9,0 overflow,0 markers,11524,"run 32's placed database, every SDF flip-flop in the chains (11,485): tree +5.0 ps, global route +10.1 ps, route 3,117 s (0 markers); balance: port skew 41.6 ps, worst clock pin slew 76.6 ps at SS; signoff run --record: SIGNOFF OPEN (26 passed; open: clocks, slew 67.6 ps at TT on 2 pins); 81.74 mW; IR 1.16%; SLVT 0.1%; ECO 2 stage: 37 cells added, 18 removed, 0 moved, router 0 markers, setup +16.6 ps, hold +7.6 ps, marker repair's check 5 markers, SLVT 0.1%; ECO 2 sign-off stopped for memory; B0 not run"
 34b,2026-12-27,b16908d,tree stage on run 34's placed database,,,,,,,"the tree stage of b16908d's flow at 8 threads beside run 34, for the new clock_path_slew item of make check-clocks: FAIL at SS on placement parasitics, 144.3 ps at clkbuf_leaf_1_clk_core_regs/A on the clk_core tree's last-level net of 18 buffers over 81 by 94 um, 26 of 13,303 clock network pins over 75 ps"
 34,2026-12-27,789acb8,A0 from an empty build folder and sign-off; ECO 2 stage,+18.1,0,+6.3,0 overflow,0 markers,11521,"tree stage mends the clock-path slew (18 mends: 3 midway buffers, 10 larger drivers, 5 clones): tree -5.0 ps, global route +10.0 ps, route 3,160 s (0 markers); balance: port skew 35.8 ps, worst register clock pin slew 60.4 ps at SS; signoff run --record: 27 passed, clocks failed only on its pending row for the clock pin slew, under which nothing failed (48.4 ps at TT); again without the row: SIGNOFF PASS (29 passed); 81.78 mW; IR 1.16%; make check-clocks: clock-path slew 70.7 ps at SS, 64.6 at TT, 62.5 at FF; SLVT 0.2%; ECO 2 stage: 32 cells added, 18 removed, 6 by repair, 114 nets routed; detailed routing stopped on DRT-1231 at u_way_select.g_entry[6].hit_reg/SE (a routed net), twice, the second time with a trial guard that freed 3 held nets around the pin; B0 not run"
+35,2026-12-27,37bae50,ECO 2 stage on run 34's A0 and sign-off,+15.4,0,+6.3,0 overflow,0 markers,11523,"every wire taken out with its guides kept, the whole block routed again: 38 cells added (6 by repair), 18 removed, 0 moved; detailed routing 3,714 s, 0 markers, peak 37.9 GB; signoff run --record: SIGNOFF PASS (29 passed); 81.78 mW; IR 1.16%; port skew 36.1 ps; clock pin slew 47.9 ps at TT; make check-clocks: clock-path slew 71.1 ps at SS, 65.0 at TT, 62.8 at FF; SLVT 0.2% (128 of 79,759); scan-sim and xcheck pass"
+36,2026-12-27,37bae50,B0 stage on run 35's ECO 2,,,,,,,"stopped in the copy of the changed logic after 7 minutes: ODB-0362 in the sweep of dead gates, on a new cell whose instance slot a second new cell had been given; run 35's ECO 2 database gives the slots of live instances _083223_ and _064230_ to new instances (run 34's A0: none in 20,000); not laid out"

@@ -29,15 +29,15 @@ argus_pdc_b0,timed_endpoints,47724
 argus_pdc_b0,wire_length_um,647685
 argus_pdc_eco2,bench_cycles,6433
 argus_pdc_eco2,bench_window_rate_pct,100
-argus_pdc_eco2,cell_area_um2,11251.4
+argus_pdc_eco2,cell_area_um2,11522.6
 argus_pdc_eco2,core_area_um2,49990
 argus_pdc_eco2,die_area_um2,50980.5
 argus_pdc_eco2,excepted_endpoints,0
 argus_pdc_eco2,exceptions,2
-argus_pdc_eco2,hold_slack_ns,0.002644
+argus_pdc_eco2,hold_slack_ns,0.006259
 argus_pdc_eco2,period_ns,1.111
-argus_pdc_eco2,power_mw,80.9716
-argus_pdc_eco2,setup_slack_ns,0.005744
-argus_pdc_eco2,synth_cells,70321
-argus_pdc_eco2,timed_endpoints,47716
-argus_pdc_eco2,wire_length_um,645432
+argus_pdc_eco2,power_mw,81.7834
+argus_pdc_eco2,setup_slack_ns,0.015428
+argus_pdc_eco2,synth_cells,69025
+argus_pdc_eco2,timed_endpoints,47748
+argus_pdc_eco2,wire_length_um,649823
