@@ -179,8 +179,30 @@ creates 20,000 instances in a fresh session finds:
    * - Run 35's ECO 2, before extraction and final
      - 3 (the same two cells)
 
+A copy of the stage that writes its database at four points and stops
+before the global route narrows it further:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 2 stage, written
+     - New instances on the slot of a live one
+   * - after the first sizing (``repair_design``, ``repair_timing``)
+     - 0
+   * - after the hold work
+     - 0
+   * - after the start cells that the repair sized up keep or lose their
+       new size
+     - 3 (``_083223_``, ``_064230_`` twice)
+
 So ECO 2's stage leaves the free list of its instance table holding the
-slots of two live start gates, between the copy and the global route, in
-its sizing or placement steps. B0 starts from that database and was not
+slots of two live start gates (``_083223_``, OA211x2, and ``_064230_``,
+OR3x1, neither of them named in the stage's log) in the step where the
+start cells that the repair sized up keep their new size over fill cells or
+take their old size again. That step destroys fill cells under a grown
+cell, returns cells to their old size through the timer
+(``replace_cell``), puts new loads behind a buffer (``insert_buffer``) and
+runs ``repair_timing`` again on the new cells; which of these frees the two
+slots was not found in this session. B0 starts from that database and was not
 laid out; its layout, sign-off, SLVT share, clock-path slew and views stay
 unmeasured on the present RTL, as signoff/pending lists.

@@ -56,15 +56,17 @@ The last finished layout of each level:
   Two new cells of the copy had been given the same instance slot. Run 35's
   ECO 2 database gives the slots of two live instances (`_083223_`,
   `_064230_`) to new instances, where run 34's A0 gives none in 20,000, so
-  ECO 2's stage leaves its instance table inconsistent. B0's layout, its
+  ECO 2's stage leaves its instance table inconsistent, in the step where
+  the start cells that its repair sized up keep or lose their new size
+  (runs/27_eco_reroute.rst). B0's layout, its
   sign-off, its SLVT share, its clock-path slew and its views are therefore
   not measured on the present RTL; the B0 figures below are run 25's.
 - The ECO stage takes about 80 minutes at 12 threads and a sign-off about
   35; a sign-off beside an ECO stage's detailed routing (about 38 GB) runs
   out of memory. `make signoff` from a clean checkout was not run.
 - CI: `.ci/run` in a clean clone of 37bae50 passed 9 of 9 steps in 1,273 s
-  (THREADS=4, beside run 35's detailed routing). Later commits change
-  documents, run records, the layout picture and signoff/pending only.
+  (THREADS=4, beside run 35's detailed routing), and in a clean clone of
+  7067d26 in 1,081 s. Later commits change documents and run records only.
 - runs/signoff.csv: A0's rows are run 34's and ECO 2's run 35's; B0's are
   run 25r's, on the RTL of release 1.1.
 
