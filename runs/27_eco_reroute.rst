@@ -191,18 +191,20 @@ before the global route narrows it further:
      - 0
    * - after the hold work
      - 0
-   * - after the start cells that the repair sized up keep or lose their
-       new size
+   * - after the loop over the start cells that the repair sized up (one
+       kept its size over fill cells, ``_078427_`` took its old size and a
+       buffer for its new load)
      - 3 (``_083223_``, ``_064230_`` twice)
+   * - after that step's second ``repair_timing``
+     - 3, the same
 
 So ECO 2's stage leaves the free list of its instance table holding the
 slots of two live start gates (``_083223_``, OA211x2, and ``_064230_``,
 OR3x1, neither of them named in the stage's log) in the step where the
 start cells that the repair sized up keep their new size over fill cells or
-take their old size again. That step destroys fill cells under a grown
-cell, returns cells to their old size through the timer
-(``replace_cell``), puts new loads behind a buffer (``insert_buffer``) and
-runs ``repair_timing`` again on the new cells; which of these frees the two
-slots was not found in this session. B0 starts from that database and was not
+take their old size again. That loop destroys the fill cells under a grown
+cell, returns a cell to its old size through the timer (``replace_cell``)
+and puts its new loads behind a buffer (``insert_buffer``); which of these
+frees the two slots was not found in this session. B0 starts from that database and was not
 laid out; its layout, sign-off, SLVT share, clock-path slew and views stay
 unmeasured on the present RTL, as signoff/pending lists.
