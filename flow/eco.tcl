@@ -2772,7 +2772,14 @@ set returned {}
 set splits {}
 set split_count 0
 set split_buffer_cell BUFx4_ASAP7_75t_R
+# The list of instances is taken once, and clear_fill below destroys fill
+# cells in it, so a fill cell that is gone is passed over: a write to a
+# destroyed instance lands on the instance table's free list, which then
+# gives the slots of live cells to new ones.
 foreach inst [$block getInsts] {
+    if {[dict exists $destroyed_fillers $inst]} {
+        continue
+    }
     if {![dict exists $held_before inst:[$inst getName]]} {
         $inst setDoNotTouch 0
     }
