@@ -202,9 +202,18 @@ So ECO 2's stage leaves the free list of its instance table holding the
 slots of two live start gates (``_083223_``, OA211x2, and ``_064230_``,
 OR3x1, neither of them named in the stage's log) in the step where the
 start cells that the repair sized up keep their new size over fill cells or
-take their old size again. That loop destroys the fill cells under a grown
-cell, returns a cell to its old size through the timer (``replace_cell``)
-and puts its new loads behind a buffer (``insert_buffer``); which of these
-frees the two slots was not found in this session. B0 starts from that database and was not
+take their old size again. Databases written inside that loop, after each
+of its edits (``replace_cell``, ``insert_buffer``, and ``clear_fill`` under
+the cell that kept its size), give 0; the one written when the loop ends
+gives 3. The loop walks a list of every instance taken before it starts,
+and ``clear_fill`` destroys fill cells of that list; the later iterations
+then clear the dont_touch flag of each destroyed fill cell and read its
+name, and the write lands in the freed slots, whose memory holds the
+table's free list.
+
+The loop now passes over a fill cell that ``clear_fill`` has destroyed
+(commit 9147619). With it, the stage written when the loop ends gives 0 of
+20,000 new instances a live slot. Run 35's ECO 2 database was made before
+that mend and keeps the fault, so ECO 2 and B0 must both be laid out again. B0 starts from that database and was not
 laid out; its layout, sign-off, SLVT share, clock-path slew and views stay
 unmeasured on the present RTL, as signoff/pending lists.

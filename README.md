@@ -56,17 +56,20 @@ The last finished layout of each level:
   Two new cells of the copy had been given the same instance slot. Run 35's
   ECO 2 database gives the slots of two live instances (`_083223_`,
   `_064230_`) to new instances, where run 34's A0 gives none in 20,000, so
-  ECO 2's stage leaves its instance table inconsistent, in the step where
-  the start cells that its repair sized up keep or lose their new size
-  (runs/27_eco_reroute.rst). B0's layout, its
-  sign-off, its SLVT share, its clock-path slew and its views are therefore
-  not measured on the present RTL; the B0 figures below are run 25's.
+  ECO 2's stage leaves its instance table inconsistent: a loop over every
+  instance touched fill cells that it had destroyed, which wrote into the
+  table's free list (runs/27_eco_reroute.rst). The stage now passes over
+  them (commit 9147619), after run 35, so ECO 2 and B0 must both be laid
+  out again. B0's layout, its sign-off, its SLVT share, its clock-path slew
+  and its views are therefore not measured on the present RTL; the B0
+  figures below are run 25's.
 - The ECO stage takes about 80 minutes at 12 threads and a sign-off about
   35; a sign-off beside an ECO stage's detailed routing (about 38 GB) runs
   out of memory. `make signoff` from a clean checkout was not run.
 - CI: `.ci/run` in a clean clone of 37bae50 passed 9 of 9 steps in 1,273 s
   (THREADS=4, beside run 35's detailed routing), and in a clean clone of
-  7067d26 in 1,081 s. Later commits change documents and run records only.
+  7067d26 in 1,081 s. Commit 9147619 changes the ECO stage, which CI does
+  not run.
 - runs/signoff.csv: A0's rows are run 34's and ECO 2's run 35's; B0's are
   run 25r's, on the RTL of release 1.1.
 
@@ -112,7 +115,8 @@ names it.
   measured, since B0's stage on run 35's ECO 2 stops before routing.
 - ECO 2's database (run 35) hands out the instance slots of live cells to
   new ones, so a later change that adds cells to it, B0's stage first,
-  overwrites cells of the level.
+  overwrites cells of the level. The stage's mend (commit 9147619) has not
+  yet made an ECO 2 layout.
 - Weaknesses found by reading or by the bench, none simulated to a failure:
   a fill granted in the cycle between a parity-error miss and its scrub
   could be written invalid by the scrub (runs/21_rtl_repairs.rst); a hit
