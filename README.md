@@ -68,8 +68,8 @@ The last finished layout of each level:
   out of memory. `make signoff` from a clean checkout was not run.
 - CI: `.ci/run` in a clean clone of 37bae50 passed 9 of 9 steps in 1,273 s
   (THREADS=4, beside run 35's detailed routing), and in a clean clone of
-  7067d26 in 1,081 s. Commit 9147619 changes the ECO stage, which CI does
-  not run.
+  7067d26 in 1,081 s and of b81bae3, which holds the ECO stage's mend of
+  9147619, in 749 s.
 - runs/signoff.csv: A0's rows are run 34's and ECO 2's run 35's; B0's are
   run 25r's, on the RTL of release 1.1.
 
